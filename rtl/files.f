@@ -35,6 +35,7 @@ rtl/link/tx_channel.sv
 rtl/link/tx_ddr.sv
 rtl/link/tx_fifo.sv
 rtl/link/tx_link.sv
+rtl/top/stream_slice.sv
 rtl/top/solver_chain.sv
 rtl/top/uws_top.sv
 rtl/wprod/wprod.sv

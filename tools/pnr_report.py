@@ -9,6 +9,7 @@ import json
 import re
 import sys
 
+HOLD = re.compile(r"(\d+) Hold/min time violations")
 FREQ = re.compile(r'^\s*FREQUENCY\s+(NET|PORT)\s+"([^"]+)"\s+([0-9.]+)\s*MHZ\s*;', re.I)
 
 
@@ -29,7 +30,7 @@ def lpf_targets(path):
 def find_clock(fmax, net):
     if net in fmax:
         return fmax[net]
-    hits = [name for name in fmax if name.endswith(net) or net.endswith(name)]
+    hits = [name for name in fmax if name.endswith("." + net)]
     return fmax[hits[0]] if len(hits) == 1 else None
 
 
@@ -38,6 +39,7 @@ def main():
     parser.add_argument("report")
     parser.add_argument("lpf")
     parser.add_argument("--paths", type=int, default=3)
+    parser.add_argument("--log", help="nextpnr log, read for routing completion and hold violations")
     parser.add_argument("--require-met", action="store_true")
     args = parser.parse_args()
 
@@ -83,10 +85,25 @@ def main():
         print(f"- {path.get('from', '?')} -> {path.get('to', '?')}: {total:.2f} ns, "
               f"{len(steps)} steps, {first} -> {last}")
 
+    hold = None
+    if args.log:
+        text = open(args.log).read()
+        if "Routing complete" not in text:
+            sys.exit(f"pnr_report: {args.log}: routing did not complete")
+        # nextpnr 0.11 prints this line only when a hold check fails
+        found = HOLD.search(text)
+        hold = int(found.group(1)) if found else 0
+        print()
+        print(f"hold violations: {hold}")
+
     if missing:
         sys.exit(f"pnr_report: {missing} constrained clock(s) missing from the report")
     if args.require_met and failed:
         sys.exit(f"pnr_report: {failed} clock(s) below target")
+    if args.require_met and hold is None:
+        sys.exit("pnr_report: --require-met needs --log for the hold check")
+    if args.require_met and hold:
+        sys.exit(f"pnr_report: {hold} hold violation(s)")
 
 
 if __name__ == "__main__":

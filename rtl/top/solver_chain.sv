@@ -80,10 +80,35 @@ module solver_chain #(
     .cnt_accept, .cnt_drop, .cnt_bad, .cnt_gap
   );
 
+  // load register slice
+  // The engine's load ready depends on the block a word addresses, and the covariance stage's
+  // pipeline enable depends on that ready, so the two meet only through registers. The problem
+  // is handed over only when the slice is empty, because its last word may still be inside.
+  logic        eng_ld_valid, eng_ld_ready, eng_ld_slot, load_empty;
+  logic [5:0]  eng_ld_block;
+  logic [3:0]  eng_ld_elem;
+  logic [23:0] eng_ld_re, eng_ld_im;
+  logic [7:0]  eng_ld_exp;
+  logic        eng_ld_done_valid, eng_ld_done_ready;
+
+  stream_slice #(.WIDTH(67)) u_load_slice (
+    .clk, .rst,
+    .in_valid(ld_valid), .in_ready(ld_ready),
+    .in_data({ld_slot, ld_block, ld_elem, ld_re, ld_im, ld_exp}),
+    .out_valid(eng_ld_valid), .out_ready(eng_ld_ready),
+    .out_data({eng_ld_slot, eng_ld_block, eng_ld_elem, eng_ld_re, eng_ld_im, eng_ld_exp}),
+    .empty(load_empty)
+  );
+
+  assign eng_ld_done_valid = ld_done_valid && load_empty;
+  assign ld_done_ready = eng_ld_done_ready && load_empty;
+
   engine u_engine (
     .clk, .rst,
-    .ld_valid, .ld_ready, .ld_slot, .ld_block, .ld_elem, .ld_re, .ld_im, .ld_exp,
-    .ld_done_valid, .ld_done_ready, .ld_done_slot, .ld_done_seq, .ld_done_reg,
+    .ld_valid(eng_ld_valid), .ld_ready(eng_ld_ready), .ld_slot(eng_ld_slot),
+    .ld_block(eng_ld_block), .ld_elem(eng_ld_elem), .ld_re(eng_ld_re), .ld_im(eng_ld_im),
+    .ld_exp(eng_ld_exp),
+    .ld_done_valid(eng_ld_done_valid), .ld_done_ready(eng_ld_done_ready), .ld_done_slot, .ld_done_seq, .ld_done_reg,
     .ld_done_est_slot, .ld_done_flags,
     .piv_valid, .piv_index, .piv_re, .piv_im, .piv_exp, .piv_last,
     .inv_valid, .inv_index, .inv_re, .inv_im, .inv_exp, .inv_flag, .inv_last,
