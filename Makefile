@@ -107,14 +107,22 @@ pack: $(B)/synth/uws_top.json
 	nextpnr-ecp5 $(DEVICE) --json $< --lpf $(LPF) --pack-only --log $(B)/pack/nextpnr.log -q
 	$(PY) tools/check_util.py $(B)/pack/nextpnr.log --lpf $(LPF) --edge-clocks syn/edge_clocks.txt
 
-$(B)/pnr/seed%/report.json: $(B)/synth/uws_top.json syn/floorplan.py $(LPF)
+# a seed's run is redone when the netlist, floorplan, constraints or options change in content
+PNR_OPTIONS = --placer static --router $(ROUTER) --threads $(THREADS) $(FLOORPLAN) $(PNR_FLAGS)
+ROUTER ?= router2
+THREADS ?= 4
+
+$(B)/pnr/seed%/inputs.stamp: $(B)/synth/uws_top.json FORCE
 	mkdir -p $(@D)
-	nextpnr-ecp5 $(DEVICE) --json $< --lpf $(LPF) --placer static --seed $* \
-	  $(FLOORPLAN) --report $@ --textcfg $(@D)/uws_top.config \
-	  --write $(@D)/routed.json --log $(@D)/nextpnr.log $(PNR_FLAGS)
+	echo '$(PNR_OPTIONS)' > $(@D)/options.txt
+	$(PY) tools/stamp.py $@ $< syn/floorplan.py $(LPF) $(@D)/options.txt
+
+$(B)/pnr/seed%/report.json: $(B)/pnr/seed%/inputs.stamp
+	nextpnr-ecp5 $(DEVICE) --json $(B)/synth/uws_top.json --lpf $(LPF) --seed $* $(PNR_OPTIONS) \
+	  --report $@ --detailed-timing-report --textcfg $(@D)/uws_top.config --write $(@D)/routed.json --log $(@D)/nextpnr.log
 
 pnr: $(B)/pnr/seed$(SEED)/report.json
-	$(PY) tools/pnr_report.py $< $(LPF)
+	$(PY) tools/pnr_report.py $< $(LPF) --log $(B)/pnr/seed$(SEED)/nextpnr.log
 	$(PY) tools/placement_png.py $(B)/pnr/seed$(SEED)/routed.json $(B)/pnr/seed$(SEED)/placement.png
 
 pnr-seeds: $(foreach s,$(SEEDS),$(B)/pnr/seed$(s)/report.json)
