@@ -13,7 +13,9 @@ module cov_ram_sdp #(
   output logic [WIDTH-1:0] rd_data
 );
 
-  logic [WIDTH-1:0] mem [DEPTH];
+  // no read ever meets a write to the same word, since a slot is read only
+  // after it has been filled, so the mapper needs no collision bypass
+  (* no_rw_check *) logic [WIDTH-1:0] mem [DEPTH];
 
   always_ff @(posedge clk)
     if (wr_en) mem[wr_addr] <= wr_data;

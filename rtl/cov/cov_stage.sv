@@ -1,3 +1,6 @@
+// rst also clears the imaginary accumulators synchronously, because their
+// set/reset input is taken by the clear after every entry
+/* verilator lint_off SYNCASYNCNET */
 module cov_stage #(
   parameter logic [7:0] CARRIER = 8'h0A,
   parameter int         MW      = 24
@@ -42,6 +45,7 @@ module cov_stage #(
   output logic            cnt_bad,
   output logic            cnt_gap
 );
+/* verilator lint_on SYNCASYNCNET */
 
   localparam logic [1:0] TAG_NEXT = 2'b00;
   localparam logic [1:0] TAG_HEAD = 2'b01;
@@ -70,9 +74,10 @@ module cov_stage #(
   logic        discard_seen, have_last;
   logic [31:0] last_seq;
 
-  logic [31:0] slot_seq   [2];
-  logic [1:0]  slot_est   [2];
-  logic [15:0] slot_flags [2];
+  // two entries are cheaper in flip-flops than in LUT RAM
+  (* ram_style = "logic" *) logic [31:0] slot_seq   [2];
+  (* ram_style = "logic" *) logic [1:0]  slot_est   [2];
+  (* ram_style = "logic" *) logic [15:0] slot_flags [2];
 
   logic       cov_free;
   logic       cov_free_slot;
@@ -264,15 +269,15 @@ module cov_stage #(
   logic        issue_bank;
 
   logic [1:0]  bank_busy, bank_full;
-  logic [2:0]  bank_row [2];
-  logic [2:0]  bank_col [2];
+  (* ram_style = "logic" *) logic [2:0] bank_row [2];
+  (* ram_style = "logic" *) logic [2:0] bank_col [2];
   logic [1:0]  bank_glast;
-  logic [31:0] bank_reg [2];
-  logic [31:0] bank_seq [2];
-  logic [1:0]  bank_est [2];
-  logic [15:0] bank_flags [2];
   logic        bank_free_index;
   logic        bank_free;
+
+  logic [31:0] done_seq, done_reg;
+  logic [1:0]  done_est;
+  logic [15:0] done_flags;
 
   logic        diag_blk, last_pair, last_blk, blk_start, issue;
   logic [1:0]  off0, off1, off2;
@@ -303,7 +308,7 @@ module cov_stage #(
   assign idx0 = {off0, off1};
   assign idx1 = sel1 ? {off2, off2} : {off0, off2};
 
-  logic [TW-1:0] tag [7];
+  logic [TW-1:0] tag [10];
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -367,6 +372,9 @@ module cov_stage #(
         bank_busy[issue_bank] <= 1'b1;
     end
 
+  // the hand-over of a group is latched when its last block is issued. the
+  // group after it cannot reach its own last block before the hand-over,
+  // because both banks fill first
   always_ff @(posedge clk) begin
     if (!run) begin
       group_slot  <= cov_ptr;
@@ -384,28 +392,41 @@ module cov_stage #(
       bank_row[issue_bank]   <= blk_row;
       bank_col[issue_bank]   <= blk_col;
       bank_glast[issue_bank] <= last_blk;
-      bank_reg[issue_bank]   <= group_reg;
-      bank_seq[issue_bank]   <= group_seq;
-      bank_est[issue_bank]   <= group_est;
-      bank_flags[issue_bank] <= group_flags;
+    end
+
+    if (issue && blk_start && last_blk) begin
+      done_seq   <= group_seq;
+      done_reg   <= group_reg;
+      done_est   <= group_est;
+      done_flags <= group_flags;
     end
   end
 
-  // multiply and accumulate, two lanes of y_i conj(y_j)
+  // multiply and accumulate, two lanes of y_i conj(y_j). the four sums of an
+  // entry pair finish on four successive cycles, so that they can be written
+  // one a cycle without a multiplexer. an imaginary sum is taken from its
+  // adder and the accumulator cleared on the same edge, which needs no
+  // multiplexer in front of the adder
 
   logic [31:0] read_data [3];
   logic signed [15:0] x0_re, x0_im, y0_re, y0_im, x1_re, x1_im, y1_re, y1_im;
   logic signed [31:0] prod [8];
   logic signed [32:0] sum0_re, sum0_im, sum1_re, sum1_im;
+  logic signed [32:0] late0_im [2], late1_re [2], late1_im [4];
+  logic signed [36:0] next0_im, next1_im;
   logic signed [36:0] acc0_re, acc0_im, acc1_re, acc1_im;
   logic signed [36:0] reg_term;
 
+  // group_reg holds for every first pilot of its group, since it changes only
+  // after the last issue and a last pair starts 15 cycles before that
+  assign reg_term = 37'(group_reg);
+
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      for (int i = 1; i < 7; i++)
+      for (int i = 1; i < 10; i++)
         tag[i] <= '0;
     end else begin
-      for (int i = 1; i < 7; i++)
+      for (int i = 1; i < 10; i++)
         tag[i] <= tag[i-1];
     end
 
@@ -432,197 +453,272 @@ module cov_stage #(
     sum1_re <= 33'(prod[4]) + 33'(prod[5]);
     sum1_im <= 33'(prod[6]) - 33'(prod[7]);
 
-    if (tag[5][T_V]) begin
+    late0_im[0] <= sum0_im;
+    late0_im[1] <= late0_im[0];
+    late1_re[0] <= sum1_re;
+    late1_re[1] <= late1_re[0];
+    late1_im[0] <= sum1_im;
+    for (int i = 1; i < 4; i++)
+      late1_im[i] <= late1_im[i-1];
+
+    if (tag[5][T_V])
       acc0_re <= (tag[5][T_FIRST] ? (tag[5][T_DG0] ? reg_term : 37'sd0) : acc0_re) + 37'(sum0_re);
-      acc0_im <= (tag[5][T_FIRST] ? 37'sd0 : acc0_im) + 37'(sum0_im);
-      acc1_re <= (tag[5][T_FIRST] ? (tag[5][T_DG1] ? reg_term : 37'sd0) : acc1_re) + 37'(sum1_re);
-      acc1_im <= (tag[5][T_FIRST] ? 37'sd0 : acc1_im) + 37'(sum1_im);
+    if (tag[7][T_V])
+      acc1_re <= (tag[7][T_FIRST] ? (tag[7][T_DG1] ? reg_term : 37'sd0) : acc1_re) + 37'(late1_re[1]);
+  end
+
+  assign next0_im = acc0_im + 37'(late0_im[1]);
+  assign next1_im = acc1_im + 37'(late1_im[3]);
+
+  always_ff @(posedge clk) begin
+    if (rst || (tag[7][T_V] && tag[7][T_LAST]))
+      acc0_im <= '0;
+    else if (tag[7][T_V])
+      acc0_im <= next0_im;
+    if (rst || (tag[9][T_V] && tag[9][T_LAST]))
+      acc1_im <= '0;
+    else if (tag[9][T_V])
+      acc1_im <= next1_im;
+  end
+
+  // block buffer in block RAM, re and im of every upper entry of both banks.
+  // a finished sum is copied into a register that is zero in every other
+  // cycle, and the four registers are ORed onto the write port
+
+  logic [36:0] done0_re, done0_im, done1_re, done1_im, write_value;
+  logic [3:0]  write_step;
+  logic        write_bank, write_blast;
+  logic [3:0]  write_idx0, write_idx1;
+  logic [5:0]  write_addr;
+
+  always_ff @(posedge clk) begin
+    done0_re <= tag[6][T_V] && tag[6][T_LAST] ? acc0_re : '0;
+    done0_im <= tag[7][T_V] && tag[7][T_LAST] ? next0_im : '0;
+    done1_re <= tag[8][T_V] && tag[8][T_LAST] ? acc1_re : '0;
+    done1_im <= tag[9][T_V] && tag[9][T_LAST] ? next1_im : '0;
+    if (tag[6][T_V] && tag[6][T_LAST]) begin
+      write_bank  <= tag[6][T_BANK];
+      write_idx0  <= tag[6][T_IDX0+:4];
+      write_idx1  <= tag[6][T_IDX1+:4];
+      write_blast <= tag[6][T_BLAST];
     end
   end
 
-  assign reg_term = 37'(bank_reg[tag[5][T_BANK]]);
+  assign write_value = done0_re | done0_im | done1_re | done1_im;
+  assign write_addr  = {write_bank, write_step[2] || write_step[3] ? write_idx1 : write_idx0,
+                        write_step[1] || write_step[3]};
 
-  // block buffer, both banks, written one lane a cycle
-
-  logic [73:0] buffer [32];
-  logic        buf_write;
-  logic [4:0]  buf_addr;
-  logic [73:0] buf_data;
-  logic        hold_valid, hold_blast, hold_bank;
-  logic [4:0]  hold_addr;
-  logic [73:0] hold_data;
-  logic        entry_done;
-
-  assign entry_done = tag[6][T_V] && tag[6][T_LAST];
-
-  assign buf_write = entry_done || hold_valid;
-  assign buf_addr  = entry_done ? {tag[6][T_BANK], tag[6][T_IDX0+:4]} : hold_addr;
-  assign buf_data  = entry_done ? {acc0_im, acc0_re} : hold_data;
+  (* ram_style = "block", no_rw_check *) logic [35:0] buffer [64];
 
   always_ff @(posedge clk)
-    if (buf_write) buffer[buf_addr] <= buf_data;
+    if (write_step != 4'd0)
+      buffer[write_addr] <= write_value[35:0];
 
-  always_ff @(posedge clk) begin
-    hold_addr <= {tag[6][T_BANK], tag[6][T_IDX1+:4]};
-    hold_data <= {acc1_im, acc1_re};
-  end
-
-  // block magnitude. the negated imaginary parts below the diagonal of a
-  // diagonal block are not examined, because a positive semidefinite
-  // covariance never gives them more bits than the diagonal
-  function automatic logic [36:0] magnitude(input logic signed [36:0] v);
-    return v ^ {37{v[36]}};
-  endfunction
-
-  logic [36:0] bank_or [2];
-  logic [1:0]  bank_nz;
-  logic [36:0] entry_or;
-  logic        entry_nz;
-
-  assign entry_or = magnitude(acc0_re) | magnitude(acc0_im) | magnitude(acc1_re) | magnitude(acc1_im);
-  assign entry_nz = |{acc0_re, acc0_im, acc1_re, acc1_im};
-
-  always_ff @(posedge clk or posedge rst)
-    if (rst) begin
-      hold_valid <= 1'b0;
-      hold_blast <= 1'b0;
-      bank_full  <= '0;
-      cov_free   <= 1'b0;
-    end else begin
-      hold_valid <= entry_done;
-      hold_blast <= entry_done && tag[6][T_BLAST];
-      cov_free   <= entry_done && tag[6][T_GEND];
-      if (bank_free)
-        bank_full[bank_free_index] <= 1'b0;
-      if (hold_blast)
-        bank_full[hold_bank] <= 1'b1;
-    end
-
-  always_ff @(posedge clk) begin
-    hold_bank     <= tag[6][T_BANK];
-    cov_free_slot <= tag[6][T_SLOT];
-    if (issue && blk_start) begin
-      bank_or[issue_bank] <= '0;
-      bank_nz[issue_bank] <= 1'b0;
-    end
-    if (entry_done) begin
-      bank_or[tag[6][T_BANK]] <= bank_or[tag[6][T_BANK]] | entry_or;
-      bank_nz[tag[6][T_BANK]] <= bank_nz[tag[6][T_BANK]] | entry_nz;
-    end
-  end
-
-  // block normalizer and engine load
-
-  function automatic logic [5:0] bit_length(input logic [36:0] v);
+  // bit length by nibbles, which maps shallower than a plain priority loop
+  function automatic logic [5:0] bit_length(input logic [35:0] v);
     logic [5:0] n;
+    logic [1:0] top;
     n = '0;
-    for (int b = 0; b < 37; b++)
-      if (v[b]) n = 6'(b + 1);
+    for (int g = 0; g < 9; g++) begin
+      top = v[4*g+3] ? 2'd3 : v[4*g+2] ? 2'd2 : v[4*g+1] ? 2'd1 : 2'd0;
+      if (v[4*g+:4] != 4'd0)
+        n = 6'(4 * g + 1) + 6'(top);
+    end
     return n;
   endfunction
 
-  localparam logic signed [MW+1:0] MANT_MAX = (MW+2)'((1 << (MW - 1)) - 1);
+  // block magnitude, over the entries as they are written. the negated
+  // imaginary parts below the diagonal of a diagonal block are not examined,
+  // because a positive semidefinite covariance never gives them more bits
+  // than the diagonal
 
-  // floor shift by s keeping bit s-1 below the result for rounding, which
-  // leaves s = 0 exact
-  function automatic logic signed [MW+2:0] shift_down(input logic signed [36:0] v, input logic [5:0] s);
-    logic signed [MW+36:0] wide;
-    wide = {v, MW'(0)};
-    return (MW+3)'(wide >>> s);
-  endfunction
+  logic [35:0] block_or;
+  logic        block_neg, block_close;
+  (* ram_style = "logic" *) logic [5:0] bank_shift [2];
+  logic [1:0]  bank_nz;
 
-  function automatic logic signed [MW-1:0] round_saturate(input logic signed [MW+2:0] z);
-    logic signed [MW+1:0] m;
-    m = z[MW+2:1] + (MW+2)'(z[0]);
-    return m > MANT_MAX ? MANT_MAX[MW-1:0] : m[MW-1:0];
-  endfunction
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      write_step  <= '0;
+      block_close <= 1'b0;
+      block_or    <= '0;
+      block_neg   <= 1'b0;
+      bank_full   <= '0;
+      cov_free    <= 1'b0;
+    end else begin
+      write_step  <= {write_step[2:0], tag[6][T_V] && tag[6][T_LAST]};
+      block_close <= write_step[3] && write_blast;
+      cov_free    <= tag[6][T_V] && tag[6][T_LAST] && tag[6][T_GEND];
+      if (bank_free)
+        bank_full[bank_free_index] <= 1'b0;
+      if (block_close) begin
+        bank_full[write_bank] <= 1'b1;
+        block_or  <= '0;
+        block_neg <= 1'b0;
+      end else begin
+        block_or  <= block_or | (write_value[35:0] ^ {36{write_value[36]}});
+        block_neg <= block_neg | write_value[36];
+      end
+    end
 
-  // the mirror of the most negative mantissa saturates, since its negation
-  // has no code
-  function automatic logic signed [MW-1:0] conjugate(input logic signed [MW-1:0] m);
-    return m == {1'b1, (MW-1)'(0)} ? MANT_MAX[MW-1:0] : -m;
-  endfunction
+  always_ff @(posedge clk) begin
+    cov_free_slot <= tag[6][T_SLOT];
+    if (block_close) begin
+      bank_shift[write_bank] <= bit_length(block_or);
+      bank_nz[write_bank]    <= block_or != '0 || block_neg;
+    end
+  end
 
-  logic        norm_active, norm_hold, norm_ptr, norm_pass, norm_diag, norm_glast;
-  logic [3:0]  norm_elem;
+  // block normalizer. an upper entry is read once, re and im on two cycles,
+  // and gives its element and the mirrored one, so one shifter makes an
+  // element a cycle. a diagonal block sends its four diagonal elements first
+
+  localparam int SW = 36 - MW;
+
+  localparam logic [1:0] K_OFF   = 2'd0;
+  localparam logic [1:0] K_DIAG  = 2'd1;
+  localparam logic [1:0] K_UPPER = 2'd2;
+
+  logic        norm_active, norm_hold, norm_ptr, norm_diag, norm_glast, norm_empty;
+  logic [4:0]  norm_pass;
   logic [2:0]  norm_row, norm_col;
-  logic [1:0]  norm_prep;
-  logic        norm_start;
-  logic [36:0] norm_or;
-  logic        norm_nz;
   logic [5:0]  norm_shift;
   logic [7:0]  norm_exp;
-  logic        advance, norm_step, norm_end;
-  logic [1:0]  elem_row, elem_col;
-  logic        swap;
-  logic [3:0]  source;
-  logic [73:0] source_data;
+  logic [SW-1:0] norm_mask;
+  logic        norm_start, start_diag, advance, pass_last;
+  logic [3:0]  start_drop;
+  logic [3:0]  pass_idx;
+  logic [1:0]  pass_kind;
+  logic        pass_part;
 
-  localparam int SW = 20;
+  assign advance   = !ld_valid || ld_ready;
+  assign pass_last = norm_diag ? norm_pass == 5'd15 : norm_pass == 5'd31;
 
-  logic [4:1]          stage_valid;
-  logic [SW-1:0]       side [1:4];
-  logic                n1_negate;
-  logic [5:0]          n1_shift, n2_shift;
-  logic signed [36:0]  n1_re, n1_im, n2_re, n2_im;
-  logic signed [MW+2:0] n3_re, n3_im;
-  logic signed [MW-1:0] n4_re, n4_im;
-  logic                ld_last;
-
-  assign norm_start = !norm_active && norm_prep == 2'd0 && !norm_hold && bank_full[norm_ptr];
-  assign advance    = !ld_valid || ld_ready;
-  assign norm_step  = norm_active && advance;
-  assign norm_end   = norm_step && norm_elem == 4'd15 && (norm_diag || norm_pass);
-
-  assign bank_free       = norm_end;
+  assign bank_free       = norm_active && advance && pass_last;
+  assign start_diag      = bank_row[norm_ptr] == bank_col[norm_ptr];
+  assign start_drop      = bank_shift[norm_ptr] > 6'(MW) ? 4'(bank_shift[norm_ptr] - 6'(MW)) : 4'd0;
   assign bank_free_index = norm_ptr;
 
-  // a diagonal block reads its lower entries from the upper ones, and the
-  // second pass of an off-diagonal block writes the mirror block
-  assign elem_row = norm_elem[3:2];
-  assign elem_col = norm_elem[1:0];
-  assign swap     = norm_pass || (norm_diag && elem_row > elem_col);
-  assign source   = swap ? {elem_col, elem_row} : norm_elem;
-  assign source_data = buffer[{norm_ptr, source}];
+  function automatic logic [3:0] upper_idx(input logic [2:0] entry);
+    case (entry)
+      3'd0:    return 4'd1;
+      3'd1:    return 4'd2;
+      3'd2:    return 4'd3;
+      3'd3:    return 4'd6;
+      3'd4:    return 4'd7;
+      default: return 4'd11;
+    endcase
+  endfunction
+
+  logic [2:0] upper_entry;
+
+  assign upper_entry = 3'((norm_pass - 5'd4) >> 1);
+  assign pass_part  = norm_diag && norm_pass < 5'd4 ? 1'b0 : norm_pass[0];
+  assign pass_kind  = !norm_diag ? K_OFF : norm_pass < 5'd4 ? K_DIAG : K_UPPER;
+  assign pass_idx   = !norm_diag ? norm_pass[4:1]
+                    : norm_pass < 5'd4 ? {norm_pass[1:0], norm_pass[1:0]}
+                    : upper_idx(upper_entry);
+
+  // pipeline: read, register, align, round and send
+
+  logic [35:0] read_value, held_value;
+  logic [8:0]  side [1:3];
+  logic [MW:0] aligned, aligned_q;
+  logic        sticky, aligned_sticky;
+  logic signed [MW-1:0] mant, mirror_mant, re_hold, mirror_hold;
+  logic        result_im, result_re;
+  logic [3:0]  idx_hold;
+  logic        mirror_due, diag_due, last_due, ld_last;
+
+  // side fields: valid, last, kind, part, idx
+  localparam int S_V    = 8;
+  localparam int S_LAST = 7;
+  localparam int S_KIND = 5;
+  localparam int S_PART = 4;
+
+  always_ff @(posedge clk)
+    if (advance)
+      read_value <= buffer[{norm_ptr, norm_active ? {pass_idx, pass_part} : 5'd0}];
+
+  // an entry is held in 36 bits. an off-diagonal entry lies in (-2**35, 2**35],
+  // so its top bit is the sign except for +2**35, and a diagonal element is
+  // non-negative
+  logic [1:0]  held_kind;
+  logic        held_part, held_top;
+  logic [MW:0] shifted;
+
+  assign held_kind = side[2][S_KIND+:2];
+  assign held_part = side[2][S_PART];
+  assign held_top  = held_kind == K_DIAG && !held_part ? 1'b0 : held_value[35] && held_value[34:0] != '0;
+  assign shifted   = (MW+1)'({held_value, MW'(0)} >> norm_shift);
+  assign aligned   = norm_shift == 6'd36 ? {held_top, shifted[MW-1:0]} : shifted;
+  assign sticky    = (held_value[SW-1:0] & norm_mask) != '0;
+
+  // round half up and saturate, and the mirrored imaginary part, which is the
+  // negated rounded mantissa off the diagonal and the rounding of the exact
+  // negation below the diagonal of a diagonal block
+  logic [MW-1:0] upper, lower;
+  logic          upper_max, upper_min, round_bit, up_carry, down_carry;
+  localparam logic [MW-1:0] MANT_MAX = {1'b0, {(MW-1){1'b1}}};
+  localparam logic [MW-1:0] MANT_MIN = {1'b1, {(MW-1){1'b0}}};
+
+  logic [1:0] result_kind;
+
+  assign result_kind = side[3][S_KIND+:2];
+  assign upper       = aligned_q[MW:1];
+  assign lower       = ~aligned_q[MW:1];
+  assign round_bit   = aligned_q[0];
+  assign upper_max   = upper == MANT_MAX;
+  assign upper_min   = upper == MANT_MIN;
+  assign up_carry    = round_bit && !upper_max;
+  assign down_carry  = result_kind == K_UPPER ? !(round_bit && aligned_sticky) && !upper_min
+                                              : (!round_bit || upper_max) && !upper_min;
+  assign mant        = upper + MW'(up_carry);
+  assign mirror_mant = lower + MW'(down_carry);
+
+  assign result_im = side[3][S_V] && side[3][S_PART];
+  assign result_re = side[3][S_V] && !side[3][S_PART];
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       norm_active   <= 1'b0;
-      norm_prep     <= '0;
       norm_hold     <= 1'b0;
       norm_ptr      <= 1'b0;
-      norm_pass     <= 1'b0;
-      norm_elem     <= '0;
-      stage_valid   <= '0;
+      norm_pass     <= '0;
+      for (int k = 1; k <= 3; k++)
+        side[k] <= '0;
+      mirror_due    <= 1'b0;
+      diag_due      <= 1'b0;
+      last_due      <= 1'b0;
       ld_valid      <= 1'b0;
       ld_done_valid <= 1'b0;
       ld_slot       <= 1'b0;
     end else begin
-      if (norm_start) begin
-        norm_prep <= 2'd1;
-        norm_hold <= bank_glast[norm_ptr];
-      end else if (norm_prep != 2'd0) begin
-        norm_prep <= norm_prep + 2'd1;
-      end
-      if (norm_prep == 2'd3) begin
-        norm_active <= 1'b1;
-        norm_pass   <= 1'b0;
-        norm_elem   <= '0;
-      end
-
-      if (norm_step) begin
-        norm_elem <= norm_elem + 4'd1;
-        if (norm_elem == 4'd15)
-          norm_pass <= 1'b1;
-        if (norm_end) begin
-          norm_active <= 1'b0;
-          norm_ptr    <= ~norm_ptr;
-        end
-      end
-
       if (advance) begin
-        stage_valid <= {stage_valid[3:1], norm_active};
-        ld_valid    <= stage_valid[4];
+        side[1] <= {norm_active, pass_last, pass_kind, pass_part, pass_idx};
+        if (norm_start)
+          side[1] <= {1'b1, 1'b0, start_diag ? K_DIAG : K_OFF, 1'b0, 4'd0};
+        for (int k = 2; k <= 3; k++)
+          side[k] <= side[k-1];
+
+        if (norm_active) begin
+          norm_pass <= norm_pass + 5'd1;
+          if (pass_last) begin
+            norm_active <= 1'b0;
+            norm_ptr    <= ~norm_ptr;
+          end
+        end
+
+        if (norm_start) begin
+          norm_active <= 1'b1;
+          norm_pass   <= 5'd1;
+          norm_hold   <= bank_glast[norm_ptr];
+        end
+
+        mirror_due <= result_im;
+        diag_due   <= result_re && result_kind == K_DIAG;
+        last_due   <= result_im && side[3][S_LAST];
+        ld_valid   <= result_im || mirror_due || diag_due;
       end
 
       if (ld_valid && ld_ready && ld_last)
@@ -634,55 +730,59 @@ module cov_stage #(
       end
     end
 
+  assign norm_empty = !norm_active && side[1][S_V] == 1'b0 && side[2][S_V] == 1'b0
+                   && side[3][S_V] == 1'b0 && !mirror_due && !diag_due;
+  // the first pass is issued with the start, so a block begins one cycle
+  // after its bank is full
+  assign norm_start = norm_empty && !norm_hold && bank_full[norm_ptr] && advance;
+
   always_ff @(posedge clk) begin
-    if (!norm_active) begin
-      norm_diag  <= bank_row[norm_ptr] == bank_col[norm_ptr];
+    if (norm_start) begin
+      norm_diag  <= start_diag;
       norm_glast <= bank_glast[norm_ptr];
       norm_row   <= bank_row[norm_ptr];
       norm_col   <= bank_col[norm_ptr];
+      norm_shift <= bank_shift[norm_ptr];
+      norm_exp   <= bank_nz[norm_ptr] ? 8'(bank_shift[norm_ptr] - 6'(MW - 1)) : 8'h80;
+      for (int k = 0; k < SW; k++)
+        norm_mask[k] <= start_drop > 4'(k);
     end
-
-    // block exponent over three cycles, since the normalizer has time to spare
-    if (norm_prep == 2'd1) begin
-      norm_or <= bank_or[norm_ptr];
-      norm_nz <= bank_nz[norm_ptr];
-    end
-    if (norm_prep == 2'd2)
-      norm_shift <= bit_length(norm_or);
-    if (norm_prep == 2'd3)
-      norm_exp <= norm_nz ? 8'(norm_shift - 6'(MW - 1)) : 8'h80;
 
     if (norm_start && bank_glast[norm_ptr]) begin
-      ld_done_seq      <= bank_seq[norm_ptr];
-      ld_done_reg      <= bank_reg[norm_ptr];
-      ld_done_est_slot <= bank_est[norm_ptr];
-      ld_done_flags    <= bank_flags[norm_ptr];
+      ld_done_seq      <= done_seq;
+      ld_done_reg      <= done_reg;
+      ld_done_est_slot <= done_est;
+      ld_done_flags    <= done_flags;
     end
 
     if (advance) begin
-      n1_re     <= source_data[36:0];
-      n1_im     <= source_data[73:37];
-      n1_negate <= swap && !norm_pass;
-      n1_shift  <= norm_shift;
-      side[1]   <= {norm_pass, norm_exp, norm_pass ? {norm_col, norm_row} : {norm_row, norm_col}, norm_elem,
-                    norm_elem == 4'd15 && (norm_diag || norm_pass) && norm_glast};
+      held_value     <= read_value;
+      aligned_q      <= aligned;
+      aligned_sticky <= sticky;
+      if (side[3][S_V]) begin
+        idx_hold <= side[3][3:0];
+        if (side[3][S_PART])
+          mirror_hold <= mirror_mant;
+        else
+          re_hold <= mant;
+      end
 
-      n2_re    <= n1_re;
-      n2_im    <= n1_negate ? -n1_im : n1_im;
-      n2_shift <= n1_shift;
-
-      n3_re <= shift_down(n2_re, n2_shift);
-      n3_im <= shift_down(n2_im, n2_shift);
-
-      n4_re <= round_saturate(n3_re);
-      n4_im <= round_saturate(n3_im);
-
-      for (int k = 2; k <= 4; k++)
-        side[k] <= side[k-1];
-
-      ld_re <= n4_re;
-      ld_im <= side[4][19] ? conjugate(n4_im) : n4_im;
-      {ld_exp, ld_block, ld_elem, ld_last} <= side[4][SW-2:0];
+      ld_re <= re_hold;
+      if (result_im)
+        ld_im <= mant;
+      else if (mirror_due)
+        ld_im <= mirror_hold;
+      else
+        ld_im <= '0;
+      ld_block <= mirror_due ? {norm_col, norm_row} : {norm_row, norm_col};
+      if (result_im)
+        ld_elem <= side[3][3:0];
+      else if (mirror_due)
+        ld_elem <= {idx_hold[1:0], idx_hold[3:2]};
+      else
+        ld_elem <= idx_hold;
+      ld_exp  <= norm_exp;
+      ld_last <= mirror_due && last_due && norm_glast;
     end
   end
 

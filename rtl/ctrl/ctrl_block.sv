@@ -211,20 +211,23 @@ module ctrl_block #(
   // receive domains: counters and clock supervision
 
   logic [95:0] rx_a_counts, rx_b_counts, rx_a_seen, rx_b_seen;
+  logic        rx_a_aligned_counts, rx_b_aligned_counts;
   logic        rx_a_lost, rx_b_lost, rx_a_hold, rx_b_hold;
 
   ctrl_counters #(.COUNT(3)) u_rx_a_counts (
     .clk         (rx_a_clk),
     .rst         (rx_a_rst),
     .event_pulse ({rx_a_align_loss, rx_a_length_error, rx_a_crc_error}),
-    .total       (rx_a_counts)
+    .total       (rx_a_counts),
+    .aligned     (rx_a_aligned_counts)
   );
 
   ctrl_counters #(.COUNT(3)) u_rx_b_counts (
     .clk         (rx_b_clk),
     .rst         (rx_b_rst),
     .event_pulse ({rx_b_align_loss, rx_b_length_error, rx_b_crc_error}),
-    .total       (rx_b_counts)
+    .total       (rx_b_counts),
+    .aligned     (rx_b_aligned_counts)
   );
 
   // fresh matters only where settings are reloaded from a snapshot
@@ -233,6 +236,7 @@ module ctrl_block #(
     .src_clk      (rx_a_clk),
     .src_rst      (rx_a_rst),
     .values       (rx_a_counts),
+    .ready        (rx_a_aligned_counts),
     .ctrl_clk     (ctrl_clk),
     .ctrl_rst     (ctrl_rst),
     .snapshot     (rx_a_seen),
@@ -244,6 +248,7 @@ module ctrl_block #(
     .src_clk      (rx_b_clk),
     .src_rst      (rx_b_rst),
     .values       (rx_b_counts),
+    .ready        (rx_b_aligned_counts),
     .ctrl_clk     (ctrl_clk),
     .ctrl_rst     (ctrl_rst),
     .snapshot     (rx_b_seen),
@@ -282,91 +287,125 @@ module ctrl_block #(
     .lost_event (rx_b_lost)
   );
 
-  logic [63:0] clock_losses;
+  logic [63:0] clock_losses, losses_ring;
+  logic        losses_aligned;
 
   ctrl_counters #(.COUNT(2)) u_losses (
     .clk         (ctrl_clk),
     .rst         (ctrl_rst),
     .event_pulse ({rx_b_lost, rx_a_lost}),
-    .total       (clock_losses)
+    .total       (losses_ring),
+    .aligned     (losses_aligned)
   );
 
-  // solver domains
+  always_ff @(posedge ctrl_clk or posedge ctrl_rst)
+    if (ctrl_rst)            clock_losses <= '0;
+    else if (losses_aligned) clock_losses <= losses_ring;
 
-  logic [260:0] solve_a_values, solve_b_values, solve_a_seen, solve_b_seen;
+  // solver domains. the settings in use travel on a snapshot of their own,
+  // which never waits for the counters
+
+  logic [227:0] solve_a_values, solve_b_values, solve_a_seen, solve_b_seen;
   logic [159:0] solve_a_counts, solve_b_counts;
+  logic         solve_a_aligned, solve_b_aligned;
 
   ctrl_counters #(.COUNT(5)) u_solve_a_counts (
     .clk         (solve_clk),
     .rst         (solve_a_rst),
     .event_pulse ({solve_a_gap, solve_a_clamp, solve_a_solved, solve_a_drop, solve_a_accept}),
-    .total       (solve_a_counts)
+    .total       (solve_a_counts),
+    .aligned     (solve_a_aligned)
   );
 
   ctrl_counters #(.COUNT(5)) u_solve_b_counts (
     .clk         (solve_clk),
     .rst         (solve_b_rst),
     .event_pulse ({solve_b_gap, solve_b_clamp, solve_b_solved, solve_b_drop, solve_b_accept}),
-    .total       (solve_b_counts)
+    .total       (solve_b_counts),
+    .aligned     (solve_b_aligned)
   );
 
-  assign solve_a_values = {solve_a_latency, chain_a_settings, solve_a_busy, solve_a_cycles,
-                           solve_a_counts};
-  assign solve_b_values = {solve_b_latency, chain_b_settings, solve_b_busy, solve_b_cycles,
-                           solve_b_counts};
+  assign solve_a_values = {solve_a_latency, solve_a_busy, solve_a_cycles, solve_a_counts};
+  assign solve_b_values = {solve_b_latency, solve_b_busy, solve_b_cycles, solve_b_counts};
 
-  ctrl_snapshot #(.WIDTH(261)) u_snap_solve_a (
+  ctrl_snapshot #(.WIDTH(33)) u_snap_solve_a (
     .src_clk      (solve_clk),
     .src_rst      (solve_a_rst),
-    .values       (solve_a_values),
+    .values       (chain_a_settings),
+    .ready        (1'b1),
     .ctrl_clk     (ctrl_clk),
     .ctrl_rst     (ctrl_rst),
-    .snapshot     (solve_a_seen),
+    .snapshot     (chain_a_used),
     .src_in_reset (in_reset[2]),
     .fresh        (chain_a_fresh)
   );
 
-  ctrl_snapshot #(.WIDTH(261)) u_snap_solve_b (
+  ctrl_snapshot #(.WIDTH(33)) u_snap_solve_b (
     .src_clk      (solve_clk),
     .src_rst      (solve_b_rst),
-    .values       (solve_b_values),
+    .values       (chain_b_settings),
+    .ready        (1'b1),
     .ctrl_clk     (ctrl_clk),
     .ctrl_rst     (ctrl_rst),
-    .snapshot     (solve_b_seen),
+    .snapshot     (chain_b_used),
     .src_in_reset (in_reset[3]),
     .fresh        (chain_b_fresh)
   );
 
-  assign chain_a_used = solve_a_seen[228:196];
-  assign chain_b_used = solve_b_seen[228:196];
+  /* verilator lint_off PINCONNECTEMPTY */
+  ctrl_snapshot #(.WIDTH(228)) u_snap_count_a (
+    .src_clk      (solve_clk),
+    .src_rst      (solve_a_rst),
+    .values       (solve_a_values),
+    .ready        (solve_a_aligned),
+    .ctrl_clk     (ctrl_clk),
+    .ctrl_rst     (ctrl_rst),
+    .snapshot     (solve_a_seen),
+    .src_in_reset (),
+    .fresh        ()
+  );
+
+  ctrl_snapshot #(.WIDTH(228)) u_snap_count_b (
+    .src_clk      (solve_clk),
+    .src_rst      (solve_b_rst),
+    .values       (solve_b_values),
+    .ready        (solve_b_aligned),
+    .ctrl_clk     (ctrl_clk),
+    .ctrl_rst     (ctrl_rst),
+    .snapshot     (solve_b_seen),
+    .src_in_reset (),
+    .fresh        ()
+  );
+  /* verilator lint_on PINCONNECTEMPTY */
 
   // transmit domains
 
-  logic [31:0] tx_a_values, tx_b_values, tx_a_seen, tx_b_seen;
+  logic [31:0] tx_a_seen, tx_b_seen;
   logic [31:0] tx_a_frames, tx_b_frames;
+  logic        tx_a_aligned, tx_b_aligned;
 
   ctrl_counters #(.COUNT(1)) u_tx_a_counts (
     .clk         (tx_a_clk),
     .rst         (tx_a_rst),
     .event_pulse (tx_a_sent),
-    .total       (tx_a_frames)
+    .total       (tx_a_frames),
+    .aligned     (tx_a_aligned)
   );
 
   ctrl_counters #(.COUNT(1)) u_tx_b_counts (
     .clk         (tx_b_clk),
     .rst         (tx_b_rst),
     .event_pulse (tx_b_sent),
-    .total       (tx_b_frames)
+    .total       (tx_b_frames),
+    .aligned     (tx_b_aligned)
   );
-
-  assign tx_a_values = tx_a_frames;
-  assign tx_b_values = tx_b_frames;
 
   /* verilator lint_off PINCONNECTEMPTY */
   ctrl_snapshot #(.WIDTH(32)) u_snap_tx_a (
     .src_clk      (tx_a_clk),
     .src_rst      (tx_a_rst),
-    .values       (tx_a_values),
+    .values       (tx_a_frames),
+    .ready        (tx_a_aligned),
     .ctrl_clk     (ctrl_clk),
     .ctrl_rst     (ctrl_rst),
     .snapshot     (tx_a_seen),
@@ -377,7 +416,8 @@ module ctrl_block #(
   ctrl_snapshot #(.WIDTH(32)) u_snap_tx_b (
     .src_clk      (tx_b_clk),
     .src_rst      (tx_b_rst),
-    .values       (tx_b_values),
+    .values       (tx_b_frames),
+    .ready        (tx_b_aligned),
     .ctrl_clk     (ctrl_clk),
     .ctrl_rst     (ctrl_rst),
     .snapshot     (tx_b_seen),
@@ -394,6 +434,7 @@ module ctrl_block #(
     .src_clk      (sdram_clk),
     .src_rst      (sdram_rst),
     .values       ({sdram_settings, capture_status}),
+    .ready        (1'b1),
     .ctrl_clk     (ctrl_clk),
     .ctrl_rst     (ctrl_rst),
     .snapshot     (sdram_seen),
@@ -433,33 +474,30 @@ module ctrl_block #(
   endfunction
 
   assign counters_a = counter_map(rx_a_seen, solve_a_seen[195:0], tx_a_seen,
-                                  solve_a_seen[260:229], clock_losses[31:0]);
+                                  solve_a_seen[227:196], clock_losses[31:0]);
   assign counters_b = counter_map(rx_b_seen, solve_b_seen[195:0], tx_b_seen,
-                                  solve_b_seen[260:229], clock_losses[63:32]);
+                                  solve_b_seen[227:196], clock_losses[63:32]);
   assign stale_a    = stale_map(in_reset[0], in_reset[2], in_reset[4]);
   assign stale_b    = stale_map(in_reset[1], in_reset[3], in_reset[5]);
 
-  // reset holds; a soft reset is stretched so that a slow or stopped
-  // destination clock still sees it, since the hold is asynchronous there
-
+  // reset holds. a soft reset is stretched so that a slow or stopped
+  // destination clock still sees it, since the hold is asynchronous there.
+  // one count serves every bit, because two RESET writes are always more than
+  // a hold apart on the host port
   logic [6:0] soft_hold;
-  logic [4:0] hold_count [7];
+  logic [4:0] hold_count;
 
   always_ff @(posedge ctrl_clk or posedge ctrl_rst)
     if (ctrl_rst) begin
-      soft_hold <= '0;
-      for (int i = 0; i < 7; i++)
-        hold_count[i] <= '0;
+      soft_hold  <= '0;
+      hold_count <= '0;
+    end else if (reset_pulse != 7'd0) begin
+      soft_hold  <= soft_hold | reset_pulse;
+      hold_count <= 5'(HOLD_CYCLES);
+    end else if (hold_count != 5'd0) begin
+      hold_count <= hold_count - 5'd1;
     end else begin
-      for (int i = 0; i < 7; i++)
-        if (reset_pulse[i]) begin
-          soft_hold[i]  <= 1'b1;
-          hold_count[i] <= 5'(HOLD_CYCLES);
-        end else if (hold_count[i] != 5'd0) begin
-          hold_count[i] <= hold_count[i] - 5'd1;
-        end else begin
-          soft_hold[i] <= 1'b0;
-        end
+      soft_hold <= '0;
     end
 
   assign hold = {1'b0, soft_hold[6:2], soft_hold[1] | rx_b_hold, soft_hold[0] | rx_a_hold};

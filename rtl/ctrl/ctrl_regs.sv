@@ -75,6 +75,19 @@ module ctrl_regs (
   assign chain_b_copy = {control[1], reg_b};
   assign sdram_copy   = {read_generation, read_index, capture_ctrl};
 
+  // the selects of the wide settings are kept as nets, which saves a LUT per
+  // bit over letting the mapper fold the decode into every data input
+  (* keep *) logic take_reg_a, take_reg_b, take_capture, take_index;
+  (* keep *) logic reload_a, reload_b, reload_sdram;
+
+  assign take_reg_a   = write && req_addr == A_REG_A && !dead_a;
+  assign take_reg_b   = write && req_addr == A_REG_B && !dead_b;
+  assign take_capture = write && req_addr == A_CAPTURE_CTRL && !dead_sdram;
+  assign take_index   = write && req_addr == A_READ_INDEX && !dead_sdram;
+  assign reload_a     = !reloaded_a && chain_a_fresh;
+  assign reload_b     = !reloaded_b && chain_b_fresh;
+  assign reload_sdram = !reloaded_sdram && sdram_fresh;
+
   // writes to a domain in reset are refused at once, so a dead carrier never
   // holds the bus
   logic refuse;
@@ -88,10 +101,12 @@ module ctrl_regs (
       default:                      refuse = 1'b0;
     endcase
 
-  // read decode
+  // read decode. a 32-bit register reaches rsp_data one cycle after the
+  // narrow ones, through a copy of the word that is zero unless it is being
+  // read, so the words are ORed instead of multiplexed
   logic        counter_hit, carrier;
   logic [3:0]  counter_index;
-  logic [31:0] read_value;
+  logic [31:0] read_value, picked;
   logic        stale, readback_refused, readback_pop, armed;
 
   assign armed = capture_ctrl[0];
@@ -100,14 +115,38 @@ module ctrl_regs (
   assign carrier       = req_addr[6];
   assign counter_index = req_addr[3:0];
 
+  logic [31:0] picked_a [13];
+  logic [31:0] picked_b [13];
+  logic [31:0] picked_word [6];
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 13; i++) begin
+      picked_a[i] <= read && counter_hit && !carrier && counter_index == 4'(i) ? counters_a[32*i+:32] : '0;
+      picked_b[i] <= read && counter_hit && carrier && counter_index == 4'(i) ? counters_b[32*i+:32] : '0;
+    end
+    picked_word[0] <= read && req_addr == A_REG_A ? reg_a : '0;
+    picked_word[1] <= read && req_addr == A_REG_B ? reg_b : '0;
+    picked_word[2] <= read && req_addr == A_CAPTURE_CTRL ? capture_ctrl : '0;
+    picked_word[3] <= read && req_addr == A_READ_INDEX ? read_index : '0;
+    picked_word[4] <= read && req_addr == A_CAPTURE_STATUS ? capture_status : '0;
+    picked_word[5] <= read && readback_pop ? rb_word : '0;
+  end
+
+  always_comb begin
+    picked = '0;
+    for (int i = 0; i < 6; i++)
+      picked = picked | picked_word[i];
+    for (int i = 0; i < 13; i++)
+      picked = picked | picked_a[i] | picked_b[i];
+  end
+
   always_comb begin
     read_value       = '0;
     stale            = 1'b0;
     readback_refused = 1'b0;
     readback_pop     = 1'b0;
     if (counter_hit) begin
-      read_value = carrier ? counters_b[32*counter_index+:32] : counters_a[32*counter_index+:32];
-      stale      = carrier ? stale_b[counter_index] : stale_a[counter_index];
+      stale = carrier ? stale_b[counter_index] : stale_a[counter_index];
     end else begin
       case (req_addr)
         A_ID:             read_value = ID_VALUE;
@@ -115,23 +154,14 @@ module ctrl_regs (
         A_RESET:          read_value = {25'd0, in_reset};
         A_STATUS:         read_value = {13'd0, delivered, 3'd0, lock, clock_present, 1'b0, in_reset};
         A_ERROR:          read_value = {29'd0, error};
-        A_REG_A:          read_value = reg_a;
-        A_REG_B:          read_value = reg_b;
-        A_CAPTURE_CTRL:   read_value = capture_ctrl;
-        A_CAPTURE_STATUS: begin
-          read_value = capture_status;
-          stale      = dead_sdram;
-        end
-        A_READ_INDEX:     read_value = read_index;
+        A_CAPTURE_STATUS: stale      = dead_sdram;
         A_READ_DATA:
           if (armed)
             readback_refused = 1'b1;
           else if (dead_sdram || !rb_valid)
             stale = 1'b1;
-          else begin
-            read_value   = rb_word;
+          else
             readback_pop = 1'b1;
-          end
         default: ;
       endcase
     end
@@ -141,10 +171,6 @@ module ctrl_regs (
     if (rst) begin
       rsp_data        <= '0;
       control         <= 2'b11;
-      reg_a           <= REG_RESET;
-      reg_b           <= REG_RESET;
-      capture_ctrl    <= '0;
-      read_index      <= '0;
       read_generation <= '0;
       error           <= '0;
       reloaded_a      <= 1'b0;
@@ -166,22 +192,24 @@ module ctrl_regs (
 
       // copies reloaded from what each running destination uses, once after
       // a control reset and never over a newer host write
-      if (!reloaded_a && chain_a_fresh) begin
-        {control[0], reg_a} <= chain_a_used;
+      if (reload_a) begin
+        control[0] <= chain_a_used[32];
         reloaded_a <= 1'b1;
       end
-      if (!reloaded_b && chain_b_fresh) begin
-        {control[1], reg_b} <= chain_b_used;
+      if (reload_b) begin
+        control[1] <= chain_b_used[32];
         reloaded_b <= 1'b1;
       end
-      if (!reloaded_sdram && sdram_fresh) begin
-        {read_generation, read_index, capture_ctrl} <= sdram_used;
-        reloaded_sdram <= 1'b1;
+      if (reload_sdram) begin
+        read_generation <= sdram_used[71:64];
+        reloaded_sdram  <= 1'b1;
       end
 
       if (read) begin
         rsp_data <= read_value;
         rb_pop   <= readback_pop;
+      end else begin
+        rsp_data <= rsp_data | picked;
       end
 
       if (write && req_addr == A_ERROR)
@@ -211,25 +239,21 @@ module ctrl_regs (
             reset_pulse <= req_wdata[6:0];
           A_REG_A:
             if (!dead_a) begin
-              reg_a        <= req_wdata;
               reloaded_a   <= 1'b1;
               chain_a_send <= 1'b1;
             end
           A_REG_B:
             if (!dead_b) begin
-              reg_b        <= req_wdata;
               reloaded_b   <= 1'b1;
               chain_b_send <= 1'b1;
             end
           A_CAPTURE_CTRL:
             if (!dead_sdram) begin
-              capture_ctrl   <= req_wdata;
               reloaded_sdram <= 1'b1;
               sdram_send     <= 1'b1;
             end
           A_READ_INDEX:
             if (!dead_sdram) begin
-              read_index      <= req_wdata;
               read_generation <= read_generation + 8'd1;
               reloaded_sdram  <= 1'b1;
               sdram_send      <= 1'b1;
@@ -237,6 +261,24 @@ module ctrl_regs (
             end
           default: ;
         endcase
+    end
+
+  // wide settings, a host write winning over the reload
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      reg_a        <= REG_RESET;
+      reg_b        <= REG_RESET;
+      capture_ctrl <= '0;
+      read_index   <= '0;
+    end else begin
+      if (take_reg_a)      reg_a <= req_wdata;
+      else if (reload_a)   reg_a <= chain_a_used[31:0];
+      if (take_reg_b)      reg_b <= req_wdata;
+      else if (reload_b)   reg_b <= chain_b_used[31:0];
+      if (take_capture)      capture_ctrl <= req_wdata;
+      else if (reload_sdram) capture_ctrl <= sdram_used[31:0];
+      if (take_index)        read_index <= req_wdata;
+      else if (reload_sdram) read_index <= sdram_used[63:32];
     end
 
   assign irq = |error;

@@ -6,6 +6,7 @@ module ctrl_snapshot #(
   input  logic             src_clk,
   input  logic             src_rst,
   input  logic [WIDTH-1:0] values,
+  input  logic             ready,
 
   input  logic             ctrl_clk,
   input  logic             ctrl_rst,
@@ -28,7 +29,7 @@ module ctrl_snapshot #(
       running <= 1'b0;
     end else begin
       running <= 1'b1;
-      if (running && ack_seen == req) req <= ~req;
+      if (running && ready && ack_seen == req) req <= ~req;
     end
 
   // the shadow is not reset, so a request cleared by a source reset hands
@@ -36,7 +37,7 @@ module ctrl_snapshot #(
   initial shadow = '0;
 
   always_ff @(posedge src_clk)
-    if (running && ack_seen == req)
+    if (running && ready && ack_seen == req)
       shadow <= values;
 
   // control side

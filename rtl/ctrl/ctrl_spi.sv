@@ -19,7 +19,7 @@ module ctrl_spi (
   logic [5:0] bits;
   logic [30:0] shift_in;
   logic [31:0] shift_out;
-  logic       reading, load;
+  logic       reading, load, load_next;
 
   ctrl_sync #(.WIDTH(3), .INIT(3'b010)) u_pins (
     .clk (clk),
@@ -37,6 +37,7 @@ module ctrl_spi (
       shift_in  <= '0;
       reading   <= 1'b0;
       load      <= 1'b0;
+      load_next <= 1'b0;
       req_valid <= 1'b0;
       req_write <= 1'b0;
       req_addr  <= '0;
@@ -46,7 +47,8 @@ module ctrl_spi (
     end else begin
       sck_last  <= sck;
       req_valid <= 1'b0;
-      load      <= req_valid && !req_write;
+      load_next <= req_valid && !req_write;
+      load      <= load_next;
       if (load)
         shift_out <= rsp_data;
 

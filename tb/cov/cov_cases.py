@@ -114,6 +114,19 @@ class Bench:
     def tiny(self):
         return self.rng.integers(-1, 2, size=(16, 32, 2)), self.rng.integers(-2, 2, size=(8, 32, 2))
 
+    def rounding_corners(self, reg):
+        # an imaginary part that rounds to +2**23 off the diagonal, so its mirror is the negated
+        # saturated mantissa, and a rounding tie below the diagonal of a diagonal block
+        pilots = np.zeros((16, 32, 2), dtype=np.int64)
+        pilots[0:3, 0, 1] = [-32768, -32768, 1]
+        pilots[0:3, 4, 0] = [-32768, -32767, 32767]
+        pilots[3, 8, 0] = 32767
+        pilots[3, 9] = [5, 128]
+        mant, _ = cv.to_blocks(cv.covariance(pilots, reg))
+        assert mant[0, 1, 0, 0, 1] == cv.MANT_MAX and mant[1, 0, 0, 0, 1] == -cv.MANT_MAX
+        assert mant[2, 2, 1, 0, 1] == 1 - mant[2, 2, 0, 1, 1]
+        return pilots, self.rng.integers(-32768, 32768, size=(8, 32, 2))
+
     # files
 
     def write(self, stim_path, expect_path):
@@ -236,6 +249,11 @@ def build(seed):
         bench.frame(seq, *bench.random_samples())
         seq += 1
         bench.idle(GROUP_PERIOD - 773 + int(bench.rng.integers(-300, 300)))
+    bench.idle(quiet)
+
+    # rounding corners of the block conversion
+    bench.settings(reg=0x0001_0000)
+    bench.frame(seq, *bench.rounding_corners(0x0001_0000))
     bench.idle(quiet)
     return bench
 

@@ -286,6 +286,16 @@ module ctrl_block_tb;
     read_expect("B inversion cycles", 15'h0149, 6002);
     read_expect("ERROR after fresh reads", 15'h0004, 0);
 
+    // counts past the low nibble, and a burst of 16 events in every 17
+    // cycles, whose carries meet every phase of the counter ring
+    pulse(4, 300);
+    for (k = 0; k < 17 * 15; k = k + 1)
+      @(posedge tx_a_clk) tx_a_sent <= k % 17 != 16;
+    @(posedge tx_a_clk) tx_a_sent <= 1'b0;
+    #2000;
+    read_expect("B alignment losses after 300 more", 15'h0143, 306);
+    read_expect("A weight frames after a burst", 15'h0106, 242);
+
     // chain A held in reset: writes refused at once, reads stale, B unaffected
     force_rst[2] = 1'b1;
     #1000;

@@ -60,7 +60,7 @@ module ctrl_settings_tb;
   );
 
   ctrl_snapshot #(.WIDTH(33)) u_snap (
-    .src_clk(solve_clk), .src_rst(solve_a_rst), .values(settings),
+    .src_clk(solve_clk), .src_rst(solve_a_rst), .values(settings), .ready(1'b1),
     .ctrl_clk, .ctrl_rst, .snapshot(chain_a_used), .src_in_reset(in_reset), .fresh(chain_a_fresh)
   );
 
@@ -125,6 +125,8 @@ module ctrl_settings_tb;
     req_wdata = data;
     @(posedge ctrl_clk) #1;
     req_valid = 1'b0;
+    // a wide register reaches rsp_data one cycle after the request
+    @(posedge ctrl_clk) #1;
     value = rsp_data;
   endtask
 

@@ -2,10 +2,11 @@
 set -eu
 root=$(cd "$(dirname "$0")/../.." && pwd)
 out=${1:-$root/build/cov/ctrl}
+rtl=${2:-$root/rtl/ctrl}
 mkdir -p "$out/settings"
 
 # register block
-iverilog -g2012 -o "$out/tb.vvp" "$root/tb/ctrl/ctrl_block_tb.sv" "$root"/rtl/ctrl/*.sv \
+iverilog -g2012 -o "$out/tb.vvp" "$root/tb/ctrl/ctrl_block_tb.sv" "$rtl"/*.sv \
   "$root/rtl/clk/reset_sync.sv" "$root/rtl/clk/clock_activity.sv" 2> "$out/compile.txt" || {
   cat "$out/compile.txt"
   exit 1
@@ -15,7 +16,7 @@ cat "$out/log.txt"
 grep -qx PASS "$out/log.txt"
 
 # settings channel under resets
-iverilog -g2012 -o "$out/settings/tb.vvp" "$root/tb/ctrl/ctrl_settings_tb.sv" "$root"/rtl/ctrl/*.sv \
+iverilog -g2012 -o "$out/settings/tb.vvp" "$root/tb/ctrl/ctrl_settings_tb.sv" "$rtl"/*.sv \
   "$root/rtl/clk/reset_sync.sv" "$root/rtl/clk/domain_resets.sv" 2> "$out/settings/compile.txt" || {
   cat "$out/settings/compile.txt"
   exit 1
