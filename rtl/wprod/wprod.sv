@@ -31,64 +31,92 @@ module wprod #(
 );
 
   localparam logic signed [7:0] EZ = -8'sd128;
-  localparam int FIFO_DEPTH = 16;
+
+  // Comparisons are written as logic, because a carry chain costs two more cells at each end
+  // and most of these compare with a constant.
+  function automatic logic above(input logic [9:0] a, input logic [9:0] b);
+    logic result;
+    result = 1'b0;
+    for (int i = 0; i < 10; i++)
+      result = a[i] != b[i] ? a[i] : result;
+    return result;
+  endfunction
+
+  function automatic logic [2:0] increment(input logic [2:0] value);
+    return {value[2] ^ (value[1] & value[0]), value[1] ^ value[0], !value[0]};
+  endfunction
+
+  function automatic logic above_signed(input logic signed [9:0] a, input logic signed [9:0] b);
+    return above({~a[9], a[8:0]}, {~b[9], b[8:0]});
+  endfunction
 
   typedef enum logic [2:0] {IDLE, LOAD, COMPUTE, FINISH, LAYERS, SPACE, FRAME} state_t;
 
   state_t state;
   logic [11:0] count;
+  logic        frame_mode, frame_issue;
+  logic [8:0]  frame_word;
+
+  assign frame_mode = state == FRAME;
 
   // group descriptor
   logic [31:0] seq, regularization;
   logic [15:0] flags;
   logic [1:0]  est_slot;
 
-  // estimate copy, even and odd layers apart so that two layers are read at once
+  // estimate copy, even and odd layers apart so that both lanes read in one cycle
   // no address is read in the cycle it is written, so the collision logic is left out
   (* no_rw_check *) logic [31:0] est_even [128];
   (* no_rw_check *) logic [31:0] est_odd [128];
   logic [31:0] even_q, odd_q, even_qq, odd_qq;
   logic [6:0]  est_rd_index;
 
-  // copy exponents and the row-block maxima
-  logic signed [7:0] block_exp [64];
+  // row-block maxima of the copy exponents, taken as the eight exponents of a row arrive
   logic signed [7:0] row_max [8];
-  logic [7:0]        row_live;
+  logic signed [7:0] run_max, next_max;
+  logic              run_live, next_live, exp_live;
 
   // loading
 
-  logic        load_valid [2];
-  logic [7:0]  load_addr [2];
-
-  assign est_rd_slot = est_slot;
-  // The estimates are copied while the products start, which read each layer pair well after
-  // its words have arrived (a layer pair is used 32 cycles apart and loaded 64 apart).
   logic [8:0] load_count;
   logic       loading;
+  logic       load_valid, load_valid_q;
+  logic [7:0] load_addr, load_addr_q;
 
+  // products over count = {bi, lp, r, j} for row 4bi + r, layers 2lp and 2lp + 1 and column j
+  logic [2:0] issue_bi;
+  logic [1:0] issue_lp, issue_r;
+  logic [4:0] issue_j;
+
+  assign {issue_bi, issue_lp, issue_r, issue_j} = count;
+  assign cp_rd_addr = {issue_bi, issue_j[4:2], issue_r, issue_j[1:0]};
+  // the exponents are read while loading and then the exponent of each product's block
+  assign cp_rd_block = state == COMPUTE ? {issue_bi, issue_j[4:2]} : load_count[5:0];
+  assign est_rd_slot = est_slot;
   assign est_rd_addr = load_count[7:0];
-  assign cp_rd_block = load_count[5:0];
+  assign est_rd_index = {issue_lp, issue_j};
+
+  assign exp_live = signed'(cp_rd_exp) != EZ;
+  assign next_live = exp_live || (run_live && load_addr_q[2:0] != 3'd0);
+  assign next_max = run_live && load_addr_q[2:0] != 3'd0
+                    && !(exp_live && above_signed(10'(signed'(cp_rd_exp)), 10'(run_max))) ? run_max : signed'(cp_rd_exp);
 
   always_ff @(posedge clk) begin
-    load_valid[0] <= loading && load_count < 9'd256;
-    load_valid[1] <= load_valid[0];
-    load_addr[0]  <= load_count[7:0];
-    load_addr[1]  <= load_addr[0];
+    load_valid   <= loading && !load_count[8];
+    load_valid_q <= load_valid;
+    load_addr    <= load_count[7:0];
+    load_addr_q  <= load_addr;
 
-    if (load_valid[1]) begin
-      if (load_addr[1][5]) est_odd[{load_addr[1][7:6], load_addr[1][4:0]}] <= est_rd_data;
-      else est_even[{load_addr[1][7:6], load_addr[1][4:0]}] <= est_rd_data;
+    if (load_valid_q) begin
+      if (load_addr_q[5]) est_odd[{load_addr_q[7:6], load_addr_q[4:0]}] <= est_rd_data;
+      else est_even[{load_addr_q[7:6], load_addr_q[4:0]}] <= est_rd_data;
     end
 
-    if (load_valid[1] && load_addr[1] < 8'd64) begin
-      block_exp[load_addr[1][5:0]] <= signed'(cp_rd_exp);
-      if (signed'(cp_rd_exp) != EZ) begin
-        row_live[load_addr[1][5:3]] <= 1'b1;
-        if (!row_live[load_addr[1][5:3]] || signed'(cp_rd_exp) > row_max[load_addr[1][5:3]])
-          row_max[load_addr[1][5:3]] <= signed'(cp_rd_exp);
-      end
+    if (load_valid_q && load_addr_q[7:6] == 2'd0) begin
+      run_max  <= next_max;
+      run_live <= next_live;
+      if (load_addr_q[2:0] == 3'd7) row_max[load_addr_q[5:3]] <= next_max;
     end
-    if (state == IDLE) row_live <= '0;
 
     even_q  <= est_even[est_rd_index];
     odd_q   <= est_odd[est_rd_index];
@@ -96,41 +124,36 @@ module wprod #(
     odd_qq  <= odd_q;
   end
 
-  // products over count = {bi, r, lp, j} for row 4bi + r, layers 2lp and 2lp + 1 and column j
+  // product pipeline control, from the issue to the term accumulators
 
-  logic [2:0] issue_bi;
-  logic [1:0] issue_r, issue_lp;
-  logic [4:0] issue_j;
+  typedef struct packed {
+    logic       valid;
+    logic [2:0] bi;
+    logic [1:0] r, lp;
+    logic [2:0] bj;
+    logic [1:0] jj;
+  } step_t;
 
-  assign {issue_bi, issue_r, issue_lp, issue_j} = count;
-  assign cp_rd_addr = {issue_bi, issue_j[4:2], issue_r, issue_j[1:0]};
-  assign est_rd_index = {issue_lp, issue_j};
+  step_t             step [1:6];
+  step_t             product;
+  logic signed [7:0] step_exp [3:6];
 
-  logic       p_valid [2];
-  logic [1:0] p_jj [2];
-  logic [2:0] p_bj [2];
-  logic [7:0] p_slot [2];
+  assign product = step[6];
 
   always_ff @(posedge clk) begin
-    p_valid[0] <= state == COMPUTE && !rst;
-    p_jj[0]    <= issue_j[1:0];
-    p_bj[0]    <= issue_j[4:2];
-    p_slot[0]  <= {issue_bi, issue_r, issue_lp, 1'b0};
-    p_valid[1] <= p_valid[0] && !rst;
-    p_jj[1]    <= p_jj[0];
-    p_bj[1]    <= p_bj[0];
-    p_slot[1]  <= p_slot[0];
+    step[1] <= {state == COMPUTE && !rst, issue_bi, issue_r, issue_lp, issue_j};
+    for (int s = 2; s <= 6; s++) begin
+      step[s] <= rst ? '0 : step[s - 1];
+    end
+    step_exp[3] <= signed'(cp_rd_exp);
+    for (int s = 4; s <= 6; s++) step_exp[s] <= step_exp[s - 1];
   end
 
-  // each 20x16 product is the 18x16 product of the upper bits plus the low two bits by shift and add
-  function automatic logic signed [17:0] low_product(input logic [1:0] low, input logic signed [15:0] value);
-    return (low[0] ? 18'(value) : 18'sd0) + (low[1] ? 18'(value) <<< 1 : 18'sd0);
-  endfunction
-
+  // Each 20x16 product is the 18x16 product of the upper bits plus the estimate times the low
+  // two bits. The low products are sums of estimates that are zeroed by the copy's low bits.
   logic signed [19:0] copy_re, copy_im;
-  logic signed [15:0] h_re [2], h_im [2];
-
   logic signed [17:0] copy_re_hi, copy_im_hi;
+  logic signed [15:0] h_re [2], h_im [2];
 
   assign copy_re = cp_rd_data[19:0];
   assign copy_im = cp_rd_data[39:20];
@@ -142,19 +165,11 @@ module wprod #(
   assign h_im[1] = odd_qq[31:16];
 
   logic signed [33:0] pp_rr [2], pp_ii [2], pp_ri [2], pp_ir [2];
-  logic signed [17:0] lo_rr [2], lo_ii [2], lo_ri [2], lo_ir [2];
-  logic signed [34:0] diff_re [2], diff_im [2];
-  logic signed [18:0] diff_lo_re [2], diff_lo_im [2];
-  logic signed [36:0] prod_re [2], prod_im [2];
-  logic signed [38:0] term_re [2], term_im [2];
-  logic               prod_valid, term_done;
-  logic [1:0]         prod_jj;
-  logic [2:0]         prod_bj, term_bj;
-  logic [7:0]         prod_slot, term_slot;
-  logic               mult_valid, diff_valid;
-  logic [1:0]         mult_jj, diff_jj;
-  logic [2:0]         mult_bj, diff_bj;
-  logic [7:0]         mult_slot, diff_slot;
+  logic signed [15:0] gate_rr [2][2], gate_ii [2][2], gate_ri [2][2], gate_ir [2][2];
+  logic signed [34:0] high_re [2], high_im [2], high_re_q [2], high_im_q [2];
+  logic signed [16:0] low_re [2][2], low_im [2][2];
+  logic signed [18:0] low_sum_re [2], low_sum_im [2];
+  logic signed [36:0] prod [4];
 
   always_ff @(posedge clk) begin
     for (int lane = 0; lane < 2; lane++) begin
@@ -162,323 +177,340 @@ module wprod #(
       pp_ii[lane] <= copy_im_hi * h_im[lane];
       pp_ri[lane] <= copy_re_hi * h_im[lane];
       pp_ir[lane] <= copy_im_hi * h_re[lane];
-      lo_rr[lane] <= low_product(copy_re[1:0], h_re[lane]);
-      lo_ii[lane] <= low_product(copy_im[1:0], h_im[lane]);
-      lo_ri[lane] <= low_product(copy_re[1:0], h_im[lane]);
-      lo_ir[lane] <= low_product(copy_im[1:0], h_re[lane]);
-
-      diff_re[lane]    <= 35'(pp_rr[lane]) - 35'(pp_ii[lane]);
-      diff_im[lane]    <= 35'(pp_ri[lane]) + 35'(pp_ir[lane]);
-      diff_lo_re[lane] <= 19'(lo_rr[lane]) - 19'(lo_ii[lane]);
-      diff_lo_im[lane] <= 19'(lo_ri[lane]) + 19'(lo_ir[lane]);
-
-      prod_re[lane] <= (37'(diff_re[lane]) <<< 2) + 37'(diff_lo_re[lane]);
-      prod_im[lane] <= (37'(diff_im[lane]) <<< 2) + 37'(diff_lo_im[lane]);
-
-      if (prod_valid) begin
-        term_re[lane] <= prod_jj == 2'd0 ? 39'(prod_re[lane]) : term_re[lane] + 39'(prod_re[lane]);
-        term_im[lane] <= prod_jj == 2'd0 ? 39'(prod_im[lane]) : term_im[lane] + 39'(prod_im[lane]);
+      for (int b = 0; b < 2; b++) begin
+        gate_rr[lane][b] <= copy_re[b] ? h_re[lane] : '0;
+        gate_ii[lane][b] <= copy_im[b] ? h_im[lane] : '0;
+        gate_ri[lane][b] <= copy_re[b] ? h_im[lane] : '0;
+        gate_ir[lane][b] <= copy_im[b] ? h_re[lane] : '0;
       end
-    end
 
-    mult_valid <= p_valid[1] && !rst;
-    mult_jj    <= p_jj[1];
-    mult_bj    <= p_bj[1];
-    mult_slot  <= p_slot[1];
-    diff_valid <= mult_valid && !rst;
-    diff_jj    <= mult_jj;
-    diff_bj    <= mult_bj;
-    diff_slot  <= mult_slot;
-    prod_valid <= diff_valid && !rst;
-    prod_jj    <= diff_jj;
-    prod_bj    <= diff_bj;
-    prod_slot  <= diff_slot;
-    term_done  <= prod_valid && prod_jj == 2'd3 && !rst;
-    term_bj    <= prod_bj;
-    term_slot  <= prod_slot;
+      high_re[lane] <= 35'(pp_rr[lane]) - 35'(pp_ii[lane]);
+      high_im[lane] <= 35'(pp_ri[lane]) + 35'(pp_ir[lane]);
+      for (int b = 0; b < 2; b++) begin
+        low_re[lane][b] <= 17'(gate_rr[lane][b]) - 17'(gate_ii[lane][b]);
+        low_im[lane][b] <= 17'(gate_ri[lane][b]) + 17'(gate_ir[lane][b]);
+      end
+
+      high_re_q[lane]  <= high_re[lane];
+      high_im_q[lane]  <= high_im[lane];
+      low_sum_re[lane] <= 19'(low_re[lane][0]) + (19'(low_re[lane][1]) <<< 1);
+      low_sum_im[lane] <= 19'(low_im[lane][0]) + (19'(low_im[lane][1]) <<< 1);
+
+      prod[2 * lane]     <= (37'(high_re_q[lane]) <<< 2) + 37'(low_sum_re[lane]);
+      prod[2 * lane + 1] <= (37'(high_im_q[lane]) <<< 2) + 37'(low_sum_im[lane]);
+    end
   end
 
-  // block terms: aligned one per cycle over the four cycles before the next block is complete
+  // Block terms, one per part: 0 and 1 are re and im of the even layer, 2 and 3 of the odd one.
+  // The running sums clear behind the last product and the parts are then shown one per cycle,
+  // each register zero outside its own cycle, so that an OR picks the part.
+  logic               term_last;
+  logic signed [38:0] term_sum [4], term_run [4], term_held [4], term_show [4];
+  logic [3:1]         show_step;
 
-  logic signed [38:0] hold [4];
-  logic [5:0]         hold_shift;
-  logic               hold_live;
-  logic [2:0]         hold_bj;
-  logic [7:0]         hold_slot;
-  logic [2:0]         align_step;
-  logic signed [8:0]  exp_gap;
+  assign term_last = product.valid && product.jj == 2'd3;
 
-  assign exp_gap = 9'(row_max[term_slot[7:5]]) - 9'(block_exp[{term_slot[7:5], term_bj}]);
+  always_comb
+    for (int k = 0; k < 4; k++) term_sum[k] = term_run[k] + 39'(prod[k]);
 
   always_ff @(posedge clk) begin
-    if (term_done) begin
-      hold[0]    <= term_re[0];
-      hold[1]    <= term_im[0];
-      hold[2]    <= term_re[1];
-      hold[3]    <= term_im[1];
-      hold_shift <= exp_gap > 9'sd45 ? 6'd45 : 6'(exp_gap);
-      hold_live  <= block_exp[{term_slot[7:5], term_bj}] != EZ;
-      hold_bj    <= term_bj;
-      hold_slot  <= term_slot;
-      align_step <= '0;
-    end else if (!align_step[2]) begin
-      align_step <= align_step + 3'd1;
+    for (int k = 0; k < 4; k++) begin
+      term_run[k] <= term_last || !product.valid ? '0 : term_sum[k];
+      if (term_last) term_held[k] <= term_sum[k];
     end
-    if (rst) align_step <= 3'd4;
+    show_step    <= {show_step[2:1], term_last && !rst};
+    term_show[0] <= term_last ? term_sum[0] : '0;
+    for (int k = 1; k < 4; k++) term_show[k] <= show_step[k] ? term_held[k] : '0;
   end
 
-  logic               add_valid;
-  logic [1:0]         add_index;
-  logic               add_first, add_last;
-  logic [7:0]         add_slot;
+  // term data for the cycles in which its parts are shown, then once more for the alignment
+  logic [5:0] term_shift, align_term_shift;
+  logic       term_live, term_first, term_final;
+  logic       align_live, align_first, align_final;
+  logic [6:0] term_slot, align_slot, add_slot;
+  logic       add_final;
+  logic signed [8:0] exp_gap;
+
+  assign exp_gap = 9'(row_max[product.bi]) - 9'(step_exp[6]);
+
+  always_ff @(posedge clk) begin
+    if (term_last) begin
+      term_shift <= above_signed(10'(exp_gap), 10'sd45) ? 6'd45 : 6'(exp_gap);
+      term_live  <= step_exp[6] != EZ;
+      term_first <= product.bj == 3'd0;
+      term_final <= product.bj == 3'd7;
+      term_slot  <= {product.bi, product.r, product.lp};
+    end
+    align_term_shift <= term_shift;
+    align_live       <= term_live;
+    align_first      <= term_first;
+    align_final      <= term_final;
+    align_slot       <= term_slot;
+    add_final        <= align_final;
+    add_slot         <= align_slot;
+  end
+
+  // Alignment: a term enters at 2**6 of its own weight, so a block six below the row maximum is
+  // unshifted. In a frame the same shifter and adder round the imaginary parts of the weights.
+  logic signed [38:0] quant_in, shown;
+  logic [5:0]         quant_shift, quant_shift_q;
+  logic [3:0]         showing, align_step, add_step;
   logic signed [48:0] aligned;
-  logic signed [48:0] acc [4];
+  logic signed [48:0] ring [4];
   logic signed [48:0] acc_sum;
-
-  // a term enters at 2**6 of its own weight, so a block six below the row maximum is unshifted
-  always_ff @(posedge clk) begin
-    add_valid <= !align_step[2] && !rst;
-    add_index <= align_step[1:0];
-    add_first <= hold_bj == 3'd0;
-    add_last  <= hold_bj == 3'd7;
-    add_slot  <= hold_slot;
-    aligned   <= hold_live ? 49'($signed({hold[align_step[1:0]], 6'd0})) >>> hold_shift : 49'sd0;
-  end
-
-  assign acc_sum = add_first ? aligned : acc[add_index] + aligned;
-
-  // the real part of a weight is the sum of the cycle before its imaginary part
-  logic signed [48:0] previous_sum;
+  logic               add_valid;
+  logic [1:0]         add_part;
 
   always_ff @(posedge clk) begin
-    if (add_valid) acc[add_index] <= acc_sum;
-    previous_sum <= acc_sum;
+    shown      <= term_show[0] | term_show[1] | term_show[2] | term_show[3] | quant_in;
+    showing    <= {show_step, term_last} & {4{!rst}};
+    align_step <= showing & {4{!rst}};
+    add_step   <= align_step & {4{!rst}};
+    if (frame_mode || align_live)
+      aligned <= 49'($signed({shown, 6'd0})) >>> (frame_mode ? quant_shift_q : align_term_shift);
+    else
+      aligned <= '0;
   end
 
-  // accumulator store, one entry of re and im per weight, address 8i + l
-  (* no_rw_check *) logic [97:0] acc_store [256];
+  assign add_valid = add_step != '0;
+  assign add_part = {add_step[3] | add_step[2], add_step[3] | add_step[1]};
+  assign acc_sum = aligned + ring[3];
+
+  // The ring holds the four sums of a row and layer pair and turns every cycle without an
+  // enable. This holds because the products never pause in COMPUTE, so the parts follow one per
+  // cycle and each sum comes round to the adder exactly when its next part arrives.
+  always_ff @(posedge clk) begin
+    ring[0] <= acc_sum;
+    ring[1] <= ring[0];
+    ring[2] <= ring[1];
+    if (frame_mode) ring[3] <= 49'sd1;
+    else if (align_step != '0 && align_first) ring[3] <= '0;
+    else ring[3] <= ring[2];
+  end
+
+  // accumulator store, re and im apart, address {bi, r, lp, lane, part}
+  (* no_rw_check *) logic [48:0] acc_store [512];
   logic        store_write;
-  logic [7:0]  store_addr;
-  logic [97:0] store_data;
-  logic [7:0]  read_addr;
-  logic [97:0] read_q;
+  logic [8:0]  store_addr;
+  logic [48:0] store_data;
+  logic [8:0]  read_addr;
+  logic [48:0] read_q;
 
   always_ff @(posedge clk) begin
-    store_write <= add_valid && add_last && add_index[0] && !rst;
-    store_addr  <= add_slot | {7'd0, add_index[1]};
-    store_data  <= {acc_sum, previous_sum};
+    store_write <= add_valid && add_final && !frame_mode && !rst;
+    store_addr  <= {add_slot, add_part};
+    store_data  <= acc_sum;
     if (store_write) acc_store[store_addr] <= store_data;
   end
 
   always_ff @(posedge clk)
     read_q <= acc_store[read_addr];
 
-  // row-block width, from the magnitude bits of all its values ORed together, then the
-  // normalize shift and exponent of each row block
+  // Row-block width w, from the magnitude bits of all its values ORed together. With the top
+  // byte g and bit b of those bits, w is 8g + b + 1 and the row exponent less 15 is
+  // row_max - {4 - g, ~b}. A block without magnitude bits (only zeros and minus ones) takes
+  // g = -1 and b = 7, so w = 0.
+  logic [47:0]       bits_run;
+  logic              run_end, lengths_valid, block_end;
+  logic [2:0]        run_bi, lengths_bi, block_end_bi;
+  logic [5:0]        byte_live;
+  logic [2:0]        byte_top [6];
+  logic signed [3:0] top_byte;
+  logic [2:0]        top_bit;
+  logic [5:0]        width;
+  logic signed [6:0] width_base;
+  // width and row exponent f less the 15 of the quantizer
+  logic [15:0]       row_info [8];
+  logic [2:0]        info_pick;
+  logic [15:0]       info_picked;
 
-  function automatic logic [5:0] byte_length(input logic [7:0] value, input int g);
-    logic [5:0] length;
+  always_comb begin
+    top_byte = -4'sd1;
+    top_bit = 3'd7;
+    for (int g = 0; g < 6; g++)
+      if (byte_live[g]) begin
+        top_byte = 4'(g);
+        top_bit = byte_top[g];
+      end
+  end
+
+  assign width = top_byte[3] ? 6'd0 : {top_bit == 3'd7 ? increment(top_byte[2:0]) : top_byte[2:0], increment(top_bit)};
+  assign width_base = {4'sd4 - top_byte, ~top_bit};
+
+  always_ff @(posedge clk) begin
+    // the run is cleared behind the row block's last value, long before the next block starts
+    if (store_write) bits_run <= bits_run | (store_data[47:0] ^ {48{store_data[48]}});
+    run_end <= store_write && store_addr[5:0] == 6'd63 && !rst;
+    run_bi  <= store_addr[8:6];
+    if (run_end || state == IDLE || rst) bits_run <= '0;
+
+    lengths_valid <= run_end && !rst;
+    lengths_bi    <= run_bi;
+    for (int g = 0; g < 6; g++) begin
+      byte_live[g] <= bits_run[8 * g +: 8] != '0;
+      for (int b = 0; b < 8; b++)
+        if (bits_run[8 * g + b]) byte_top[g] <= 3'(b);
+    end
+
+    block_end    <= lengths_valid && !rst;
+    block_end_bi <= lengths_bi;
+    if (lengths_valid) row_info[lengths_bi] <= {width, 10'(row_max[lengths_bi]) - 10'(width_base)};
+  end
+
+  // Normalize to 24 bits by taking bits w to w - 24 and rounding at the lowest. The shift of
+  // {value, 24 zeros} right by w takes its large steps first, so that each step keeps only the
+  // bits that the later ones can reach.
+  function automatic logic signed [24:0] window(input logic signed [48:0] value, input logic [5:0] shift);
+    logic [87:0] shifted;
+    logic [55:0] by_32;
+    logic [39:0] by_16;
+    logic [31:0] by_8;
+    logic [27:0] by_4;
+    logic [25:0] by_2;
+    shifted = {{15{value[48]}}, value, 24'd0};
+    by_32 = shift[5] ? shifted[87:32] : shifted[55:0];
+    by_16 = shift[4] ? by_32[55:16] : by_32[39:0];
+    by_8 = shift[3] ? by_16[39:8] : by_16[31:0];
+    by_4 = shift[2] ? by_8[31:4] : by_8[27:0];
+    by_2 = shift[1] ? by_4[27:2] : by_4[25:0];
+    return shift[0] ? by_2[25:1] : by_2[24:0];
+  endfunction
+
+  function automatic logic signed [23:0] round_row(input logic signed [24:0] top);
+    if (top == 25'sh0ff_ffff) return 24'sh7f_ffff;
+    return top[24:1] + 24'(top[0]);
+  endfunction
+
+  function automatic logic [4:0] length24(input logic signed [23:0] value);
+    logic [22:0] magnitude_bits;
+    logic [4:0]  length;
+    magnitude_bits = value[22:0] ^ {23{value[23]}};
     length = '0;
-    for (int b = 0; b < 8; b++)
-      if (value[b]) length = 6'(8 * g + b + 1);
+    for (int b = 0; b < 23; b++)
+      if (magnitude_bits[b]) length = 5'(b + 1);
     return length;
   endfunction
 
-  function automatic logic [47:0] magnitude(input logic signed [48:0] value);
-    return value[47:0] ^ {48{value[48]}};
-  endfunction
-
-  logic [5:0]        row_shift [8];
-  logic              row_nonzero [8];
-  logic signed [9:0] row_f [8];
-  logic              block_end;
-  logic [2:0]        block_end_bi;
-
-  logic        bits_valid, bits_last;
-  logic [2:0]  bits_bi;
-  logic [47:0] bits, bits_run;
-  logic        nonzero_entry, nonzero_run;
-  logic        run_end;
-  logic [2:0]  run_bi;
-  logic        lengths_valid, lengths_nonzero;
-  logic [2:0]  lengths_bi;
-  logic [5:0]  lengths [6];
-  logic [5:0]  width;
-
-  always_comb begin
-    width = '0;
-    for (int g = 0; g < 6; g++)
-      if (lengths[g] != '0) width = lengths[g];
-  end
-
-  always_ff @(posedge clk) begin
-    bits_valid    <= store_write && !rst;
-    bits_last     <= store_addr[4:0] == 5'd31;
-    bits_bi       <= store_addr[7:5];
-    bits          <= magnitude(store_data[48:0]) | magnitude(store_data[97:49]);
-    nonzero_entry <= store_data != '0;
-
-    // the run is cleared behind the row block's last value, long before the next block starts
-    run_end <= bits_valid && bits_last && !rst;
-    run_bi  <= bits_bi;
-    if (bits_valid) begin
-      bits_run <= bits_run | bits;
-      nonzero_run <= nonzero_run || nonzero_entry;
-    end
-    if (run_end || state == IDLE || rst) begin
-      bits_run <= '0;
-      nonzero_run <= 1'b0;
-    end
-
-    lengths_valid   <= run_end && !rst;
-    lengths_bi      <= run_bi;
-    lengths_nonzero <= nonzero_run;
-    for (int g = 0; g < 6; g++)
-      lengths[g] <= byte_length(bits_run[8 * g +: 8], g);
-
-    block_end <= lengths_valid && !rst;
-    block_end_bi <= lengths_bi;
-    if (lengths_valid) begin
-      row_shift[lengths_bi] <= 6'd48 - width;
-      row_nonzero[lengths_bi] <= lengths_nonzero;
-      row_f[lengths_bi] <= 10'(row_max[lengths_bi]) - 10'sd25 + 10'(width);
-    end
-  end
-
-  // Normalize to 24 bits by left-aligning to bit 48 and rounding at bit 25. The bits below 24
-  // cannot reach the result, so only bits 48 to 24 are kept.
-  function automatic logic signed [23:0] round_row(input logic signed [24:0] top);
-    logic signed [24:0] rounded;
-    rounded = 25'((26'(top) + 26'sd1) >>> 1);
-    if (rounded > 25'sh7f_ffff) return 24'sh7f_ffff;
-    return rounded[23:0];
-  endfunction
-
-  // statistics pass of each row block, one part per cycle, which also keeps the row-block
-  // mantissas for the frame
-  logic       pass_active;
-  logic [2:0] pass_bi;
+  // Row pass, one part per cycle, which keeps the row-block mantissas for the frame. In a
+  // frame the same shifter and rounding take the real parts of the weights.
+  logic       pass_active, pass_pending;
+  logic [2:0] pass_bi, pass_pending_bi;
   logic [5:0] pass_step;
-  logic [2:0] pass_pending_bi;
-  logic       pass_pending;
 
-  logic [8:0] frame_word;
-  logic       frame_issue;
+  assign read_addr = {pass_bi, pass_step};
 
-  logic [7:0] weight_index;
-
-  assign weight_index = 8'(frame_word - 9'd5);
-  assign read_addr = {pass_bi, pass_step[5:1]};
-
-  // layer statistics
-  logic [7:0]        layer_live, layer_high, layer_low;
-  logic signed [7:0] layer_exp [8];
-
-  logic        r1_valid, r1_im;
-  logic [2:0]  r1_bi;
-  logic [4:0]  r1_entry;
-  logic        d_valid, d_im;
-  logic [2:0]  d_bi;
-  logic [4:0]  d_entry;
-  logic [97:0] d_data;
-  logic        r2_valid, r2_im;
-  logic [2:0]  r2_bi;
-  logic [4:0]  r2_entry;
+  logic               r1_valid, d_valid, r2_valid, r3_valid;
+  logic [2:0]         r1_bi, d_bi, r2_bi, r3_bi;
+  logic [5:0]         r1_step, d_step, r2_step, r3_step;
+  logic signed [48:0] d_data;
+  logic [5:0]         d_shift;
+  logic signed [9:0]  d_base, r2_base, r3_base;
   logic signed [24:0] r2_value;
-  logic        r3_valid, r3_im;
-  logic [2:0]  r3_bi;
-  logic [4:0]  r3_entry;
   logic signed [23:0] r3_value, r3_re;
+  logic [4:0]         r3_length, re_length;
+  logic               re_live;
+
+  // row-block mantissas and their lengths, address {bi, r, l}
+  (* no_rw_check *) logic [57:0] weight_store [256];
+  logic [57:0] weight_q;
+  logic [7:0]  weight_addr;
+
+  // quantizer distance, ready with weight_q
+  logic signed [9:0]  quant_distance;
+  logic [5:0]         quant_rs;
+
+  // the real part is shifted by d + 8, the step 63 taking every d from 56 on
+  assign quant_rs = quant_distance[9:6] != '0 || quant_distance[5:3] == 3'd7 ? 6'd63
+                    : {increment(quant_distance[5:3]), quant_distance[2:0]};
 
   always_ff @(posedge clk) begin
     r1_valid <= pass_active && !rst;
-    r1_im    <= pass_step[0];
     r1_bi    <= pass_bi;
-    r1_entry <= pass_step[5:1];
+    r1_step  <= pass_step;
 
     // the block RAM output is registered once before the shift
     d_valid <= r1_valid && !rst;
-    d_im    <= r1_im;
     d_bi    <= r1_bi;
-    d_entry <= r1_entry;
-    d_data  <= read_q;
+    d_step  <= r1_step;
+    d_data  <= frame_mode ? 49'($signed(weight_q[23:0])) : read_q;
+    d_shift <= frame_mode ? quant_rs : info_picked[15:10];
+    d_base  <= info_picked[9:0];
 
     r2_valid <= d_valid && !rst;
-    r2_im    <= d_im;
     r2_bi    <= d_bi;
-    r2_entry <= d_entry;
-    r2_value <= 25'(($signed(d_im ? d_data[97:49] : d_data[48:0]) <<< row_shift[d_bi]) >>> 24);
+    r2_step  <= d_step;
+    r2_base  <= d_base;
+    r2_value <= window(d_data, d_shift);
 
     r3_valid <= r2_valid && !rst;
-    r3_im    <= r2_im;
     r3_bi    <= r2_bi;
-    r3_entry <= r2_entry;
-    r3_value <= row_nonzero[r2_bi] ? round_row(r2_value) : '0;
-    if (r3_valid && !r3_im) r3_re <= r3_value;
+    r3_step  <= r2_step;
+    r3_base  <= r2_base;
+    r3_value <= round_row(r2_value);
   end
 
-  // row-block mantissas, address 8i + l
-  (* no_rw_check *) logic [47:0] weight_store [256];
-  logic [47:0] weight_q;
-  logic [7:0]  weight_addr;
+  assign r3_length = length24(r3_value);
 
-  assign weight_addr = {weight_index[4:0], weight_index[7:5]};
-
-  always_ff @(posedge clk)
-    if (r3_valid && r3_im) weight_store[{r3_bi, r3_entry}] <= {r3_value, r3_re};
+  always_ff @(posedge clk) begin
+    if (r3_valid && !r3_step[0]) begin
+      r3_re     <= r3_value;
+      re_length <= r3_length;
+      re_live   <= r3_value != '0;
+    end
+    if (r3_valid && r3_step[0])
+      weight_store[{r3_bi, r3_step[5:1]}] <= {r3_length, re_length, r3_value, r3_re};
+  end
 
   always_ff @(posedge clk)
     weight_q <= weight_store[weight_addr];
 
-  function automatic logic [5:0] weight_length(input logic [22:0] value);
-    logic [5:0] length;
-    length = '0;
-    for (int b = 0; b < 23; b++)
-      if (value[b]) length = 6'(b + 1);
-    return length;
-  endfunction
+  // Layer statistics. The weights of a row block come in layer order and the frame is written
+  // layer by layer, so the layers rotate by one after each weight of a row pass and after every
+  // 32 weights of a frame, and the current layer is always at place 0. A row pass has 32
+  // weights, so the layers are in order again at its end.
+  logic [7:0]        layer_live, layer_high, layer_low;
+  logic signed [7:0] layer_exp [8];
+  logic              layer_turn;
+  logic signed [9:0] base_q;
 
   logic              r4_valid, r4_live;
-  logic [2:0]        r4_layer, r4_bi;
-  logic [5:0]        r4_width;
-  logic signed [9:0] r4_top;
+  logic [4:0]        r4_width;
+  logic signed [9:0] r4_candidate;
 
-  assign r4_top = row_f[r4_bi] + $signed({4'd0, r4_width});
+  assign info_picked = row_info[info_pick];
+  assign r4_candidate = base_q + $signed({5'd0, r4_width});
 
   always_ff @(posedge clk) begin
-    r4_valid <= r3_valid && r3_im && !rst;
-    r4_live  <= r3_re != '0 || r3_value != '0;
-    r4_layer <= r3_entry[2:0];
-    r4_bi    <= r3_bi;
-    r4_width <= weight_length((r3_re[22:0] ^ {23{r3_re[23]}}) | (r3_value[22:0] ^ {23{r3_value[23]}}));
+    base_q   <= r3_base;
+    r4_valid <= r3_valid && r3_step[0] && !rst;
+    r4_live  <= re_live || r3_value != '0;
+    r4_width <= above(10'(r3_length), 10'(re_length)) ? r3_length : re_length;
   end
 
   // Each weight's exponent is limited before the maximum is taken, which gives the same layer
   // exponent since the limit is monotonic. A layer overflows when any weight is above the range
   // or every weight below it.
-  logic              r5_valid, r5_high, r5_low;
-  logic [2:0]        r5_layer;
-  logic signed [7:0] r5_exp, r5_current;
-  logic signed [9:0] r4_candidate;
+  logic              r5_valid, r5_live, r5_high, r5_low;
+  logic signed [7:0] r5_exp;
 
-  assign r4_candidate = r4_top - 10'sd15;
+  assign layer_turn = r5_valid || (frame_issue && !frame_word[8] && frame_word[4:0] == 5'd31);
 
   always_ff @(posedge clk) begin
-    r5_valid <= r4_valid && r4_live && !rst;
-    r5_layer <= r4_layer;
-    // a layer is updated at most every 16 cycles, so its maximum can be read a cycle early
-    r5_current <= layer_exp[r4_layer];
-    r5_high  <= r4_candidate > 10'sd127;
-    r5_low   <= r4_candidate < -10'sd127;
-    r5_exp   <= r4_candidate > 10'sd127 ? 8'sd127 : r4_candidate < -10'sd127 ? -8'sd127 : r4_candidate[7:0];
+    r5_valid <= r4_valid && !rst;
+    r5_live  <= r4_live;
+    r5_high  <= above_signed(r4_candidate, 10'sd127);
+    r5_low   <= above_signed(-10'sd127, r4_candidate);
+    r5_exp   <= above_signed(r4_candidate, 10'sd127) ? 8'sd127
+              : above_signed(-10'sd127, r4_candidate) ? -8'sd127 : r4_candidate[7:0];
   end
 
   always_ff @(posedge clk) begin
-    if (r5_valid) begin
-      layer_live[r5_layer] <= 1'b1;
-      if (r5_exp > r5_current) layer_exp[r5_layer] <= r5_exp;
-      if (r5_high) layer_high[r5_layer] <= 1'b1;
-      if (!r5_low) layer_low[r5_layer] <= 1'b0;
+    if (layer_turn) begin
+      for (int l = 0; l < 7; l++) layer_exp[l] <= layer_exp[l + 1];
+      layer_live <= {layer_live[0] || r5_live, layer_live[7:1]};
+      layer_high <= {layer_high[0] || (r5_live && r5_high), layer_high[7:1]};
+      layer_low  <= {layer_low[0] && !(r5_live && !r5_low), layer_low[7:1]};
+      layer_exp[7] <= r5_live && above_signed(10'(r5_exp), 10'(layer_exp[0])) ? r5_exp : layer_exp[0];
     end
     if (state == IDLE) begin
       layer_live <= '0;
@@ -507,116 +539,89 @@ module wprod #(
   end
 
   // layer overflow, gathered in LAYERS
-  logic              overflow;
+  logic overflow;
 
-  // quantizer
-  logic signed [23:0] q_re, q_im;
-  logic signed [9:0]  q_shift;
-  logic [31:0]        q_word;
-  logic signed [15:0] weight_re, weight_im;
+  // Frame steps: 507 to 511 the header, 0 to 255 the weights, 258 the CRC after two idle steps
+  // that let the CRC take in the last weight.
+  logic [7:0] weight_index;
 
-  // The weight is round_shift(wm, s) limited to 16 bits. Only the 17 bits below the result's top
-  // are shifted, one of them for the rounding, and a weight whose higher bits are live saturates.
-  typedef struct packed {
-    logic               zero;
-    logic               limit;
-    logic               negative;
-    logic signed [16:0] window;
-  } scaled_t;
+  assign frame_issue = frame_mode && frame_word != 9'd259;
+  assign weight_index = frame_word[7:0];
+  assign weight_addr = {weight_index[4:0], weight_index[7:5]};
+  assign info_pick = frame_mode ? weight_index[4:2] : r1_bi;
 
-  scaled_t scaled_re, scaled_im;
+  // Quantizer: the weight is round_shift(wm, s) limited to 16 bits, with d = s + 15 and the
+  // window of 17 bits that holds the result and its rounding bit. The real part takes the row
+  // pass's shifter as {wm, 24 zeros} >> (d + 8) and the imaginary part the alignment shifter as
+  // wm << 16 >> d. A part whose length exceeds d saturates.
+  logic [6:0]        word_valid;
+  logic [8:0]        word_index [1:6];
+  logic [5:3]        limit_re, limit_im, zero_re, zero_im;
+  logic [5:2]        negative_re, negative_im;
+  logic [4:0]        length_re, length_im;
+  logic signed [9:0] distance_q;
+  logic [16:0]       round_re, round_im;
+  logic [15:0]       weight_re, weight_im;
+  logic              is_weight;
 
-  function automatic logic [4:0] length24(input logic signed [23:0] value);
-    logic [22:0] magnitude_bits;
-    logic [4:0] length;
-    magnitude_bits = value[22:0] ^ {23{value[23]}};
-    length = '0;
-    for (int b = 0; b < 23; b++)
-      if (magnitude_bits[b]) length = 5'(b + 1);
-    return length;
+  // a rounded 2**15 saturates as well
+  function automatic logic [15:0] saturate(input logic [16:0] rounded, input logic limit, input logic negative);
+    logic high, low;
+    high = !rounded[16] && rounded[15];
+    low = limit && negative;
+    return limit || high ? {low, {15{!low}}} : rounded[15:0];
   endfunction
 
-  function automatic scaled_t scale(input logic signed [23:0] value, input logic signed [9:0] shift);
-    scaled_t scaled;
-    logic [9:0] distance;
-    distance = 10'(shift + 10'sd15);
-    scaled.negative = value[23];
-    scaled.window = 17'($signed({value, 16'd0}) >>> distance[5:0]);
-    scaled.zero = shift > 10'sd24 || value == '0;
-    scaled.limit = shift < -10'sd15 || 10'(length24(value)) > distance;
-    return scaled;
+  function automatic logic over(input logic [4:0] length, input logic signed [9:0] distance);
+    return distance[9] || above(10'(length), distance);
   endfunction
 
-  function automatic logic signed [15:0] saturate(input scaled_t scaled);
-    logic signed [16:0] rounded;
-    rounded = 17'((18'(scaled.window) + 18'sd1) >>> 1);
-    if (scaled.zero) return '0;
-    if (scaled.limit) return scaled.negative ? -16'sh8000 : 16'sh7fff;
-    if (rounded > 17'sd32767) return 16'sh7fff;
-    return rounded[15:0];
-  endfunction
-
-  logic [31:0] header [5];
-
-  assign header[0] = {8'h02, CARRIER, flags | (overflow ? 16'h0002 : 16'h0000)};
-  assign header[1] = seq;
-  assign header[2] = {layer_exp[3], layer_exp[2], layer_exp[1], layer_exp[0]};
-  assign header[3] = {layer_exp[7], layer_exp[6], layer_exp[5], layer_exp[4]};
-  assign header[4] = regularization;
-
-  // frame read: address, block RAM, three registers, then the quantizer
-  logic [2:0]        w1_bi, w1_layer, w2_bi, w2_layer, w3_bi, w3_layer, w4_bi, w4_layer;
-  logic [47:0]       w2_data, w3_data, w4_data;
-
   always_ff @(posedge clk) begin
-    w1_bi    <= weight_addr[7:5];
-    w1_layer <= weight_addr[2:0];
-    w2_bi    <= w1_bi;
-    w2_layer <= w1_layer;
-    w2_data  <= weight_q;
-    w3_bi    <= w2_bi;
-    w3_layer <= w2_layer;
-    w3_data  <= w2_data;
-    w4_bi    <= w3_bi;
-    w4_layer <= w3_layer;
-    w4_data  <= w3_data;
+    word_valid[0] <= frame_issue && frame_word != 9'd256 && frame_word != 9'd257 && !rst;
+    word_index[1] <= frame_word;
+    for (int s = 1; s < 7; s++) word_valid[s] <= word_valid[s - 1] && !rst;
+    for (int s = 2; s <= 6; s++) word_index[s] <= word_index[s - 1];
+
+    quant_distance <= 10'(layer_exp[0]) - $signed(info_picked[9:0]);
+
+    // weight_q and quant_distance are ready here
+    quant_shift   <= quant_distance[9] ? 6'd0 : above(quant_distance, 10'd45) ? 6'd45 : quant_distance[5:0];
+    quant_shift_q <= quant_shift;
+    if (frame_mode && word_valid[0]) quant_in <= 39'($signed(weight_q[47:24])) <<< 10;
+    else quant_in <= '0;
+    // the lengths are registered first, because the block RAM output is late
+    length_re      <= weight_q[52:48];
+    length_im      <= weight_q[57:53];
+    distance_q     <= quant_distance;
+    negative_re[2] <= weight_q[23];
+    negative_im[2] <= weight_q[47];
+    limit_re[3]    <= over(length_re, distance_q);
+    limit_im[3]    <= over(length_im, distance_q);
+    zero_re[3]     <= length_re == '0 && !negative_re[2];
+    zero_im[3]     <= length_im == '0 && !negative_im[2];
+    limit_re[5:4]    <= limit_re[4:3];
+    limit_im[5:4]    <= limit_im[4:3];
+    zero_re[5:4]     <= zero_re[4:3];
+    zero_im[5:4]     <= zero_im[4:3];
+    negative_re[5:3] <= negative_re[4:2];
+    negative_im[5:3] <= negative_im[4:2];
+
+    round_re <= r3_value[16:0];
+    round_im <= acc_sum[17:1];
+
+    if (is_weight && !zero_re[5]) weight_re <= saturate(round_re, limit_re[5], negative_re[5]);
+    else weight_re <= '0;
+    if (is_weight && !zero_im[5]) weight_im <= saturate(round_im, limit_im[5], negative_im[5]);
+    else weight_im <= '0;
   end
 
-  always_ff @(posedge clk) begin
-    q_re      <= w4_data[23:0];
-    q_im      <= w4_data[47:24];
-    q_shift   <= 10'(layer_exp[w4_layer]) - row_f[w4_bi];
-    scaled_re <= scale(q_re, q_shift);
-    scaled_im <= scale(q_im, q_shift);
-    weight_re <= saturate(scaled_re);
-    weight_im <= saturate(scaled_im);
-  end
+  assign is_weight = word_valid[4] && !word_index[5][8];
 
-  // the header takes the path of the weights so that words stay in order
-  logic [6:0]       f_valid, f_header;
-  logic [6:0][31:0] f_word;
-
-  always_ff @(posedge clk) begin
-    f_valid[0]  <= frame_issue && !rst;
-    f_header[0] <= frame_word < 9'd5;
-    f_word[0]   <= header[frame_word < 9'd5 ? frame_word[2:0] : 3'd0];
-    for (int s = 1; s < 7; s++) begin
-      f_valid[s]  <= f_valid[s - 1] && !rst;
-      f_header[s] <= f_header[s - 1];
-      f_word[s]   <= f_word[s - 1];
-    end
-  end
-
-  assign q_word = f_header[6] ? f_word[6] : {weight_im, weight_re};
-
-  // output queue with credit for the words in flight, and a register at its head
-  logic [31:0] fifo [FIFO_DEPTH];
-  logic [4:0]  fifo_count, fifo_credit;
-  logic [3:0]  fifo_head, fifo_tail;
-  logic [8:0]  sent;
+  // header and CRC words, each zero outside its own cycle
+  logic [31:0] show_h0, show_seq, show_h2, show_h3, show_reg, show_crc;
+  logic [31:0] frame_data;
+  logic        frame_data_valid, frame_data_crc;
   logic [31:0] crc;
-  logic [31:0] out_word;
-  logic        out_valid, out_taken, fifo_pop;
 
   function automatic logic [31:0] crc_next(input logic [31:0] value, input logic [31:0] data);
     logic [31:0] c;
@@ -626,46 +631,61 @@ module wprod #(
     return c;
   endfunction
 
-  assign frame_issue = state == FRAME && frame_word < 9'd261 && fifo_credit != '0;
-  assign txf_valid = state == FRAME && (out_valid || sent == 9'd261);
-  assign txf_last = sent == 9'd261;
-  assign txf_data = txf_last ? ~crc : out_word;
+  always_ff @(posedge clk) begin
+    show_h0  <= word_valid[4] && word_index[5] == 9'd507 ? {8'h02, CARRIER, flags | (overflow ? 16'h0002 : 16'h0000)} : '0;
+    show_seq <= word_valid[4] && word_index[5] == 9'd508 ? seq : '0;
+    show_h2  <= word_valid[4] && word_index[5] == 9'd509 ? {layer_exp[3], layer_exp[2], layer_exp[1], layer_exp[0]} : '0;
+    show_h3  <= word_valid[4] && word_index[5] == 9'd510 ? {layer_exp[7], layer_exp[6], layer_exp[5], layer_exp[4]} : '0;
+    show_reg <= word_valid[4] && word_index[5] == 9'd511 ? regularization : '0;
+    show_crc <= word_valid[4] && word_index[5] == 9'd258 ? ~crc : '0;
+
+    frame_data       <= show_h0 | show_seq | show_h2 | show_h3 | show_reg | show_crc | {weight_im, weight_re};
+    frame_data_valid <= word_valid[5] && !rst;
+    frame_data_crc   <= word_index[6] == 9'd258;
+
+    if (frame_data_valid && !frame_data_crc) crc <= crc_next(crc, frame_data);
+    if (state != FRAME || rst) crc <= 32'hFFFF_FFFF;
+  end
+
+  // Output queue: a whole frame fits, so words are written without waiting and leave as the
+  // transmit FIFO takes them.
+  (* ram_style = "block", no_rw_check *) logic [31:0] queue [512];
+  logic [8:0]  queue_head, queue_tail;
+  logic [31:0] out_word;
+  logic        out_valid, out_taken, queue_pop;
+
+  assign txf_valid = frame_mode && out_valid;
+  assign txf_data = out_word;
+  // the last word is the one read from address 261
+  assign txf_last = queue_head == 9'd262;
   assign out_taken = out_valid && txf_ready;
-  assign fifo_pop = fifo_count != '0 && (!out_valid || out_taken);
+  assign queue_pop = queue_head != queue_tail && (!out_valid || out_taken);
 
   always_ff @(posedge clk) begin
-    if (f_valid[6]) begin
-      fifo[fifo_tail] <= q_word;
-      fifo_tail <= fifo_tail + 4'd1;
+    if (frame_data_valid) begin
+      queue[queue_tail] <= frame_data;
+      queue_tail <= queue_tail + 9'd1;
     end
-    if (fifo_pop) begin
-      out_word <= fifo[fifo_head];
-      fifo_head <= fifo_head + 4'd1;
+    if (queue_pop) begin
+      out_word <= queue[queue_head];
+      queue_head <= queue_head + 9'd1;
     end
-    if (fifo_pop) out_valid <= 1'b1;
+    if (queue_pop) out_valid <= 1'b1;
     else if (out_taken) out_valid <= 1'b0;
-    if (out_taken) crc <= crc_next(crc, out_word);
-    if (txf_valid && txf_ready) sent <= sent + 9'd1;
-    fifo_count <= fifo_count + 5'(f_valid[6]) - 5'(fifo_pop);
-    fifo_credit <= fifo_credit - 5'(frame_issue) + 5'(fifo_pop);
     if (frame_issue) frame_word <= frame_word + 9'd1;
 
     if (state != FRAME || rst) begin
-      fifo_head <= '0;
-      fifo_tail <= '0;
-      fifo_count <= '0;
-      fifo_credit <= 5'(FIFO_DEPTH);
+      queue_head <= '0;
+      queue_tail <= '0;
       out_valid <= 1'b0;
-      sent <= '0;
-      crc <= 32'hFFFF_FFFF;
-      frame_word <= '0;
+      frame_word <= 9'd507;
     end
   end
 
   // control
   assign inv_done_ready = state == IDLE;
   // the last copy read is issued at the end of COMPUTE and returns two cycles later
-  assign wp_busy = state == LOAD || state == COMPUTE || (state == FINISH && count < 12'd3);
+  assign wp_busy = state == LOAD || state == COMPUTE || (state == FINISH && count[11:2] == '0 && count[1:0] != 2'd3);
 
   always_ff @(posedge clk) begin
     est_free_valid <= 1'b0;
@@ -694,8 +714,9 @@ module wprod #(
         end
       end
 
+      // the exponents are all read and layers 0 and 1 are ahead of the products
       LOAD: begin
-        if (load_count == 9'd135) state <= COMPUTE;
+        if (load_count == 9'd64) state <= COMPUTE;
       end
 
       COMPUTE: begin
@@ -705,7 +726,7 @@ module wprod #(
 
       FINISH: begin
         count <= count + 12'd1;
-        if (count > 12'd24 && !pass_active && !pass_pending && !r1_valid && !d_valid && !r2_valid && !r3_valid
+        if (count[11:5] != '0 && !pass_active && !pass_pending && !r1_valid && !d_valid && !r2_valid && !r3_valid
             && !r4_valid && !r5_valid)
           state <= LAYERS;
       end

@@ -46,6 +46,7 @@ def main():
     parser.add_argument("--rtl", default=str(ROOT / "rtl/wprod/wprod.sv"), help="design file under test")
     parser.add_argument("--sim", choices=("verilator", "icarus"), default="verilator")
     parser.add_argument("--out", default=str(ROOT / "build/wprod"))
+    parser.add_argument("--timeout", type=int, default=900, help="wall-clock limit of the simulation in seconds")
     args = parser.parse_args()
 
     out = pathlib.Path(args.out)
@@ -74,12 +75,14 @@ def main():
         subprocess.run(["verilator", "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Mdir", str(out / "obj"),
                         "--top-module", "wprod_tb"] + [f"-G{k}={v}" for k, v in values.items()] + sources,
                        check=True, stdout=subprocess.DEVNULL)
-        subprocess.run([str(out / "obj/Vwprod_tb")], check=True, cwd=ROOT, stdout=subprocess.DEVNULL)
+        subprocess.run([str(out / "obj/Vwprod_tb")], check=True, cwd=ROOT, stdout=subprocess.DEVNULL,
+                       timeout=args.timeout)
     else:
         subprocess.run(["iverilog", "-g2012", "-o", str(out / "wprod.vvp"), "-s", "wprod_tb"]
                        + [f"-Pwprod_tb.{k}={v}" for k, v in values.items()] + sources,
                        check=True, stdout=subprocess.DEVNULL, stderr=subprocess.DEVNULL)
-        subprocess.run(["vvp", "-n", str(out / "wprod.vvp")], check=True, cwd=ROOT, stdout=subprocess.DEVNULL)
+        subprocess.run(["vvp", "-n", str(out / "wprod.vvp")], check=True, cwd=ROOT, stdout=subprocess.DEVNULL,
+                       timeout=args.timeout)
 
     frames = {c: [] for c in range(len(cases))}
     frees, cycles, busy = {}, [], []

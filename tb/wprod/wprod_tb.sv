@@ -56,6 +56,14 @@ module wprod_tb;
   assign cp_rd_exp = exp_q[1];
   assign est_rd_data = est_q[1];
 
+  // words taken of the frame being written
+  int taken = 0;
+
+  always_ff @(posedge clk) begin
+    if (rst) taken <= 0;
+    else if (txf_valid && txf_ready) taken <= txf_last ? 0 : taken + 1;
+  end
+
   always_ff @(posedge clk) begin
     txf_ready <= ($urandom % 100) < READY_PERCENT;
     txf_space <= ($urandom % 100) < 90;
@@ -79,7 +87,7 @@ module wprod_tb;
       // this case is cut by a reset in mid-frame and offered again in the first cycle after it
       if (c == RESET_CASE) begin
         offer(c);
-        while (!(txf_valid && txf_ready && dut.sent == 9'd100)) @(negedge clk);
+        while (!(txf_valid && txf_ready && taken == 100)) @(negedge clk);
         rst = 1'b1;
         repeat (3) @(negedge clk);
         $fdisplay(out, "X %0d", c);
