@@ -766,43 +766,73 @@ def op_code(op):
     return (op.kind << 9) | (op.level << 6) | (op.block[0] << 3) | op.block[1]
 
 
+# Fields of a tick word, lowest first, with their widths. A bank read is {valid, local, version},
+# but only bank 0 carries the version, since the RTL reads the tag of no other bus. The pivot,
+# copy-begin and end flags are adjacent and in this order.
+TICK_FIELDS = [
+    ("READ", 8 + 4 * (LANES - 1)),
+    ("PRESTART", LANES),
+    ("COPY", 10),
+    ("PIVOT", 1),
+    ("COPY_BEGIN", 1),
+    ("END", 1),
+    ("COPY_INDEX", 12),
+    ("CAPTURE", 3 * LANES),
+    ("GROUP", 2 * GROUPS),
+]
+
+
+def tick_fields():
+    place, position = {}, 0
+    for name, width in TICK_FIELDS:
+        place[name] = position
+        position += width
+    return place, position
+
+
+FIELD, TICK_BITS = tick_fields()
+
+
+def read_field(bank):
+    """Position and width of a bank's read field."""
+    return (FIELD["READ"], 8) if bank == 0 else (FIELD["READ"] + 8 + 4 * (bank - 1), 4)
+
+
 def tick_word(schedule, tick, lane_starts, writebacks, groups):
     word = 0
     for bank in range(LANES):
         entry = schedule.reads.get((bank, tick))
         if entry is not None:
             block, version = entry
-            field_value = (1 << 7) | (LOCAL[block] << 4) | version
-            word |= field_value << (8 * bank)
+            position, width = read_field(bank)
+            field_value = (((1 << 3) | LOCAL[block]) << 4) | version
+            word |= (field_value >> (8 - width)) << position
     for lane in range(LANES):
         if tick + FIRST_START in lane_starts[lane]:
-            word |= 1 << (72 + lane)
+            word |= 1 << (FIELD["PRESTART"] + lane)
     ports = schedule.copy_ports.get(tick, [None, None])
     for port, bank in enumerate(ports):
         if bank is not None:
-            word |= ((1 << 4) | bank) << (81 + 5 * port)
+            word |= ((1 << 4) | bank) << (FIELD["COPY"] + 5 * port)
             block, _ = schedule.reads.get((bank, tick)) or writebacks[(bank, tick)]
-            word |= COPY_INDEX[block] << (94 + 6 * port)
+            word |= COPY_INDEX[block] << (FIELD["COPY_INDEX"] + 6 * port)
     for lane in range(LANES):
         cross = schedule.captures.get((lane, tick, "cross"))
         if cross is not None:
-            word |= (1 if cross == "X" else 2) << (106 + 3 * lane)
+            word |= (1 if cross == "X" else 2) << (FIELD["CAPTURE"] + 3 * lane)
         if (lane, tick, "own") in schedule.captures:
-            word |= 4 << (106 + 3 * lane)
+            word |= 4 << (FIELD["CAPTURE"] + 3 * lane)
     for group in range(GROUPS):
         banks = groups.get((group, tick))
         if banks:
-            word |= (min(banks) // GROUPS) << (133 + 2 * group)
+            word |= (min(banks) // GROUPS) << (FIELD["GROUP"] + 2 * group)
     if tick in schedule.pivot_ticks:
-        word |= 1 << 91
+        word |= 1 << FIELD["PIVOT"]
     if tick == schedule.copy_begin:
-        word |= 1 << 92
+        word |= 1 << FIELD["COPY_BEGIN"]
     if tick == schedule.end:
-        word |= 1 << 93
+        word |= 1 << FIELD["END"]
     return word
-
-
-TICK_BITS = 139
 
 
 def rom_images(schedule):
@@ -833,6 +863,10 @@ def write_roms(schedule, tick_path, package_path):
         handle.write("package engine_schedule;\n\n")
         handle.write(f"  localparam int TICKS = {len(ticks)};\n")
         handle.write(f"  localparam int TICK_BITS = {TICK_BITS};\n\n")
+        handle.write("  // tick word fields\n")
+        for name, _ in TICK_FIELDS:
+            handle.write(f"  localparam int FIELD_{name} = {FIELD[name]};\n")
+        handle.write("\n")
         handle.write("  // {valid, kind, level, bi, bj} of the index-th op of a lane\n")
         handle.write("  function automatic logic [11:0] lane_op(input int lane, input int index);\n")
         handle.write("    case (lane)\n")

@@ -56,14 +56,15 @@ module engine #(
 
   import engine_pkg::*;
 
-  localparam int FIELD_PRESTART = 72;
-  localparam int FIELD_COPY = 81;
-  localparam int FIELD_PIVOT = 91;
-  localparam int FIELD_COPY_BEGIN = 92;
-  localparam int FIELD_END = 93;
-  localparam int FIELD_COPY_INDEX = 94;
-  localparam int FIELD_CAPTURE = 106;
-  localparam int FIELD_GROUP = 133;
+  localparam int FIELD_READ = engine_schedule::FIELD_READ;
+  localparam int FIELD_PRESTART = engine_schedule::FIELD_PRESTART;
+  localparam int FIELD_COPY = engine_schedule::FIELD_COPY;
+  localparam int FIELD_PIVOT = engine_schedule::FIELD_PIVOT;
+  localparam int FIELD_COPY_BEGIN = engine_schedule::FIELD_COPY_BEGIN;
+  localparam int FIELD_END = engine_schedule::FIELD_END;
+  localparam int FIELD_COPY_INDEX = engine_schedule::FIELD_COPY_INDEX;
+  localparam int FIELD_CAPTURE = engine_schedule::FIELD_CAPTURE;
+  localparam int FIELD_GROUP = engine_schedule::FIELD_GROUP;
 
   // problem control
   typedef enum logic [1:0] {IDLE, PRIME, ACTIVE, DONE} state_t;
@@ -82,7 +83,7 @@ module engine #(
   localparam int TICK_BITS = engine_schedule::TICK_BITS;
 
   logic [TICK_BITS-1:0] ticks [engine_schedule::TICKS];
-  logic [TICK_BITS-1:0] rom_q, word, next_word;
+  logic [TICK_BITS-1:0] rom_q, word;
   logic [8:0]  tick;
   logic [3:0]  phase;
 
@@ -98,12 +99,19 @@ module engine #(
 
   assign pivot_ready = delivered != broadcast;
 
+  // Only phase 15 of a running tick looks ahead, so the three flags of the next word are taken
+  // from the ROM at phase 14, which keeps the slow ROM output off the path into run.
+  logic [2:0] next_flags;
+
+  always_ff @(posedge clk)
+    if (run && phase == 4'd14) next_flags <= rom_q[FIELD_PIVOT +: 3];
+
   always_comb begin
-    logic [TICK_BITS-1:0] upcoming;
-    upcoming = run ? next_word : word;
-    halt_pivot = upcoming[FIELD_PIVOT] && !pivot_ready;
-    halt_copy = upcoming[FIELD_COPY_BEGIN] && wp_busy;
-    halt_end = upcoming[FIELD_END];
+    logic [2:0] upcoming;
+    upcoming = run ? next_flags : word[FIELD_PIVOT +: 3];
+    halt_pivot = upcoming[0] && !pivot_ready;
+    halt_copy = upcoming[1] && wp_busy;
+    halt_end = upcoming[2];
   end
 
   logic edge_next;
@@ -112,12 +120,9 @@ module engine #(
   always_ff @(posedge clk)
     if (rst) begin
       state <= IDLE;
-      run <= 1'b0;
-      init <= 1'b0;
       phase <= '0;
       tick <= '0;
     end else begin
-      init <= 1'b0;
       case (state)
         IDLE:
           if (ld_done_valid) begin
@@ -127,26 +132,21 @@ module engine #(
             inv_done_reg <= ld_done_reg;
             inv_done_est_slot <= ld_done_est_slot;
             flags <= ld_done_flags;
-            init <= 1'b1;
           end
         PRIME: begin
           state <= ACTIVE;
           word <= rom_q;
-          next_word <= rom_q;
           phase <= '0;
           tick <= '0;
         end
         ACTIVE: begin
           if (run) begin
             phase <= phase + 4'd1;
-            if (phase == 4'd14) next_word <= rom_q;
             if (phase == 4'd15) begin
               tick <= tick + 9'd1;
-              word <= next_word;
+              word <= rom_q;
             end
           end
-          if (!edge_next) run <= 1'b1;
-          else run <= !(halt_pivot || halt_copy || halt_end);
           if (!run && halt_end) begin
             state <= DONE;
             flags <= flags | {14'd0, overflow, clamp};
@@ -158,6 +158,46 @@ module engine #(
           state <= IDLE;
       endcase
     end
+
+  // run, init and their copies
+  // Every lane and bank takes the freeze from its own register, each holding the same value as
+  // run in every cycle, so that no single net carries the clock enable of the whole engine. The
+  // copies are kept apart from synthesis, which would merge them back into one register.
+  logic       run_next, init_next;
+  logic [8:0] run_lane, run_bank, init_lane;
+  logic       run_copy;
+
+  assign init_next = !rst && state == IDLE && ld_done_valid;
+
+  always_comb
+    if (rst) run_next = 1'b0;
+    else if (state == ACTIVE) run_next = !edge_next || !(halt_pivot || halt_copy || halt_end);
+    else run_next = run;
+
+  always_ff @(posedge clk) begin
+    init <= init_next;
+    run <= run_next;
+  end
+
+  for (genvar m = 0; m < 9; m++) begin : g_copy
+    logic run_lane_q, run_bank_q, init_lane_q;
+
+    (* keep *) always_ff @(posedge clk) run_lane_q <= run_next;
+    (* keep *) always_ff @(posedge clk) run_bank_q <= run_next;
+    (* keep *) always_ff @(posedge clk) init_lane_q <= init_next;
+
+    assign run_lane[m] = run_lane_q;
+    assign run_bank[m] = run_bank_q;
+    assign init_lane[m] = init_lane_q;
+  end
+
+  (* keep *) always_ff @(posedge clk) run_copy <= run_next;
+
+`ifndef SYNTHESIS
+  always @(posedge clk)
+    if (run_lane != {9{run}} || run_bank != {9{run}} || run_copy != run || init_lane != {9{init}})
+      $fatal(1, "engine: a copy of run or init differs from the original");
+`endif
 
   // lanes and banks
   logic [8:0][70:0] bus;
@@ -171,13 +211,19 @@ module engine #(
   logic [5:0]       wb_block [9];
   logic [3:0]       wb_version [9];
   logic [3:0]       ld_bank;
+  logic             ld_open;
 
+  // A bank takes a load word only in a cycle without a write-back of its own, which it checks
+  // itself, so the write enable does not wait for the ready of the whole port.
   assign ld_bank = bank_of(ld_block[5:3], ld_block[2:0]);
-  assign ld_ready = !rst && bank_ld_ready[ld_bank] && !(state != IDLE && ld_slot == slot);
+  assign ld_open = !rst && !(state != IDLE && ld_slot == slot);
+  assign ld_ready = ld_open && bank_ld_ready[ld_bank];
 
+  // Bank 0's read field is {valid, local, version} and the others' {valid, local}, at 4 (m + 1)
+  // above the version. Only the tag on bus 0 is read, so every bank is given bank 0's version.
   for (genvar m = 0; m < 9; m++) begin : g_lane
     engine_lane #(.LANE(m)) u_lane (
-      .clk, .rst, .run, .init,
+      .clk, .rst, .run(run_lane[m]), .init(init_lane[m]),
       .pre_start(phase == 4'd0 && word[FIELD_PRESTART + m]),
       .capture(word[FIELD_CAPTURE + 3 * m +: 3]),
       .own_bus(bus[m][55:0]), .group_bus, .bus_elem, .pivot_bus,
@@ -187,12 +233,13 @@ module engine #(
     );
 
     engine_bank #(.BANK(m)) u_bank (
-      .clk, .rst, .run, .slot, .phase,
-      .read_valid(word[8*m+7]), .read_local(word[8*m+4 +: 3]), .read_version(word[8*m +: 4]),
+      .clk, .rst, .run(run_bank[m]), .slot, .phase,
+      .read_valid(word[FIELD_READ + 4 * m + 7]), .read_local(word[FIELD_READ + 4 * m + 4 +: 3]),
+      .read_version(word[FIELD_READ +: 4]),
       .wb_valid(wb_valid[m]), .wb_elem(wb_elem[m]), .wb_data(wb_data[m]), .wb_exp(wb_exp[m]),
       .wb_block(wb_block[m]), .wb_version(wb_version[m]),
-      .ld_valid(ld_valid && ld_bank == 4'(m) && ld_ready), .ld_ready(bank_ld_ready[m]),
-      .ld_slot, .ld_block, .ld_elem, .ld_data({ld_im, ld_re}), .ld_exp,
+      .ld_valid(ld_valid && ld_bank == 4'(m) && ld_open), .ld_ready(bank_ld_ready[m]),
+      .ld_slot, .ld_local(local_of(ld_block[5:3], ld_block[2:0])), .ld_elem, .ld_data({ld_im, ld_re}), .ld_exp,
       .bus(bus[m])
     );
   end
@@ -229,20 +276,31 @@ module engine #(
       endcase
 
   // inverse copy takes its buses three cycles after the tick starts
-  logic [2:0][9:0]  take_delay;
+  logic [1:0][9:0]  take_delay;
   logic [2:0][9:0]  index_delay;
+  logic [1:0][4:0]  take_select;
 
   always_ff @(posedge clk)
-    if (rst || init) take_delay <= '0;
-    else if (run) take_delay <= {take_delay[1:0], word[FIELD_COPY +: 10]};
+    if (rst || init) begin
+      take_delay <= '0;
+      take_select <= '0;
+    end else if (run) begin
+      take_delay <= {take_delay[0], word[FIELD_COPY +: 10]};
+      for (int i = 0; i < 5; i++) begin
+        take_select[0][i] <= take_delay[1][4] &&
+                             (i == 4 ? take_delay[1][3:0] > 4'd3 : take_delay[1][3:0] == 4'(i));
+        take_select[1][i] <= take_delay[1][9] &&
+                             (i == 0 ? take_delay[1][8:5] < 4'd5 || take_delay[1][8:5] > 4'd8
+                                     : take_delay[1][8:5] == 4'(4 + i));
+      end
+    end
 
   always_ff @(posedge clk)
     if (run) index_delay <= {index_delay[1:0], word[FIELD_COPY_INDEX + 6 +: 5], word[FIELD_COPY_INDEX +: 5]};
 
   engine_copy u_copy (
-    .clk, .run,
-    .take_valid({take_delay[2][9], take_delay[2][4]}),
-    .take_bank({take_delay[2][8:5], take_delay[2][3:0]}),
+    .clk, .run(run_copy),
+    .take_select,
     .take_index({index_delay[2][9:5], index_delay[2][4:0]}),
     .bus, .bus_elem,
     .cp_rd_addr, .cp_rd_data, .cp_rd_block, .cp_rd_exp
@@ -275,14 +333,27 @@ module engine #(
     end
 
   // P' from the leaf into the shared buffer
-  logic [69:0] pivot_buffer [16];
+  // The buffer is a block RAM with the high words in entries 0 to 15 and the low words in 16 to
+  // 31, in the form the broadcast sends them. It is read every cycle at the entry the broadcast
+  // shows next, except while the leaf writes the high words through the same port. The leaf
+  // never delivers while a broadcast runs, because its next pivot depends on the broadcast.
+  (* ram_style = "block", no_rw_check *) logic [35:0] pivot_buffer [32];
   logic [9:0]  pivot_exp;
+  logic [4:0]  pivot_read, pivot_address;
+  logic [35:0] pivot_q;
+
+  assign pivot_address = inv_valid ? {1'b0, inv_index} : pivot_read;
+
+  always_ff @(posedge clk) begin
+    if (inv_valid) begin
+      pivot_buffer[pivot_address] <= {inv_im[34:17], inv_re[34:17]};
+      pivot_buffer[{1'b1, inv_index}] <= {1'b0, inv_im[16:0], 1'b0, inv_re[16:0]};
+    end
+    pivot_q <= pivot_buffer[pivot_address];
+  end
 
   always_ff @(posedge clk)
-    if (inv_valid) begin
-      pivot_buffer[inv_index] <= {inv_im, inv_re};
-      pivot_exp <= inv_exp;
-    end
+    if (inv_valid) pivot_exp <= inv_exp;
 
   always_ff @(posedge clk)
     if (rst || init) begin
@@ -294,8 +365,10 @@ module engine #(
     end
 
   // pivot broadcast, high words first
-  logic       casting;
-  logic [4:0] entry;
+  logic        casting;
+  logic [4:0]  entry;
+
+  assign pivot_read = rst || init ? 5'd0 : run && casting ? entry + 5'd1 : entry;
 
   always_ff @(posedge clk)
     if (rst || init) begin
@@ -304,8 +377,6 @@ module engine #(
       entry <= '0;
       pivot_bus <= '0;
     end else if (run) begin
-      logic [69:0] element;
-      logic [34:0] value_re, value_im;
       if (!casting && phase == 4'd1 && word[FIELD_PIVOT]) begin
         casting <= 1'b1;
         entry <= '0;
@@ -316,12 +387,7 @@ module engine #(
           broadcast <= broadcast + 4'd1;
         end
       end
-      element = pivot_buffer[entry[3:0]];
-      value_re = element[34:0];
-      value_im = element[69:35];
-      pivot_bus <= {casting, broadcast[0], entry, pivot_exp,
-                    entry[4] ? {1'b0, value_im[16:0], 1'b0, value_re[16:0]}
-                             : {value_im[34:17], value_re[34:17]}};
+      pivot_bus <= {casting, broadcast[0], entry, pivot_exp, pivot_q};
     end
 
   // flags and counters

@@ -21,15 +21,13 @@ module engine_bank #(
   input  logic        ld_valid,
   output logic        ld_ready,
   input  logic        ld_slot,
-  input  logic [5:0]  ld_block,
+  input  logic [2:0]  ld_local,
   input  logic [3:0]  ld_elem,
   input  logic [47:0] ld_data,
   input  logic [7:0]  ld_exp,
 
   output logic [70:0] bus
 );
-
-  import engine_pkg::*;
 
   logic lane_write;
   assign lane_write = run && wb_valid;
@@ -47,44 +45,38 @@ module engine_bank #(
     return {bi, bj};
   endfunction
 
-  // store and exponents
+  // Every block the lane writes back lies in this bank, so its row alone gives its position.
+  function automatic logic [2:0] local_at(input logic [2:0] row);
+    return int'(row) + BANK > 8 ? row - 3'd1 : row;
+  endfunction
+
+  // store, each element with its block exponent in the upper bits of the word
   // The schedule checker rules out a read and a write of one element in the same cycle.
-  (* no_rw_check *) logic [47:0] store [512];
-  (* ram_style = "distributed" *) logic [7:0] exps [16];
+  (* no_rw_check *) logic [55:0] store [512];
   logic        write_en;
   logic [8:0]  write_addr;
-  logic [47:0] write_data;
-  logic [3:0]  exp_addr;
-  logic [7:0]  exp_data;
+  logic [55:0] write_data;
 
   always_comb begin
     if (lane_write) begin
       write_en = 1'b1;
-      write_addr = {slot, 1'b0, local_of(wb_block[5:3], wb_block[2:0]), wb_elem};
-      write_data = wb_data;
-      exp_addr = {slot, local_of(wb_block[5:3], wb_block[2:0])};
-      exp_data = wb_exp;
+      write_addr = {slot, 1'b0, local_at(wb_block[5:3]), wb_elem};
+      write_data = {wb_exp, wb_data};
     end else begin
       write_en = ld_valid;
-      write_addr = {ld_slot, 1'b0, local_of(ld_block[5:3], ld_block[2:0]), ld_elem};
-      write_data = ld_data;
-      exp_addr = {ld_slot, local_of(ld_block[5:3], ld_block[2:0])};
-      exp_data = ld_exp;
+      write_addr = {ld_slot, 1'b0, ld_local, ld_elem};
+      write_data = {ld_exp, ld_data};
     end
   end
 
   always_ff @(posedge clk)
-    if (write_en) begin
-      store[write_addr] <= write_data;
-      exps[exp_addr] <= exp_data;
-    end
+    if (write_en) store[write_addr] <= write_data;
 
   // reads, three cycles to the bus
   logic        read_en;
-  logic [47:0] read_q, read_data;
+  logic [55:0] read_q, read_data;
   logic [1:0]  tag_valid;
   logic [13:0] tag [2];
-  logic [7:0]  exp_q [2];
 
   assign read_en = run && read_valid;
 
@@ -94,8 +86,6 @@ module engine_bank #(
       read_data <= read_q;
       tag[0] <= {block_at(read_local), read_version, phase};
       tag[1] <= tag[0];
-      exp_q[0] <= exps[{slot, read_local}];
-      exp_q[1] <= exp_q[0];
     end
 
   always_ff @(posedge clk)
@@ -109,7 +99,7 @@ module engine_bank #(
       if (wb_valid)
         bus <= {1'b1, wb_block, wb_version, wb_elem, wb_exp, wb_data};
       else if (tag_valid[1])
-        bus <= {1'b1, tag[1], exp_q[1], read_data};
+        bus <= {1'b1, tag[1], read_data};
       else
         bus <= '0;
     end

@@ -2,8 +2,7 @@ module engine_copy (
   input  logic             clk,
   input  logic             run,
 
-  input  logic [1:0]       take_valid,
-  input  logic [1:0][3:0]  take_bank,
+  input  logic [1:0][4:0]  take_select,
   input  logic [1:0][4:0]  take_index,
   input  logic [8:0][70:0] bus,
   input  logic [3:0]       bus_elem,
@@ -21,74 +20,63 @@ module engine_copy (
     return top[20:1] + 20'(top[0] && top[20:1] != 20'h7ffff);
   endfunction
 
-  // Half 0 takes its blocks from banks 0 to 4 and half 1 from banks 4 to 8, 32 blocks each, at
-  // the places the schedule's copy_slot gives. Each half keeps its own exponents, so both can be
-  // written in one cycle.
-  logic [39:0] half_0 [512];
-  logic [39:0] half_1 [512];
-  (* ram_style = "distributed" *) logic [7:0] exps_0 [32];
-  (* ram_style = "distributed" *) logic [7:0] exps_1 [32];
-
   // bus capture, then rounding into the copy a cycle later
+  // Half 0 picks from banks 0 to 4 and half 1 from banks 4 to 8, by one-hot selects that are
+  // all low when the half takes nothing.
   logic [1:0]  take_q;
   logic [58:0] word_q [2];
-  logic [70:0] picked [2];
-  logic [4:0]  index [2];
+  logic [50:0] picked [2];
+  logic [50:0] offered [2][5];
 
-  always_comb begin
-    case (take_bank[0])
-      4'd0: picked[0] = bus[0];
-      4'd1: picked[0] = bus[1];
-      4'd2: picked[0] = bus[2];
-      4'd3: picked[0] = bus[3];
-      default: picked[0] = bus[4];
-    endcase
-    case (take_bank[1])
-      4'd5: picked[1] = bus[5];
-      4'd6: picked[1] = bus[6];
-      4'd7: picked[1] = bus[7];
-      4'd8: picked[1] = bus[8];
-      default: picked[1] = bus[4];
-    endcase
-    index[0] = take_index[0];
-    index[1] = take_index[1];
+  for (genvar c = 0; c < 2; c++) begin : g_half
+    for (genvar i = 0; i < 5; i++) begin : g_source
+      assign offered[c][i] = {51{take_select[c][i]}} &
+                             {bus[4 * c + i][70], bus[4 * c + i][55:27], bus[4 * c + i][23:3]};
+    end
+    assign picked[c] = offered[c][0] | offered[c][1] | offered[c][2] | offered[c][3] | offered[c][4];
   end
 
   always_ff @(posedge clk)
     for (int c = 0; c < 2; c++)
       if (run) begin
-        take_q[c] <= take_valid[c] && picked[c][70];
-        word_q[c] <= {index[c], bus_elem, picked[c][55:48], picked[c][47:27], picked[c][23:3]};
+        take_q[c] <= picked[c][50];
+        word_q[c] <= {take_index[c], bus_elem, picked[c][49:0]};
       end else begin
         take_q[c] <= 1'b0;
       end
 
-  // word_q: place in the half, element, exponent, top 21 bits of im and re
-  always_ff @(posedge clk) begin
-    if (take_q[0]) half_0[word_q[0][58:50]] <= {copy_round(word_q[0][41:21]), copy_round(word_q[0][20:0])};
-    if (take_q[1]) half_1[word_q[1][58:50]] <= {copy_round(word_q[1][41:21]), copy_round(word_q[1][20:0])};
-    if (take_q[0] && word_q[0][53:50] == 4'd0) exps_0[word_q[0][58:54]] <= word_q[0][49:42];
-    if (take_q[1] && word_q[1][53:50] == 4'd0) exps_1[word_q[1][58:54]] <= word_q[1][49:42];
-  end
-
-  // read port, two cycles
+  // Both halves share one memory of two ports, half 1 in the upper 512 words, and every word
+  // carries its block exponent as well. The weight product never reads while the last level
+  // writes the copy, so it reads through the same ports, data on the first and the exponent of
+  // element 0 on the second.
+  (* no_rw_check *) logic [47:0] copy [1024];
   logic [5:0]  data_slot, exp_slot;
-  logic [39:0] data_0, data_1;
-  logic        pick, pick_exp;
-  logic [7:0]  exp_0, exp_1;
+  logic [9:0]  address [2];
+  logic [47:0] entry [2];
+  logic [39:0] data_q;
+  logic [7:0]  exp_q;
 
   assign data_slot = copy_slot(cp_rd_addr[9:4]);
   assign exp_slot = copy_slot(cp_rd_block);
+  assign address[0] = take_q[0] ? {1'b0, word_q[0][58:50]} : {data_slot, cp_rd_addr[3:0]};
+  assign address[1] = take_q[1] ? {1'b1, word_q[1][58:50]} : {exp_slot, 4'd0};
+
+  // word_q: place in the half, element, exponent, top 21 bits of im and re
+  for (genvar c = 0; c < 2; c++) begin : g_entry
+    assign entry[c] = {word_q[c][49:42], copy_round(word_q[c][41:21]), copy_round(word_q[c][20:0])};
+  end
 
   always_ff @(posedge clk) begin
-    data_0 <= half_0[{data_slot[4:0], cp_rd_addr[3:0]}];
-    data_1 <= half_1[{data_slot[4:0], cp_rd_addr[3:0]}];
-    pick <= data_slot[5];
-    cp_rd_data <= pick ? data_1 : data_0;
-    exp_0 <= exps_0[exp_slot[4:0]];
-    exp_1 <= exps_1[exp_slot[4:0]];
-    pick_exp <= exp_slot[5];
-    cp_rd_exp <= pick_exp ? exp_1 : exp_0;
+    if (take_q[0]) copy[address[0]] <= entry[0];
+    if (take_q[1]) copy[address[1]] <= entry[1];
+    data_q <= copy[address[0]][39:0];
+    exp_q <= copy[address[1]][47:40];
+  end
+
+  // read port, two cycles
+  always_ff @(posedge clk) begin
+    cp_rd_data <= data_q;
+    cp_rd_exp <= exp_q;
   end
 
 endmodule

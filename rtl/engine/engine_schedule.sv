@@ -2,7 +2,18 @@
 package engine_schedule;
 
   localparam int TICKS = 370;
-  localparam int TICK_BITS = 139;
+  localparam int TICK_BITS = 107;
+
+  // tick word fields
+  localparam int FIELD_READ = 0;
+  localparam int FIELD_PRESTART = 40;
+  localparam int FIELD_COPY = 49;
+  localparam int FIELD_PIVOT = 59;
+  localparam int FIELD_COPY_BEGIN = 60;
+  localparam int FIELD_END = 61;
+  localparam int FIELD_COPY_INDEX = 62;
+  localparam int FIELD_CAPTURE = 74;
+  localparam int FIELD_GROUP = 101;
 
   // {valid, kind, level, bi, bj} of the index-th op of a lane
   function automatic logic [11:0] lane_op(input int lane, input int index);

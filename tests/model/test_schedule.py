@@ -55,6 +55,36 @@ def test_slow_leaf_stalls_but_stays_correct(generated):
     assert slow.cycles == fast.cycles + slow.stall
 
 
+# tick ROM image
+
+def test_tick_word_fits_three_block_ram_columns():
+    position = 0
+    for name, width in sc.TICK_FIELDS:
+        assert sc.FIELD[name] == position
+        position += width
+    assert position == sc.TICK_BITS <= 3 * 36
+    # the RTL reads the pivot, copy-begin and end flags as one three-bit slice
+    assert [sc.FIELD[name] for name in ("PIVOT", "COPY_BEGIN", "END")] == [sc.FIELD["PIVOT"] + i for i in range(3)]
+
+
+def test_tick_words_carry_every_bank_read(generated):
+    ticks, _ = sc.rom_images(generated)
+    assert all(word >> sc.TICK_BITS == 0 for word in ticks)
+    for tick, word in enumerate(ticks):
+        for bank in range(sc.LANES):
+            position, width = sc.read_field(bank)
+            value = (word >> position) & ((1 << width) - 1)
+            valid, local = value >> (width - 1), (value >> (width - 4)) & 7
+            entry = generated.reads.get((bank, tick))
+            if entry is None:
+                assert valid == 0
+                continue
+            block, version = entry
+            assert (valid, local) == (1, sc.LOCAL[block])
+            if bank == 0:
+                assert value & 15 == version
+
+
 # planted hazards
 
 def test_missing_operation_is_reported(generated):
