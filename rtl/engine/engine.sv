@@ -75,7 +75,9 @@ module engine #(
   logic [15:0] flags;
   logic        overflow, clamp;
 
-  assign ld_done_ready = !rst && state == IDLE;
+  logic   stage_empty;
+
+  assign ld_done_ready = !rst && state == IDLE && stage_empty;
   assign inv_done_valid = state == DONE;
   assign inv_done_flags = flags;
 
@@ -125,7 +127,7 @@ module engine #(
     end else begin
       case (state)
         IDLE:
-          if (ld_done_valid) begin
+          if (ld_done_valid && stage_empty) begin
             state <= PRIME;
             slot <= ld_done_slot;
             inv_done_seq <= ld_done_seq;
@@ -167,7 +169,7 @@ module engine #(
   logic [8:0] run_lane, run_bank, init_lane;
   logic       run_copy;
 
-  assign init_next = !rst && state == IDLE && ld_done_valid;
+  assign init_next = !rst && state == IDLE && ld_done_valid && stage_empty;
 
   always_comb
     if (rst) run_next = 1'b0;
@@ -210,14 +212,38 @@ module engine #(
   logic [7:0]       wb_exp [9];
   logic [5:0]       wb_block [9];
   logic [3:0]       wb_version [9];
-  logic [3:0]       ld_bank;
   logic             ld_open;
 
-  // A bank takes a load word only in a cycle without a write-back of its own, which it checks
-  // itself, so the write enable does not wait for the ready of the whole port.
-  assign ld_bank = bank_of(ld_block[5:3], ld_block[2:0]);
-  assign ld_open = !rst && !(state != IDLE && ld_slot == slot);
-  assign ld_ready = ld_open && bank_ld_ready[ld_bank];
+  // load stage
+  // A load word's bank and local index are decoded as the stage takes it, so the banks' write
+  // enables and addresses start from registers. A bank takes the word only in a cycle without
+  // a write-back of its own, which it checks itself. A problem starts only once the stage is
+  // empty, because it may hold the problem's last word.
+  logic        stage_valid, stage_slot, stage_taken;
+  logic [8:0]  stage_bank;
+  logic [2:0]  stage_local;
+  logic [3:0]  stage_elem;
+  logic [47:0] stage_data;
+  logic [7:0]  stage_exp;
+
+  assign ld_open = !rst && !(state != IDLE && stage_slot == slot);
+  assign stage_taken = stage_valid && ld_open && |(stage_bank & bank_ld_ready);
+  assign ld_ready = !rst && (!stage_valid || stage_taken);
+  assign stage_empty = !stage_valid;
+
+  always_ff @(posedge clk)
+    if (rst) stage_valid <= 1'b0;
+    else if (ld_ready) stage_valid <= ld_valid;
+
+  always_ff @(posedge clk)
+    if (ld_ready && ld_valid) begin
+      stage_slot <= ld_slot;
+      stage_bank <= 9'b1 << bank_of(ld_block[5:3], ld_block[2:0]);
+      stage_local <= local_of(ld_block[5:3], ld_block[2:0]);
+      stage_elem <= ld_elem;
+      stage_data <= {ld_im, ld_re};
+      stage_exp <= ld_exp;
+    end
 
   // Bank 0's read field is {valid, local, version} and the others' {valid, local}, at 4 (m + 1)
   // above the version. Only the tag on bus 0 is read, so every bank is given bank 0's version.
@@ -238,8 +264,9 @@ module engine #(
       .read_version(word[FIELD_READ +: 4]),
       .wb_valid(wb_valid[m]), .wb_elem(wb_elem[m]), .wb_data(wb_data[m]), .wb_exp(wb_exp[m]),
       .wb_block(wb_block[m]), .wb_version(wb_version[m]),
-      .ld_valid(ld_valid && ld_bank == 4'(m) && ld_open), .ld_ready(bank_ld_ready[m]),
-      .ld_slot, .ld_local(local_of(ld_block[5:3], ld_block[2:0])), .ld_elem, .ld_data({ld_im, ld_re}), .ld_exp,
+      .ld_valid(stage_valid && stage_bank[m] && ld_open), .ld_ready(bank_ld_ready[m]),
+      .ld_slot(stage_slot), .ld_local(stage_local), .ld_elem(stage_elem), .ld_data(stage_data),
+      .ld_exp(stage_exp),
       .bus(bus[m])
     );
   end
