@@ -28,7 +28,7 @@ module engine_lane #(
 
   // op sequencing
   logic [6:0]  index;
-  logic [11:0] next_code, next_code_q;
+  logic [11:0] next_code;
   logic [11:0] code;
   logic        code_parity;
   logic [4:0]  lead;
@@ -44,14 +44,6 @@ module engine_lane #(
     return sum >= 4'd9 ? 3'(sum - 4'd9) : sum[2:0];
   endfunction
 
-  // The op table is read every cycle, so a reset of the index reaches it without a path of its
-  // own. Index only moves in run cycles.
-  always_ff @(posedge clk) begin
-    logic [8:0] upper;
-    upper = 9'(lane_op(LANE, int'(index)) >> 3);
-    next_code <= {upper, column_of(upper[2:0])};
-  end
-
   // The op runs its cycle 0 in the cycle after start. Start is registered one count early,
   // to keep the lead counter off the path into the op table.
   always_ff @(posedge clk)
@@ -64,9 +56,7 @@ module engine_lane #(
       cycle <= '0;
       code <= '0;
       code_parity <= 1'b1;
-      next_code_q <= lane_op(LANE, 0);
     end else if (run) begin
-      next_code_q <= next_code;
       start <= !pre_start && leading && lead == 5'd2;
       if (pre_start) begin
         leading <= 1'b1;
@@ -101,6 +91,7 @@ module engine_lane #(
   typedef struct packed {
     logic       parity;
     logic       s_narrow;
+    logic       negate;
     logic [1:0] group_x;
     logic [1:0] group_s;
   } capture_t;
@@ -110,16 +101,68 @@ module engine_lane #(
   endfunction
 
   function automatic capture_t decode(input logic [10:0] op, input logic parity);
-    capture_t d;
     logic [1:0] op_kind;
     logic [2:0] op_level, op_bi, op_bj;
+    logic       s_narrow;
     {op_kind, op_level, op_bi, op_bj} = op;
-    d.parity = parity;
-    d.s_narrow = op_kind != KIND_SCHUR;
-    d.group_x = group_of(bank_of(op_bi, op_level));
-    d.group_s = d.s_narrow ? group_of(4'(LANE)) : group_of(bank_of(op_level, op_bj));
-    return d;
+    s_narrow = op_kind != KIND_SCHUR;
+    return {parity, s_narrow, op_kind == KIND_SCHUR || op_kind == KIND_COLUMN,
+            group_of(bank_of(op_bi, op_level)),
+            s_narrow ? group_of(4'(LANE)) : group_of(bank_of(op_level, op_bj))};
   endfunction
+
+  // op table
+  // The table lives in the upper half of the operand memory, with each op's capture context
+  // decoded ahead. It is read whenever the operand port is idle, which it is in the cycle after
+  // every start, so the next op is known three cycles after its index moves.
+  function automatic logic [18:0] table_word(input int position);
+    logic [8:0] upper;
+    upper = 9'(lane_op(LANE, position) >> 3);
+    return {decode({upper[7:0], column_of(upper[2:0])}, 1'b0), upper, column_of(upper[2:0])};
+  endfunction
+
+  function automatic logic [128 * 19 - 1:0] table_image();
+    logic [128 * 19 - 1:0] image;
+    for (int position = 0; position < 128; position++) image[19 * position +: 19] = table_word(position);
+    return image;
+  endfunction
+
+  // the table is evaluated while the design is elaborated, for the memory's initial contents
+  localparam logic [128 * 19 - 1:0] TABLE = table_image();
+  localparam logic [18:0] FIRST_OP = TABLE[18:0];
+
+  logic [18:0] next_op;
+  logic        table_read, table_ready;
+  // the table holds no parity, which is the index's
+  /* verilator lint_off UNUSEDSIGNAL */
+  capture_t    next_context;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [35:0] xp_q, xp_data;
+
+  assign next_code = next_op[11:0];
+  assign next_context = next_op[18:12];
+
+`ifndef SYNTHESIS
+  // the table read after a start
+  logic started;
+
+  always @(posedge clk)
+    if (rst || init) started <= 1'b0;
+    else if (run) begin
+      started <= start;
+      if (started && !table_read)
+        $error("lane %0d: the operand port is busy in the cycle after a start", LANE);
+    end
+`endif
+
+  always_ff @(posedge clk)
+    if (rst || init) begin
+      table_ready <= 1'b0;
+      next_op <= FIRST_OP;
+    end else if (run) begin
+      table_ready <= table_read;
+      if (table_ready) next_op <= xp_q[18:0];
+    end
 
   capture_t cross_ctx;
   // The compare context is the crossbar context a cycle later, and its group fields are unused.
@@ -127,15 +170,12 @@ module engine_lane #(
   capture_t match_ctx;
   /* verilator lint_on UNUSEDSIGNAL */
 
-  logic [10:0] first_op;
-  assign first_op = 11'(lane_op(LANE, 0));
-
   always_ff @(posedge clk)
     if (rst || init) begin
-      cross_ctx <= decode(first_op, 1'b0);
-      match_ctx <= decode(first_op, 1'b0);
+      cross_ctx <= FIRST_OP[18:12];
+      match_ctx <= FIRST_OP[18:12];
     end else if (run) begin
-      if (switch_delay[2]) cross_ctx <= decode(next_code_q[10:0], ~code_parity);
+      if (switch_delay[2]) cross_ctx <= {~code_parity, next_context[5:0]};
       if (switch_delay[3]) match_ctx <= cross_ctx;
     end
 
@@ -176,8 +216,10 @@ module engine_lane #(
   logic        hit_x_q, hit_s_q, hit_d_q;
   logic [51:0] cross_qq;
   logic [59:0] own_qq;
-  logic [52:0] pivot_qq;
-  logic        capture_parity_q, capture_narrow_q;
+  logic [52:36] pivot_qq;
+  logic [37:0] x_top;
+  logic [35:0] pivot_data;
+  logic        capture_parity_q, capture_narrow_q, capture_negate_q;
 
   always_ff @(posedge clk)
     if (rst) begin
@@ -189,25 +231,37 @@ module engine_lane #(
       hit_x_q <= hit_x;
       hit_s_q <= hit_s;
       hit_d_q <= hit_d;
-      pivot_qq <= pivot_q;
+      pivot_qq <= pivot_q[52:36];
     end
 
   always_ff @(posedge clk)
     if (run) begin
       cross_qq <= cross_q[51:0];
       own_qq <= {cross_q[51:48], own_q};
+      // X and P' meet in the narrowing adder, each register holding zero while the other writes
+      x_top <= hit_x ? {cross_q[39:21], cross_q[19:1]} : '0;
+      pivot_data <= pivot_q[52] ? pivot_q[35:0] : '0;
       capture_parity_q <= match_ctx.parity;
       capture_narrow_q <= match_ctx.s_narrow;
+      capture_negate_q <= match_ctx.negate;
     end
 
   // operand narrowing
   // Rounding the top 19 bits by 1 equals rounding the 24-bit part by 6.
-  function automatic logic [17:0] narrow(input logic [18:0] top);
-    return top[18:1] + 18'(top[0] && top[18:1] != 18'h1ffff);
+  function automatic logic [17:0] narrow(input logic [18:0] top, input logic [17:0] other);
+    return top[18:1] + other + 18'(top[0] && top[18:1] != 18'h1ffff);
   endfunction
 
-  logic [35:0] narrowed;
-  assign narrowed = {narrow(cross_qq[39:21]), narrow(cross_qq[19:1])};
+  // S is stored as a top word b for the multiplier and a low part l of 0 to 4, weighing 4b + l.
+  // Schur and column panel operands are stored negated, so the products need no sign change:
+  // -y is the inverted b and 4 - l, which keeps -(-2**19). A panel operand is the narrowed top
+  // word with its rounding carry in l, so panel products come out four times too large.
+  function automatic logic [20:0] operand(input logic [19:0] y, input logic narrowed, input logic negate);
+    logic round;
+    round = y[1] && y[19:2] != 18'h1ffff;
+    if (narrowed) return {y[19:2] ^ {18{negate}}, round ^ negate, 2'd0};
+    return {y[19:2] ^ {18{negate}}, negate ? 3'd4 - {1'b0, y[1:0]} : {1'b0, y[1:0]}};
+  endfunction
 
   // operand memory writes
   logic        xp_we, d_we, y_we;
@@ -215,10 +269,10 @@ module engine_lane #(
   logic [4:0]  d_waddr, y_waddr;
   logic [35:0] xp_wdata;
   logic [47:0] d_wdata;
-  logic [39:0] y_wdata;
-  logic [7:0]  exp_x [2];
-  logic [7:0]  exp_s [2];
-  logic [7:0]  exp_d [2];
+  logic [41:0] y_wdata;
+  // The operand exponents are read once, as the op starts, and the captures for the following op
+  // begin only after its capture context switches, so one register each is enough.
+  logic [7:0]  exp_x, exp_s, exp_d;
   logic [9:0]  exp_p [2];
 
   always_ff @(posedge clk)
@@ -230,24 +284,29 @@ module engine_lane #(
       xp_we <= hit_x_q || pivot_qq[52];
       d_we <= hit_d_q;
       y_we <= hit_s_q;
+      xp_wdata <= {narrow(x_top[37:19], pivot_data[35:18]), narrow(x_top[18:0], pivot_data[17:0])};
       if (pivot_qq[52]) begin
         xp_waddr <= {1'b1, pivot_qq[51:46]};
-        xp_wdata <= pivot_qq[35:0];
         exp_p[pivot_qq[51]] <= pivot_qq[45:36];
       end else begin
         xp_waddr <= {2'b00, capture_parity_q, cross_qq[51:48]};
-        xp_wdata <= narrowed;
-        if (hit_x_q) exp_x[capture_parity_q] <= cross_qq[47:40];
+        if (hit_x_q) exp_x <= cross_qq[47:40];
       end
       d_waddr <= {capture_parity_q, own_qq[59:56]};
       d_wdata <= own_qq[47:0];
-      if (hit_d_q) exp_d[capture_parity_q] <= own_qq[55:48];
-      // a panel's S is narrowed like X, a Schur op's S is the 20-bit row panel result
+      if (hit_d_q) exp_d <= own_qq[55:48];
       y_waddr <= {capture_parity_q, cross_qq[51:48]};
-      y_wdata <= capture_narrow_q ? {20'(signed'(narrowed[35:18])), 20'(signed'(narrowed[17:0]))}
-                                  : cross_qq[39:0];
-      if (hit_s_q) exp_s[capture_parity_q] <= cross_qq[47:40];
+      y_wdata <= {operand(cross_qq[39:20], capture_narrow_q, capture_negate_q),
+                  operand(cross_qq[19:0], capture_narrow_q, capture_negate_q)};
+      if (hit_s_q) exp_s <= cross_qq[47:40];
     end
+
+`ifndef SYNTHESIS
+  // the narrowing adder takes one of X and P'
+  always @(posedge clk)
+    if (!rst && run && hit_x_q && pivot_qq[52])
+      $error("lane %0d: an X capture meets a P' write", LANE);
+`endif
 
   // operand read addresses
   logic [1:0] kind, next_kind;
@@ -255,12 +314,12 @@ module engine_lane #(
 
   assign kind = code[10:9];
   assign level_odd = code[6];
-  assign next_kind = next_code_q[10:9];
-  assign next_level_odd = next_code_q[6];
+  assign next_kind = next_code[10:9];
+  assign next_level_odd = next_code[6];
 
   logic [4:0] y_raddr;
   logic       xp_re;
-  logic [6:0] xp_raddr;
+  logic [7:0] xp_raddr;
   logic [2:0] xp_slot;
 
   always_comb begin
@@ -282,48 +341,50 @@ module engine_lane #(
     element = column ? {r, k} : {k, c};
     y_raddr = {code_parity, element};
 
-
     xp_re = 1'b0;
-    xp_raddr = '0;
+    xp_raddr = {1'b1, index};
     xp_slot = '0;
     if (running && kind == KIND_SCHUR && cycle[1:0] == 2'd2 && cycle[5:4] != 2'd3) begin
       xp_re = 1'b1;
       xp_slot = {1'b0, cycle[3:2]};
-      xp_raddr = {2'b00, code_parity, cycle[5:4] + 2'd1, cycle[3:2]};
+      xp_raddr = {3'b000, code_parity, cycle[5:4] + 2'd1, cycle[3:2]};
     end else if (running && kind != KIND_SCHUR && cycle[1:0] == 2'd2 && cycle[6:5] != 2'd3) begin
       xp_re = 1'b1;
       xp_slot = cycle[4:2];
-      xp_raddr = {1'b1, level_odd, cycle[4],
+      xp_raddr = {2'b01, level_odd, cycle[4],
                   column ? {cycle[3:2], cycle[6:5] + 2'd1} : {cycle[6:5] + 2'd1, cycle[3:2]}};
-    end else if (leading && lead[0] && next_code_q[11]) begin
+    end else if (leading && lead[0] && next_code[11]) begin
       // next op's first row, odd slots
       if (next_kind == KIND_SCHUR && lead <= 5'd7) begin
         xp_re = 1'b1;
         xp_slot = {1'b0, 2'd3 - lead[2:1]};
-        xp_raddr = {2'b00, index[0], 2'b00, xp_slot[1:0]};
+        xp_raddr = {3'b000, index[0], 2'b00, xp_slot[1:0]};
       end else if (next_kind != KIND_SCHUR && lead <= 5'd15) begin
         xp_re = 1'b1;
         xp_slot = 3'd7 - lead[3:1];
-        xp_raddr = {1'b1, next_level_odd, xp_slot[2],
+        xp_raddr = {2'b01, next_level_odd, xp_slot[2],
                     next_kind == KIND_COLUMN ? {xp_slot[1:0], 2'b00} : {2'b00, xp_slot[1:0]}};
       end
     end
+    table_read = !xp_re;
   end
 
   // operand memories
   // The schedule checker shows that a read never meets a write of the same word in one cycle.
-  (* no_rw_check *) logic [35:0] xp_mem [128];
+  (* no_rw_check *) logic [35:0] xp_mem [256];
+
+  initial
+    for (int position = 0; position < 128; position++) xp_mem[128 + position] = 36'(TABLE[19 * position +: 19]);
   // Captures for an op two ahead reach a parity only after the op that reads it has ended, so no
   // word is read and written in one cycle.
   (* ram_style = "block", no_rw_check *) logic [47:0] d_mem [32];
-  (* ram_style = "block", no_rw_check *) logic [39:0] y_mem [32];
-  logic [35:0] xp_q, xp_data;
-  logic [47:0] d_raw, d_q;
-  logic [39:0] y_q, y_data;
+  (* ram_style = "block", no_rw_check *) logic [41:0] y_mem [32];
+  logic [47:0] d_raw;
+  logic [41:0] y_q, y_data;
 
   always_ff @(posedge clk)
     if (run) begin
-      if (xp_we) xp_mem[xp_waddr] <= xp_wdata;
+      if (xp_we) xp_mem[{1'b0, xp_waddr}] <= xp_wdata;
       if (d_we) d_mem[d_waddr] <= d_wdata;
       if (y_we) y_mem[y_waddr] <= y_wdata;
     end
@@ -373,12 +434,13 @@ module engine_lane #(
   mac_ctl_t ctl_in;
   // each tap reads only the fields its stage needs
   /* verilator lint_off UNUSEDSIGNAL */
-  mac_ctl_t at_swap, at_operand, at_fetch, at_lead, at_sum, at_combine, at_late;
+  mac_ctl_t at_swap, at_operand, at_fetch, at_read, at_lead, at_sum, at_combine, at_late;
   /* verilator lint_on UNUSEDSIGNAL */
 
   assign at_swap = ctl[0];
   assign at_operand = ctl[1];
   assign at_fetch = ctl[2];
+  assign at_read = ctl[3];
   assign at_lead = ctl[4];
   assign at_sum = ctl[5];
   assign at_combine = ctl[6];
@@ -388,9 +450,6 @@ module engine_lane #(
   always_ff @(posedge clk)
     if (run && at_fetch.valid && at_fetch.k == 2'd3 && at_fetch.kind == KIND_SCHUR)
       d_raw <= d_mem[{at_fetch.parity, at_fetch.element}];
-
-  always_ff @(posedge clk)
-    if (run) d_q <= d_raw;
 
   always_comb begin
     ctl_in = '0;
@@ -423,72 +482,94 @@ module engine_lane #(
     if (rst || init) row_bank <= 1'b0;
     else if (run && at_swap.valid && at_swap.row_start) row_bank <= ~row_bank;
 
-  // An 18 x 20 product is an 18 x 18 multiply of the top bits plus the two low bits added
-  // beside it.
+  // An 18 x 20 product is an 18 x 18 multiply of the top bits plus the low part added beside it.
   logic signed [17:0] a_re, a_im, b_re, b_im;
-  logic        [1:0]  l_re, l_im;
+  logic        [3:0][17:0] one;
+  logic        [3:0][19:0] two;
   logic signed [35:0] p_rr, p_ii, p_ri, p_ir;
   logic signed [19:0] s_rr, s_ii, s_ri, s_ir;
   logic signed [36:0] high_re, high_im;
   logic signed [20:0] low_re, low_im;
   logic signed [38:0] sum_re, sum_im;
-  logic signed [40:0] acc_re, acc_im;
+  logic signed [40:0] acc_re, acc_im, total_re, total_im, held_im;
 
-  function automatic logic signed [19:0] low_product(input logic signed [17:0] a, input logic [1:0] l);
-    logic signed [19:0] one, two;
-    one = l[0] ? 20'(a) : 20'sd0;
-    two = l[1] ? 20'(a) <<< 1 : 20'sd0;
-    return one + two;
-  endfunction
+  // low products, the operand times l taken apart as l[0] + 2 l[1] + 4 l[2]
+  // Each part register is cleared rather than muxed, and l is 0 to 4, so l[1] and l[2] are
+  // never both set.
+  logic [35:0]      operand_word;
+  logic [3:0][17:0] low_operand;
+  logic [3:0][2:0]  low_weight;
+
+  assign operand_word = row_file[{row_bank, at_operand.kind == KIND_SCHUR ? {1'b0, at_operand.k}
+                                                                          : {at_operand.pass, at_operand.k}}];
+  assign low_operand = {operand_word[35:18], operand_word[17:0], operand_word[35:18], operand_word[17:0]};
+  assign low_weight = at_operand.kind == KIND_DIAG ? '0
+                      : {y_data[2:0], y_data[23:21], y_data[23:21], y_data[2:0]};
+
+  for (genvar n = 0; n < 4; n++) begin : low_part
+    always_ff @(posedge clk)
+      if (run) begin
+        if (low_weight[n][0]) one[n] <= low_operand[n];
+        else one[n] <= '0;
+        if (low_weight[n][1]) two[n] <= {low_operand[n][17], low_operand[n], 1'b0};
+        else if (low_weight[n][2]) two[n] <= {low_operand[n], 2'b00};
+        else two[n] <= '0;
+      end
+  end
+
+  assign total_re = acc_re + 41'(sum_re);
+  assign total_im = acc_im + 41'(sum_im);
 
   always_ff @(posedge clk)
     if (run) begin
-      logic [35:0] a_word;
-      logic        negate;
-      a_word = row_file[{row_bank, at_operand.kind == KIND_SCHUR ? {1'b0, at_operand.k} : {at_operand.pass, at_operand.k}}];
-      a_re <= a_word[17:0];
-      a_im <= a_word[35:18];
+      a_re <= operand_word[17:0];
+      a_im <= operand_word[35:18];
       if (at_operand.kind == KIND_DIAG) begin
-        b_re <= at_operand.identity ? 18'sd16384 : 18'sd0;
+        b_re <= at_operand.identity ? 18'sd65536 : 18'sd0;
         b_im <= 18'sd0;
-        l_re <= 2'd0;
-        l_im <= 2'd0;
       end else begin
-        b_re <= y_data[19:2];
-        b_im <= y_data[39:22];
-        l_re <= y_data[1:0];
-        l_im <= y_data[21:20];
+        b_re <= y_data[20:3];
+        b_im <= y_data[41:24];
       end
+
       p_rr <= a_re * b_re;
       p_ii <= a_im * b_im;
       p_ri <= a_re * b_im;
       p_ir <= a_im * b_re;
-      s_rr <= low_product(a_re, l_re);
-      s_ii <= low_product(a_im, l_im);
-      s_ri <= low_product(a_re, l_im);
-      s_ir <= low_product(a_im, l_re);
+      s_rr <= 20'(signed'(one[0])) + signed'(two[0]);
+      s_ii <= 20'(signed'(one[1])) + signed'(two[1]);
+      s_ri <= 20'(signed'(one[2])) + signed'(two[2]);
+      s_ir <= 20'(signed'(one[3])) + signed'(two[3]);
       high_re <= 37'(p_rr) - 37'(p_ii);
       high_im <= 37'(p_ri) + 37'(p_ir);
       low_re <= 21'(s_rr) - 21'(s_ii);
       low_im <= 21'(s_ri) + 21'(s_ir);
       sum_re <= {high_re + 37'(low_re >>> 2), low_re[1:0]};
       sum_im <= {high_im + 37'(low_im >>> 2), low_im[1:0]};
-      // Schur and column panel sums are accumulated negated because both enter combine negated.
-      // The low bit of each operand is the carry-in, so one adder serves both signs.
-      negate = at_sum.kind == KIND_SCHUR || at_sum.kind == KIND_COLUMN;
-      acc_re <= 41'(({at_sum.k == 2'd0 ? 41'sd0 : acc_re, negate} +
-                     {41'(sum_re) ^ {41{negate}}, negate}) >> 1);
-      acc_im <= 41'(({at_sum.k == 2'd0 ? 41'sd0 : acc_im, negate} +
-                     {41'(sum_im) ^ {41{negate}}, negate}) >> 1);
+      if (at_sum.k == 2'd3) held_im <= total_im;
+    end
+
+  // The accumulator is cleared as it takes the last product of an element, so the sum of the
+  // first product needs no mux in front of the adder.
+  always_ff @(posedge clk)
+    if (run) begin
+      if (at_lead.k == 2'd0) begin
+        acc_re <= '0;
+        acc_im <= '0;
+      end else begin
+        acc_re <= total_re;
+        acc_im <= total_im;
+      end
     end
 
   // op constants, one set per parity
   logic [2:0]  const_delay;
   logic        const_parity;
-  logic [11:0] const_code [2];
-  logic [5:0]  shift_d [2], shift_s [2];
+  (* ram_style = "logic" *) logic [11:0] const_code [2];
+  (* ram_style = "logic" *) logic [5:0]  lower_shift [2];
+  logic        first_high [2];
   logic        present_first [2], present_second [2];
-  logic signed [11:0] top_exp [2];
+  (* ram_style = "logic" *) logic signed [11:0] top_exp [2];
 
   always_ff @(posedge clk)
     if (rst) const_delay <= '0;
@@ -498,28 +579,45 @@ module engine_lane #(
     if (run && start) const_parity <= index[0];
 
   // combine term tops
-  // Each top is exponent plus width, with the narrowing offsets folded in.
+  // Each top is exponent plus width, with the narrowing offsets folded in. Both tops are kept 70
+  // low, which leaves their difference alone and saves the block exponent a constant.
   logic signed [11:0] e_first, e_second;
   logic               p_first, p_second;
-  logic signed [11:0] top_one, top_two, top_diff;
+  logic signed [11:0] top_one, top_two, top_diff, top_rdiff;
   logic               q_first, q_second;
 
   // Only a Schur op has a second top of its own, a panel's low pass sits 17 below its high pass.
   always_comb begin
     logic signed [11:0] ex_a, ex_b, offset;
-    ex_a = code[10:9] == KIND_SCHUR ? 12'(signed'(exp_x[const_parity])) : 12'(signed'(exp_p[code[6]]));
-    ex_b = code[10:9] == KIND_DIAG ? 12'sd0 : 12'(signed'(exp_s[const_parity]));
+    ex_a = code[10:9] == KIND_SCHUR ? 12'(signed'(exp_x)) : 12'(signed'(exp_p[code[6]]));
+    ex_b = code[10:9] == KIND_DIAG ? 12'sd0 : 12'(signed'(exp_s));
     case (code[10:9])
-      KIND_SCHUR: offset = 12'sd50;
-      KIND_DIAG: offset = 12'sd40;
-      default: offset = 12'sd62;
+      KIND_SCHUR: offset = -12'sd20;
+      KIND_DIAG: offset = -12'sd30;
+      default: offset = -12'sd8;
     endcase
     e_first = ex_a + ex_b + offset;
-    e_second = 12'(signed'(exp_d[const_parity])) + 12'sd24;
+    e_second = 12'(signed'(exp_d)) - 12'sd46;
     p_first = code[10:9] == KIND_DIAG ||
-              (exp_s[const_parity] != EZ && (code[10:9] != KIND_SCHUR || exp_x[const_parity] != EZ));
-    p_second = code[10:9] == KIND_SCHUR ? exp_d[const_parity] != EZ : p_first;
+              (exp_s != EZ && (code[10:9] != KIND_SCHUR || exp_x != EZ));
+    p_second = code[10:9] == KIND_SCHUR ? exp_d != EZ : p_first;
   end
+
+`ifndef SYNTHESIS
+  // The last elements of a transfer may arrive after the exponents are read, but none may change
+  // an exponent before the switch to the next op.
+  logic exponents_read;
+
+  always @(posedge clk)
+    if (rst || init) exponents_read <= 1'b0;
+    else if (run) begin
+      if (const_delay[0]) exponents_read <= 1'b1;
+      else if (switch_delay[3]) exponents_read <= 1'b0;
+      if (exponents_read && (hit_x_q && cross_qq[47:40] != exp_x || hit_s_q && cross_qq[47:40] != exp_s
+                             || hit_d_q && own_qq[55:48] != exp_d))
+        $error("lane %0d: an operand exponent changes after its op has started", LANE);
+    end
+`endif
 
   // three stages, before the first combine
   always_ff @(posedge clk)
@@ -530,16 +628,18 @@ module engine_lane #(
         q_first <= p_first;
         q_second <= p_second;
       end
-      if (const_delay[1]) top_diff <= top_one - top_two;
+      if (const_delay[1]) begin
+        top_diff <= top_one - top_two;
+        top_rdiff <= top_two - top_one;
+      end
       if (const_delay[2]) begin
         logic first_on_top;
         logic signed [11:0] distance;
         first_on_top = code[10:9] != KIND_SCHUR || (q_first && (!q_second || top_diff >= 0));
-        distance = first_on_top ? top_diff : -top_diff;
+        distance = first_on_top ? top_diff : top_rdiff;
         const_code[const_parity] <= code;
-        // both terms enter the shifter one place high, so the top term moves by one
-        shift_d[const_parity] <= first_on_top ? (distance > 12'sd62 ? 6'd63 : 6'(distance) + 6'd1) : 6'd1;
-        shift_s[const_parity] <= first_on_top ? 6'd1 : (distance > 12'sd62 ? 6'd63 : 6'(distance) + 6'd1);
+        lower_shift[const_parity] <= |distance[11:6] ? 6'd63 : distance[5:0];
+        first_high[const_parity] <= first_on_top;
         present_first[const_parity] <= q_first;
         present_second[const_parity] <= q_second;
         top_exp[const_parity] <= first_on_top ? top_one : top_two;
@@ -557,28 +657,55 @@ module engine_lane #(
     logic [3:0] element;
   } shift_tag_t;
 
-  logic signed [40:0] cap_im;
-  logic signed [48:0] shift_in, shift_q;
+  logic signed [23:0] d_re_q, d_im_q;
+  logic signed [40:0] s_re_q, s_im_q;
+  logic signed [47:0] shift_in, shift_q;
   logic [5:0]         shift_amount, shift_amount_q;
   shift_tag_t         shift_tag, shift_tag_q, coarse_tag, fine_tag;
-  logic signed [48:0] coarse_q;
-  logic signed [47:0] fine_q, first_re, first_im, out_value;
+  logic signed [47:0] coarse_q;
+  logic signed [47:0] fine_q, first_one, first_two, out_value;
   logic [2:0]         fine_amount;
   logic               out_valid, out_imag;
   logic [3:0]         out_element;
   logic               out_parity;
 
-  always_ff @(posedge clk)
-    if (run && at_combine.valid && at_combine.k == 2'd3) cap_im <= acc_im;
+  // shifter sources
+  // Each source register holds its term only in the cycle the term enters the shifter and is
+  // zero otherwise, so the sources are merged with an OR. An absent term stays zero.
+  logic load_d_re, load_d_im, load_s_re, load_s_im;
 
-  // the shifter input is chosen one cycle ahead and registered
+  assign load_d_re = at_read.valid && at_read.k == 2'd3 && at_read.kind == KIND_SCHUR;
+  assign load_d_im = at_lead.valid && at_lead.k == 2'd3 && at_lead.kind == KIND_SCHUR;
+  assign load_s_re = at_sum.valid && at_sum.k == 2'd3;
+  assign load_s_im = at_combine.valid && at_combine.k == 2'd3;
+
+  always_ff @(posedge clk)
+    if (run) begin
+      d_re_q <= '0;
+      d_im_q <= '0;
+      s_re_q <= '0;
+      s_im_q <= '0;
+      if (load_d_re && present_second[at_read.parity]) d_re_q <= d_raw[23:0];
+      if (load_d_im && present_second[at_lead.parity]) d_im_q <= d_raw[47:24];
+      if (load_s_re && present_first[at_sum.parity]) s_re_q <= total_re;
+      if (load_s_im && present_first[at_combine.parity]) s_im_q <= held_im;
+    end
+
+  assign shift_in = (48'(d_re_q) <<< 23) | (48'(d_im_q) <<< 23) | (48'(s_re_q) <<< 7) | (48'(s_im_q) <<< 7);
+
+`ifndef SYNTHESIS
+  // one source at a time
+  always @(posedge clk)
+    if (!rst && run && 32'(load_d_re) + 32'(load_d_im) + 32'(load_s_re) + 32'(load_s_im) > 1)
+      $error("lane %0d: two terms enter the shifter in one cycle", LANE);
+`endif
 
   always_comb begin
     // like the taps above, the entry is read only in the fields the shifter needs
     /* verilator lint_off UNUSEDSIGNAL */
     mac_ctl_t entry;
     /* verilator lint_on UNUSEDSIGNAL */
-    logic d_term, imag, present;
+    logic d_term, imag;
     d_term = 1'b0;
     imag = 1'b0;
     if (at_lead.valid && at_lead.k == 2'd3 && at_lead.kind == KIND_SCHUR) begin
@@ -599,22 +726,20 @@ module engine_lane #(
     shift_tag.second = !d_term && (entry.kind == KIND_SCHUR || entry.pass);
     shift_tag.parity = entry.parity;
     shift_tag.element = entry.element;
-    if (d_term) begin
-      shift_in = 49'(signed'(imag ? d_q[47:24] : d_q[23:0])) <<< 24;
-      shift_amount = shift_d[entry.parity];
-      present = present_second[entry.parity];
-    end else begin
-      shift_in = 49'(imag ? cap_im : acc_re) <<< 8;
-      shift_amount = entry.kind == KIND_SCHUR ? shift_s[entry.parity] : (entry.pass ? 6'd17 : 6'd0);
-      present = present_first[entry.parity];
-    end
-    if (!present) shift_in = '0;
+    // the top term stays in place, a panel's fourfold high sum moves down one place, its low sum
+    // 17 more
+    if (entry.kind != KIND_SCHUR)
+      shift_amount = entry.pass ? 6'd18 : 6'd1;
+    else if (d_term == first_high[entry.parity])
+      shift_amount = lower_shift[entry.parity];
+    else
+      shift_amount = 6'd0;
   end
 
   // largest steps first
   always_ff @(posedge clk)
     if (run) begin
-      logic signed [48:0] x;
+      logic signed [47:0] x;
       shift_q <= shift_in;
       shift_amount_q <= shift_amount;
       x = shift_q;
@@ -627,7 +752,7 @@ module engine_lane #(
       if (fine_amount[2]) x = x >>> 4;
       if (fine_amount[1]) x = x >>> 2;
       if (fine_amount[0]) x = x >>> 1;
-      fine_q <= x[47:0];
+      fine_q <= x;
     end
 
   always_ff @(posedge clk)
@@ -647,9 +772,13 @@ module engine_lane #(
 
   always_ff @(posedge clk)
     if (run) begin
-      if (fine_tag.valid && !fine_tag.second && !fine_tag.imag) first_re <= fine_q;
-      if (fine_tag.valid && !fine_tag.second && fine_tag.imag) first_im <= fine_q;
-      out_value <= (fine_tag.imag ? first_im : first_re) + fine_q;
+      // terms arrive as first real, first imaginary, second real, second imaginary, so the
+      // first term of each part is two terms back
+      if (fine_tag.valid) begin
+        first_one <= fine_q;
+        first_two <= first_one;
+      end
+      out_value <= first_two + fine_q;
       out_element <= fine_tag.element;
       out_parity <= fine_tag.parity;
     end
@@ -660,9 +789,9 @@ module engine_lane #(
   // writes it.
   (* ram_style = "distributed" *) logic [95:0] stage [16];
   logic [47:0] held_re;
-  logic [46:0] magnitude, final_magnitude;
+  logic [46:0] magnitude;
   // A block is zero when no value is negative and the folded magnitude is zero.
-  logic        negative, final_negative;
+  logic        negative;
   logic        final_parity;
   logic        norm_go;
 
@@ -672,27 +801,26 @@ module engine_lane #(
       else held_re <= out_value;
     end
 
+  // The block magnitude is read in the cycle after the last element and cleared at its end. The
+  // next element arrives three cycles later at the earliest.
   always_ff @(posedge clk)
     if (rst) begin
       magnitude <= '0;
       negative <= 1'b0;
       norm_go <= 1'b0;
     end else if (run) begin
-      logic [46:0] folded;
-      folded = out_value[46:0] ^ {47{out_value[47]}};
-      norm_go <= 1'b0;
-      if (out_valid && out_imag && out_element == 4'd15) begin
-        final_magnitude <= magnitude | folded;
-        final_negative <= negative || out_value[47];
-        final_parity <= out_parity;
+      norm_go <= out_valid && out_imag && out_element == 4'd15;
+      if (norm_go) begin
         magnitude <= '0;
         negative <= 1'b0;
-        norm_go <= 1'b1;
       end else if (out_valid) begin
-        magnitude <= magnitude | folded;
+        magnitude <= magnitude | (out_value[46:0] ^ {47{out_value[47]}});
         negative <= negative || out_value[47];
       end
     end
+
+  always_ff @(posedge clk)
+    if (run && out_valid && out_imag && out_element == 4'd15) final_parity <= out_parity;
 
   // normalize amount and block exponent
   // A row panel result keeps 20 bits, left-aligned in the 24-bit field.
@@ -712,7 +840,7 @@ module engine_lane #(
     logic [5:0]  any;
     logic [2:0]  position [6];
     logic [2:0]  group;
-    x = {final_magnitude, 1'b0};
+    x = {magnitude, 1'b0};
     group = 3'd0;
     for (int g = 0; g < 6; g++) begin
       any[g] = |x[8 * g +: 8];
@@ -734,14 +862,15 @@ module engine_lane #(
       narrow_result <= const_code[final_parity][10:9] == KIND_ROW;
       top_sel <= top_exp[final_parity];
       wb_code <= const_code[final_parity][8:0];
-      zero_raw <= !(final_negative || |final_magnitude) ||
+      // the top bit is zero only for an all-zero magnitude
+      zero_raw <= !(negative || bits != 6'd0) ||
                   !(present_first[final_parity] || present_second[final_parity]);
     end
 
   always_ff @(posedge clk)
     if (run && norm_step[0]) begin
       norm_shift <= bits_q;
-      block_exp <= top_sel + 12'(bits_q) - 12'sd70;
+      block_exp <= top_sel + 12'(bits_q);
     end
 
   always_ff @(posedge clk)
@@ -766,9 +895,10 @@ module engine_lane #(
   logic [3:0]  read_element;
   logic [47:0] read_re, read_im;
   logic [5:0]  right;
-  logic [32:0] coarse_re, coarse_im;
+  logic [30:0] coarse_re, coarse_im;
   logic        round_valid;
   logic [3:0]  round_element;
+  logic        sign_re, sign_im;
 
   always_ff @(posedge clk)
     if (rst) begin
@@ -788,34 +918,33 @@ module engine_lane #(
     if (run && norm_step[1]) right <= norm_shift;
 
   // largest steps first keeps the intermediate words narrow
-  function automatic logic [32:0] coarse(input logic [47:0] value, input logic [2:0] eighths);
+  // Every bit from the block's top bit up is a sign bit, so only the 24 bits below the top pass
+  // the shifter and the sign is taken from the top of the staged value.
+  function automatic logic [30:0] coarse(input logic [47:0] value, input logic [2:0] eighths);
     logic signed [71:0] x;
     x = {value, 24'd0};
     if (eighths[2]) x = x >>> 32;
     if (eighths[1]) x = x >>> 16;
     if (eighths[0]) x = x >>> 8;
-    return x[32:0];
+    return x[30:0];
   endfunction
 
-  function automatic logic [24:0] fine(input logic [32:0] value, input logic [2:0] steps);
-    logic signed [32:0] x;
+  function automatic logic [23:0] fine(input logic [30:0] value, input logic [2:0] steps);
+    logic [30:0] x;
     x = value;
-    if (steps[2]) x = x >>> 4;
-    if (steps[1]) x = x >>> 2;
-    if (steps[0]) x = x >>> 1;
-    return x[24:0];
+    if (steps[2]) x = x >> 4;
+    if (steps[1]) x = x >> 2;
+    if (steps[0]) x = x >> 1;
+    return x[23:0];
   endfunction
 
   // round and saturate
   // Only the largest positive mantissa can round over, so it is kept instead.
-  // A row panel result rounds at bit 4 and keeps its low four bits zero.
+  // A row panel result rounds at bit 4. Its low four bits are cleared in the output register.
   function automatic logic [23:0] finish(input logic [24:0] shifted, input logic is_row);
-    logic        full, up;
-    logic [23:0] base;
+    logic full;
     full = shifted[24:5] == 20'h7ffff && (is_row || shifted[4:1] == 4'hf);
-    up = (is_row ? shifted[4] : shifted[0]) && !full;
-    base = {shifted[24:5], is_row ? 4'd0 : shifted[4:1]};
-    return base + (is_row ? {19'd0, up, 4'd0} : {23'd0, up});
+    return shifted[24:1] + {19'd0, is_row && shifted[4] && !full, 3'd0, !is_row && shifted[0] && !full};
   endfunction
 
   logic [24:0] fine_re, fine_im;
@@ -840,12 +969,24 @@ module engine_lane #(
       coarse_re <= coarse(read_re, right[5:3]);
       coarse_im <= coarse(read_im, right[5:3]);
       round_element <= read_element;
-      fine_re <= fine(coarse_re, right[2:0]);
-      fine_im <= fine(coarse_im, right[2:0]);
+      fine_re <= {sign_re, fine(coarse_re, right[2:0])};
+      fine_im <= {sign_im, fine(coarse_im, right[2:0])};
+      sign_re <= read_re[47];
+      sign_im <= read_im[47];
       fine_element <= round_element;
     end
 
 `ifndef SYNTHESIS
+  // the sign bits and the clearing of the magnitude above
+  always @(posedge clk)
+    if (!rst && run) begin
+      if (read_valid && !block_zero && ((signed'(read_re) >>> right) != -48'sd1 && (signed'(read_re) >>> right) != 48'sd0
+                                     || (signed'(read_im) >>> right) != -48'sd1 && (signed'(read_im) >>> right) != 48'sd0))
+        $error("lane %0d: staged element %0d reaches above the block's top bit", LANE, read_element);
+      if (norm_go && out_valid)
+        $error("lane %0d: an element arrives as the block magnitude is cleared", LANE);
+    end
+
   // staging hazard check
   // The next op may write an element in the cycle the write-back reads it, never earlier.
   logic [15:0] unread;
@@ -869,6 +1010,10 @@ module engine_lane #(
       wb_elem <= fine_element;
       wb_data <= block_zero ? 48'd0 :
                  {finish(fine_im, narrow_result), finish(fine_re, narrow_result)};
+      if (narrow_result) begin
+        wb_data[27:24] <= 4'd0;
+        wb_data[3:0] <= 4'd0;
+      end
       wb_exp <= block_exp8;
       wb_block <= wb_code[5:0];
       wb_version <= {1'b0, wb_code[8:6]} + 4'd1;

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import os
+import re
 import subprocess
 import sys
 
@@ -30,10 +31,36 @@ def word(re, im, exp, width=BLOCK_WIDTH, exp_width=8):
     return (bits(exp, exp_width) << (2 * width)) | (bits(im, width) << width) | bits(re, width)
 
 
-def build(out, simulator, rtl):
+# Each lane as yosys reads it, one module per lane behind a wrapper with the lane's own ports, so
+# the bench also covers what the synthesis front end makes of the lane (memory contents included).
+def lane_netlists(rtl, out):
+    lane = open(os.path.join(ROOT, rtl, "engine_lane.sv")).read()
+    ports = re.search(r"module engine_lane #\(.*?\) \((.*?)\n\);", lane, re.S).group(1)
+    names = [re.findall(r"(\w+),?\s*$", line)[0] for line in ports.splitlines() if line.strip()]
+    connections = ", ".join(f".{name}({name})" for name in names)
+    text = f"module engine_lane #(parameter int LANE = 0) ({ports}\n);\n"
+    for m in range(9):
+        text += f"  if (LANE == {m}) begin : lane_{m}\n    engine_lane_{m} netlist ({connections});\n  end\n"
+    text += "endmodule\n"
+    sources = " ".join(os.path.join(rtl, name) for name in ("engine_pkg.sv", "engine_schedule.sv", "engine_lane.sv"))
+    for m in range(9):
+        netlist = os.path.join(out, f"lane_{m}.v")
+        script = (f"read_slang -D SYNTHESIS {sources} --top engine_lane -G LANE={m}; proc; opt_clean; "
+                  f"rename engine_lane engine_lane_{m}; write_verilog -noattr {netlist}")
+        subprocess.run(["yosys", "-q", "-p", script], cwd=ROOT, check=True, stdout=subprocess.DEVNULL,
+                       env=dict(os.environ, TMPDIR="/tmp"))
+        text += open(netlist).read()
+    path = os.path.join(out, "engine_lane_netlist.v")
+    open(path, "w").write(text)
+    return path
+
+
+def build(out, simulator, rtl, netlist=False):
     sources = [os.path.join(rtl, name) for name in RTL_FILES] + ["tb/engine/engine_tb.sv"]
     obj = os.path.join(out, "obj")
     os.makedirs(obj, exist_ok=True)
+    if netlist:
+        sources[RTL_FILES.index("engine_lane.sv")] = lane_netlists(rtl, obj)
     if simulator == "icarus":
         image = os.path.join(obj, "engine_tb.vvp")
         subprocess.run(["iverilog", "-g2012", "-o", image] + sources, cwd=ROOT, check=True,
@@ -41,6 +68,9 @@ def build(out, simulator, rtl):
         return ["vvp", "-n", image]
     cmd = ["verilator", "--binary", "--timing", "-j", "4", "-Wno-fatal", "-Wno-lint", "-Wno-style",
            "--top-module", "engine_tb", "-Mdir", obj, "-o", "engine_tb"] + sources
+    # the front end writes some multi-bit nets whose bits feed each other, which Verilator flags
+    if netlist:
+        cmd.append("-Wno-UNOPTFLAT")
     subprocess.run(cmd, cwd=ROOT, check=True, stdout=subprocess.DEVNULL)
     return [os.path.join(obj, "engine_tb")]
 
@@ -186,10 +216,12 @@ def main():
     parser.add_argument("--reset-at", type=int, default=0, help="also reset mid-inversion")
     parser.add_argument("--simulator", choices=("verilator", "icarus"), default="verilator")
     parser.add_argument("--rtl", default="rtl/engine", help="engine sources, relative to the repository")
+    parser.add_argument("--netlist", action="store_true",
+                        help="run the lanes as the yosys front end reads them")
     parser.add_argument("--plant", action="store_true",
                         help="flip one bit of a level-3 P' the leaf stand-in returns; the run must fail")
     args = parser.parse_args()
-    binary = build(os.path.join(args.out, args.simulator), args.simulator, args.rtl)
+    binary = build(os.path.join(args.out, args.simulator), args.simulator, args.rtl, args.netlist)
     rng = np.random.default_rng(7)
     makers = {
         "cov": lambda: covariance_case(rng, 0x00010000),
