@@ -137,9 +137,9 @@ def operand_reads(op):
         for e in range(16):
             reads.append((4 * e + D_READ_DELAY, "D", "D", e))
         for r in range(4):
-            for k in range(4):
-                cycle = -7 + 2 * k if r == 0 else 16 * (r - 1) + 4 * k + 2
-                reads.append((cycle, "XP", "X", 4 * r + k))
+            for c in range(4):
+                for k in range(4):
+                    reads.append((16 * r + 4 * c + k, "XP", "X", 4 * r + k))
         return reads
     for outer in range(4):
         for inner in range(4):
@@ -152,14 +152,11 @@ def operand_reads(op):
                     elif op.kind == ROW:
                         reads.append((cycle, "Y", "S", 4 * k + c))
     for outer in range(4):
-        for p in range(2):
-            for k in range(4):
-                element = 4 * k + outer if op.kind == COLUMN else 4 * outer + k
-                if outer == 0:
-                    cycle = -15 + 8 * p + 2 * k
-                else:
-                    cycle = 32 * (outer - 1) + 16 * p + 4 * k + 2
-                reads.append((cycle, "XP", "P", 16 * p + element))
+        for inner in range(4):
+            for p in range(2):
+                for k in range(4):
+                    element = 4 * k + outer if op.kind == COLUMN else 4 * outer + k
+                    reads.append((8 * (4 * outer + inner) + 4 * p + k, "XP", "P", 16 * p + element))
     assert two_pass
     return reads
 

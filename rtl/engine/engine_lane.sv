@@ -112,8 +112,8 @@ module engine_lane #(
   endfunction
 
   // op table
-  // The table lives in the upper half of the operand memory, with each op's capture context
-  // decoded ahead. It is read whenever the operand port is idle, which it is in the cycle after
+  // The table lives in the upper half of the D memory, with each op's capture context decoded
+  // ahead. It is read whenever the D port is idle, which it is in the cycle after
   // every start, so the next op is known three cycles after its index moves.
   function automatic logic [18:0] table_word(input int position);
     logic [8:0] upper;
@@ -138,6 +138,7 @@ module engine_lane #(
   capture_t    next_context;
   /* verilator lint_on UNUSEDSIGNAL */
   logic [35:0] xp_q, xp_data;
+  logic [47:0] d_raw;
 
   assign next_code = next_op[11:0];
   assign next_context = next_op[18:12];
@@ -151,7 +152,7 @@ module engine_lane #(
     else if (run) begin
       started <= start;
       if (started && !table_read)
-        $error("lane %0d: the operand port is busy in the cycle after a start", LANE);
+        $error("lane %0d: the D port is busy in the cycle after a start", LANE);
     end
 `endif
 
@@ -161,7 +162,7 @@ module engine_lane #(
       next_op <= FIRST_OP;
     end else if (run) begin
       table_ready <= table_read;
-      if (table_ready) next_op <= xp_q[18:0];
+      if (table_ready) next_op <= d_raw[18:0];
     end
 
   capture_t cross_ctx;
@@ -309,18 +310,14 @@ module engine_lane #(
 `endif
 
   // operand read addresses
-  logic [1:0] kind, next_kind;
-  logic       level_odd, next_level_odd;
+  logic [1:0] kind;
+  logic       level_odd;
 
   assign kind = code[10:9];
   assign level_odd = code[6];
-  assign next_kind = next_code[10:9];
-  assign next_level_odd = next_code[6];
 
   logic [4:0] y_raddr;
-  logic       xp_re;
-  logic [7:0] xp_raddr;
-  logic [2:0] xp_slot;
+  logic [6:0] xp_raddr;
 
   always_comb begin
     logic [3:0] element;
@@ -341,51 +338,28 @@ module engine_lane #(
     element = column ? {r, k} : {k, c};
     y_raddr = {code_parity, element};
 
-    xp_re = 1'b0;
-    xp_raddr = {1'b1, index};
-    xp_slot = '0;
-    if (running && kind == KIND_SCHUR && cycle[1:0] == 2'd2 && cycle[5:4] != 2'd3) begin
-      xp_re = 1'b1;
-      xp_slot = {1'b0, cycle[3:2]};
-      xp_raddr = {3'b000, code_parity, cycle[5:4] + 2'd1, cycle[3:2]};
-    end else if (running && kind != KIND_SCHUR && cycle[1:0] == 2'd2 && cycle[6:5] != 2'd3) begin
-      xp_re = 1'b1;
-      xp_slot = cycle[4:2];
-      xp_raddr = {2'b01, level_odd, cycle[4],
-                  column ? {cycle[3:2], cycle[6:5] + 2'd1} : {cycle[6:5] + 2'd1, cycle[3:2]}};
-    end else if (leading && lead[0] && next_code[11]) begin
-      // next op's first row, odd slots
-      if (next_kind == KIND_SCHUR && lead <= 5'd7) begin
-        xp_re = 1'b1;
-        xp_slot = {1'b0, 2'd3 - lead[2:1]};
-        xp_raddr = {3'b000, index[0], 2'b00, xp_slot[1:0]};
-      end else if (next_kind != KIND_SCHUR && lead <= 5'd15) begin
-        xp_re = 1'b1;
-        xp_slot = 3'd7 - lead[3:1];
-        xp_raddr = {2'b01, next_level_odd, xp_slot[2],
-                    next_kind == KIND_COLUMN ? {xp_slot[1:0], 2'b00} : {2'b00, xp_slot[1:0]}};
-      end
-    end
-    table_read = !xp_re;
+    // the row operand is read as the product needs it
+    if (kind == KIND_SCHUR) xp_raddr = {2'b00, code_parity, cycle[5:4], k};
+    else xp_raddr = {1'b1, level_odd, cycle[2], column ? {k, cycle[6:5]} : {cycle[6:5], k}};
   end
 
   // operand memories
-  // The schedule checker shows that a read never meets a write of the same word in one cycle.
-  (* no_rw_check *) logic [35:0] xp_mem [256];
-
-  initial
-    for (int position = 0; position < 128; position++) xp_mem[128 + position] = 36'(TABLE[19 * position +: 19]);
+  // X and P' are read as each product needs them. Captures for an op two ahead and the pivot of
+  // the level after next arrive only after the op that reads their words has ended.
+  (* no_rw_check *) logic [35:0] xp_mem [128];
   // Captures for an op two ahead reach a parity only after the op that reads it has ended, so no
   // word is read and written in one cycle.
-  (* ram_style = "block", no_rw_check *) logic [47:0] d_mem [32];
+  (* ram_style = "block", no_rw_check *) logic [47:0] d_mem [256];
+
+  initial
+    for (int position = 0; position < 128; position++) d_mem[128 + position] = 48'(TABLE[19 * position +: 19]);
   (* ram_style = "block", no_rw_check *) logic [41:0] y_mem [32];
-  logic [47:0] d_raw;
   logic [41:0] y_q, y_data;
 
   always_ff @(posedge clk)
     if (run) begin
-      if (xp_we) xp_mem[{1'b0, xp_waddr}] <= xp_wdata;
-      if (d_we) d_mem[d_waddr] <= d_wdata;
+      if (xp_we) xp_mem[xp_waddr] <= xp_wdata;
+      if (d_we) d_mem[{3'b000, d_waddr}] <= d_wdata;
       if (y_we) y_mem[y_waddr] <= y_wdata;
     end
 
@@ -397,27 +371,6 @@ module engine_lane #(
       y_data <= y_q;
     end
 
-  // row operand file
-  // A row swap flips between two banks of eight words.
-  logic [1:0]  fill_valid;
-  logic [2:0]  fill_slot [2];
-  logic [35:0] row_file [16];
-  logic        row_bank;
-
-  always_ff @(posedge clk)
-    if (rst) begin
-      fill_valid <= '0;
-    end else if (run) begin
-      fill_valid <= {fill_valid[0], xp_re};
-    end
-
-  always_ff @(posedge clk)
-    if (run) begin
-      fill_slot[0] <= xp_slot;
-      fill_slot[1] <= fill_slot[0];
-      if (fill_valid[1]) row_file[{~row_bank, fill_slot[1]}] <= xp_data;
-    end
-
   // multiply-accumulate pipeline
   typedef struct packed {
     logic       valid;
@@ -427,7 +380,6 @@ module engine_lane #(
     logic       pass;
     logic [1:0] k;
     logic       identity;
-    logic       row_start;
   } mac_ctl_t;
 
   mac_ctl_t ctl [8];
@@ -446,10 +398,15 @@ module engine_lane #(
   assign at_combine = ctl[6];
   assign at_late = ctl[7];
 
-  // D is read as its element reaches the combine, so it needs no buffer
+  // D is read as its element reaches the combine, so it needs no buffer. The port reads the op
+  // table in every other cycle.
+  logic d_read;
+
+  assign d_read = at_fetch.valid && at_fetch.k == 2'd3 && at_fetch.kind == KIND_SCHUR;
+  assign table_read = !d_read;
+
   always_ff @(posedge clk)
-    if (run && at_fetch.valid && at_fetch.k == 2'd3 && at_fetch.kind == KIND_SCHUR)
-      d_raw <= d_mem[{at_fetch.parity, at_fetch.element}];
+    if (run) d_raw <= d_mem[d_read ? {3'b000, at_fetch.parity, at_fetch.element} : {1'b1, index}];
 
   always_comb begin
     ctl_in = '0;
@@ -460,11 +417,9 @@ module engine_lane #(
     if (kind == KIND_SCHUR) begin
       ctl_in.element = cycle[5:2];
       ctl_in.pass = 1'b0;
-      ctl_in.row_start = cycle[3:0] == 4'd0;
     end else begin
       ctl_in.element = kind == KIND_COLUMN ? {cycle[4:3], cycle[6:5]} : cycle[6:3];
       ctl_in.pass = cycle[2];
-      ctl_in.row_start = cycle[4:0] == 5'd0;
     end
     ctl_in.identity = kind == KIND_DIAG && cycle[1:0] == cycle[4:3];
   end
@@ -477,10 +432,6 @@ module engine_lane #(
       for (int s = 1; s < 8; s++) ctl[s] <= ctl[s-1];
     end
 
-  // the bank flips one cycle before the first product of a row
-  always_ff @(posedge clk)
-    if (rst || init) row_bank <= 1'b0;
-    else if (run && at_swap.valid && at_swap.row_start) row_bank <= ~row_bank;
 
   // An 18 x 20 product is an 18 x 18 multiply of the top bits plus the low part added beside it.
   logic signed [17:0] a_re, a_im, b_re, b_im;
@@ -500,8 +451,7 @@ module engine_lane #(
   logic [3:0][17:0] low_operand;
   logic [3:0][2:0]  low_weight;
 
-  assign operand_word = row_file[{row_bank, at_operand.kind == KIND_SCHUR ? {1'b0, at_operand.k}
-                                                                          : {at_operand.pass, at_operand.k}}];
+  assign operand_word = xp_data;
   assign low_operand = {operand_word[35:18], operand_word[17:0], operand_word[35:18], operand_word[17:0]};
   assign low_weight = at_operand.kind == KIND_DIAG ? '0
                       : {y_data[2:0], y_data[23:21], y_data[23:21], y_data[2:0]};
@@ -511,9 +461,8 @@ module engine_lane #(
       if (run) begin
         if (low_weight[n][0]) one[n] <= low_operand[n];
         else one[n] <= '0;
-        if (low_weight[n][1]) two[n] <= {low_operand[n][17], low_operand[n], 1'b0};
-        else if (low_weight[n][2]) two[n] <= {low_operand[n], 2'b00};
-        else two[n] <= '0;
+        if (!low_weight[n][1] && !low_weight[n][2]) two[n] <= '0;
+        else two[n] <= low_weight[n][1] ? {low_operand[n][17], low_operand[n], 1'b0} : {low_operand[n], 2'b00};
       end
   end
 
@@ -677,6 +626,11 @@ module engine_lane #(
   assign load_d_re = at_read.valid && at_read.k == 2'd3 && at_read.kind == KIND_SCHUR;
   assign load_d_im = at_lead.valid && at_lead.k == 2'd3 && at_lead.kind == KIND_SCHUR;
   assign load_s_re = at_sum.valid && at_sum.k == 2'd3;
+  logic [23:0] d_im_held;
+
+  always_ff @(posedge clk)
+    if (run && load_d_re) d_im_held <= d_raw[47:24];
+
   assign load_s_im = at_combine.valid && at_combine.k == 2'd3;
 
   always_ff @(posedge clk)
@@ -686,7 +640,7 @@ module engine_lane #(
       s_re_q <= '0;
       s_im_q <= '0;
       if (load_d_re && present_second[at_read.parity]) d_re_q <= d_raw[23:0];
-      if (load_d_im && present_second[at_lead.parity]) d_im_q <= d_raw[47:24];
+      if (load_d_im && present_second[at_lead.parity]) d_im_q <= d_im_held;
       if (load_s_re && present_first[at_sum.parity]) s_re_q <= total_re;
       if (load_s_im && present_first[at_combine.parity]) s_im_q <= held_im;
     end
