@@ -22,13 +22,13 @@ module leaf #(
 
   localparam logic signed [11:0] EZL = -12'sd2048;
 
-  typedef enum logic [1:0] {ROW, COL, SCHUR} kind_t;
+  typedef enum logic [1:0] {ROW, COL, SCHUR, OUT} kind_t;
 
   typedef enum logic [2:0] {IDLE, LOAD, RUN, DRAIN, OUTPUT} state_t;
 
   typedef enum logic [2:0] {P_IDLE, P_INJECT, P_NORM, P_SEED, P_REQUEST, P_WAIT, P_WRITE} pivot_state_t;
 
-  // element store, one leaf number per entry
+  // leaf number
   typedef struct packed {
     logic               zero;
     logic signed [11:0] e;
@@ -36,37 +36,32 @@ module leaf #(
     logic signed [34:0] a;
   } number_t;
 
-  number_t store [16];
-  number_t read_one, read_two;
-  logic [3:0] read_one_addr, read_two_addr;
+  // The element store is in block RAM with one read port, shared by the stored term of the
+  // Schur update, the row and column ops, the pivot and the loaded elements. No element is
+  // read in the cycle it is written, so the collision logic is left out.
+  (* ram_style = "block", no_rw_check *) number_t store [16];
+  number_t    read_data, stored;
+  logic [3:0] read_addr;
+  logic       read_enable;
   logic       write_enable;
   logic [3:0] write_addr;
   number_t    write_data;
 
-  assign read_one = store[read_one_addr];
-
   always_ff @(posedge clk)
     if (write_enable) store[write_addr] <= write_data;
 
-  // A copy in block RAM for the stored term of the Schur update. No element is read in the
-  // cycle it is written, so the collision logic is left out.
-  (* ram_style = "block", no_rw_check *) number_t store_copy [16];
-
   always_ff @(posedge clk)
-    if (write_enable) store_copy[write_addr] <= write_data;
-
-  always_ff @(posedge clk)
-    read_two <= store_copy[read_two_addr];
+    if (read_enable) read_data <= store[read_addr];
 
   state_t       state;
   pivot_state_t pivot_state;
   logic         busy;
   logic [1:0]   k, pk;
-  logic         level_active, r_ready, pivot_armed, pivot_ok, clamp_flag;
+  logic         level_active, r_ready, pivot_armed, clamp_flag;
   logic [15:0]  pending;
-  logic [4:0]   count;
   logic signed [9:0] block_exp;
   logic signed [11:0] out_max;
+  logic signed [12:0] out_eq;
 
   // ops of a level
   kind_t      op_kind;
@@ -79,36 +74,23 @@ module leaf #(
   assign op_parts = op_kind == SCHUR ? 2'd3 : 2'd1;
   assign op_end = op_kind == SCHUR && part == 2'd3 && op_step == 2'd2 && op_index == 2'd2;
 
-  // loading, normalized exactly by a shift of the 18-bit input
-  logic               load_valid, load_write;
-  logic [3:0]         load_index, load_addr;
+  // Loading stores the input as it comes, then every element but the first pivot is
+  // normalized by the shared normalizer while the first reciprocal is formed. The pivot
+  // itself is normalized from the raw value, which gives the same result.
+  logic               load_valid;
+  logic [3:0]         load_index;
   logic signed [17:0] load_re, load_im;
-  logic [16:0]        load_bits;
-  logic [4:0]         load_length, load_nb;
-  number_t            load_number;
-
-  assign load_bits = (piv_re[16:0] ^ {17{piv_re[17]}}) | (piv_im[16:0] ^ {17{piv_im[17]}});
-
-  always_comb begin
-    load_length = '0;
-    for (int b = 0; b < 17; b++)
-      if (load_bits[b]) load_length = 5'(b + 1);
-  end
+  logic               normalize_active, normalize_go, inject_first, inject_second, inject_pivot;
+  logic [3:0]         inject_dest;
+  logic [3:0]         side_addr;
+  logic               pivot_start;
 
   always_ff @(posedge clk) begin
     load_valid <= piv_valid && (state == IDLE || state == LOAD) && !rst;
     load_index <= piv_index;
     load_re    <= piv_re;
     load_im    <= piv_im;
-    load_nb    <= load_length;
     if (piv_valid && (state == IDLE || state == LOAD)) block_exp <= piv_exp;
-
-    load_write <= load_valid && !rst;
-    load_addr  <= load_index;
-    load_number.zero <= load_re == '0 && load_im == '0;
-    load_number.e <= load_re == '0 && load_im == '0 ? EZL : 12'(block_exp) - 12'sd34 + 12'(load_nb);
-    load_number.a <= {load_re <<< (5'd17 - load_nb), 17'd0};
-    load_number.b <= {load_im <<< (5'd17 - load_nb), 17'd0};
   end
 
   // reciprocal
@@ -121,71 +103,22 @@ module leaf #(
   logic signed [11:0] r_e;
 
   logic [16:0] seed_rom [512];
-  logic [16:0] seed_q, x0;
+  logic [16:0] seed_q;
 
   initial $readmemh(SEED_FILE, seed_rom);
 
-  // pm is steady from P_SEED on, and x0 is registered again behind the block RAM output
-  always_ff @(posedge clk) begin
+  // pm is steady from P_SEED on
+  always_ff @(posedge clk)
     seed_q <= seed_rom[pm[32:24]];
-    x0 <= seed_q;
-  end
 
-  // panel operands of the Schur products, one part per entry at {index, part}
-  logic signed [34:0] row_part [8];
-  logic signed [34:0] col_part [8];
+  // Panel operands of the Schur products, one part per entry at {index, part}, in block RAM
+  // read at issue. A column part is written some cycles before any op reads it, and a row part
+  // before its row is marked ready, so the collision logic is left out.
+  (* ram_style = "block", no_rw_check *) logic signed [34:0] row_part [8];
+  (* ram_style = "block", no_rw_check *) logic signed [34:0] col_part [8];
   logic [12:0]        row_head [4];
   logic [12:0]        col_head [4];
   logic [3:0] row_ready;
-
-  logic signed [34:0] x_part, y_part, panel_part;
-  logic               x_zero, y_zero;
-  logic signed [11:0] x_exp, y_exp;
-
-  assign x_part = col_part[{op_row, part[0]}];
-  assign y_part = row_part[{op_col, part[0] ^ part[1]}];
-  assign {x_zero, x_exp} = col_head[op_row];
-  assign {y_zero, y_exp} = row_head[op_col];
-  assign panel_part = part[0] ? read_one.b : read_one.a;
-
-  // Multiplier issue, where the reciprocal goes ahead of the ops. The reciprocal keeps its
-  // second operand in r_m, which the panel ops of a level have used up by then.
-  logic recip_issue, op_issue, issue_stall;
-
-  assign recip_issue = pivot_state == P_REQUEST;
-  assign issue_stall = (part == 2'd0 && pending[op_dest]) || (op_kind == SCHUR && !row_ready[op_col]);
-  assign op_issue = state == RUN && level_active && !recip_issue && !issue_stall;
-
-  logic               mul_valid;
-  logic signed [34:0] mul_a, mul_b;
-  logic               mul_first, mul_last, mul_im, mul_neg;
-  logic signed [12:0] mul_eq;
-  logic               mul_zero;
-
-  always_comb begin
-    mul_valid = recip_issue || op_issue;
-    mul_first = op_kind == SCHUR ? !part[0] : 1'b1;
-    mul_last = part == op_parts;
-    mul_im = op_kind == SCHUR ? part[1] : part[0];
-    mul_neg = op_kind == COL || (op_kind == SCHUR && part != 2'd1);
-    mul_eq = op_kind == SCHUR ? 13'(x_exp) + 13'(y_exp) : 13'(read_one.e) + 13'(r_e);
-    mul_zero = op_kind == SCHUR ? x_zero || y_zero : read_one.zero;
-    if (recip_issue) begin
-      case (recip_step)
-        2'd0: mul_a = 35'(pm[32:16]);
-        2'd1: mul_a = 35'(x0);
-        2'd2: mul_a = 35'(pm);
-        default: mul_a = x1;
-      endcase
-      mul_b = r_m;
-    end else if (op_kind == SCHUR) begin
-      mul_a = x_part;
-      mul_b = y_part;
-    end else begin
-      mul_a = panel_part;
-      mul_b = r_m;
-    end
-  end
 
   // multipliers: a 35x35 product from four 18x18 products
   logic               m0_valid, m0_recip, m0_first, m0_last, m0_im, m0_neg;
@@ -207,6 +140,78 @@ module leaf #(
   logic               m_zero [4];
   logic               m_final [4];
 
+  // Ops are issued a cycle ahead of the multipliers, while the row and column ops read their
+  // element. The reciprocal goes straight to the multipliers and keeps its second operand in
+  // r_m, which the panel ops of a level have used up by then.
+  logic recip_issue, recip_next, op_issue, issue_stall, stored_read, stored_read_next;
+
+  // the stored term is read while the last part of a Schur update or an output is in m1
+  assign stored_read = m1_valid && !m1_recip && m1_last && m_kind[1][1];
+  assign stored_read_next = m0_valid && !m0_recip && m0_last && m_kind[0][1];
+
+  assign recip_issue = pivot_state == P_REQUEST;
+  assign recip_next = (pivot_state == P_SEED && seed_wait)
+                      || (pivot_state == P_WAIT && m3_valid && m3_recip && recip_step != 2'd3);
+  assign issue_stall = (part == 2'd0 && pending[op_dest])
+                       || (op_kind == SCHUR && !row_ready[op_col])
+                       || (op_kind != SCHUR && stored_read);
+  assign op_issue = state == RUN && level_active && !normalize_active && !inject_first && !recip_next
+                    && !issue_stall;
+
+  logic               fetch_valid, fetch_first, fetch_last, fetch_im, fetch_neg, fetch_final;
+  logic [1:0]         fetch_row, fetch_col, fetch_part;
+  kind_t              fetch_kind;
+
+  always_ff @(posedge clk) begin
+    fetch_valid <= (op_issue || state == OUTPUT) && !rst;
+    fetch_first <= op_kind == SCHUR ? !part[0] : 1'b1;
+    fetch_last  <= part == op_parts;
+    fetch_im    <= op_kind == SCHUR ? part[1] : part[0];
+    fetch_neg   <= op_kind == COL || (op_kind == SCHUR && part != 2'd1);
+    fetch_final <= k == 2'd3;
+    fetch_row   <= op_row;
+    fetch_col   <= op_col;
+    fetch_part  <= part;
+    fetch_kind  <= op_kind;
+  end
+
+  logic signed [34:0] x_part, y_part, read_part;
+  logic               x_zero, y_zero;
+  logic signed [11:0] x_exp, y_exp;
+
+  always_ff @(posedge clk) begin
+    x_part <= col_part[{op_row, part[0]}];
+    y_part <= row_part[{op_col, part[0] ^ part[1]}];
+  end
+
+  assign {x_zero, x_exp} = col_head[fetch_row];
+  assign {y_zero, y_exp} = row_head[fetch_col];
+  assign read_part = inject_second || (!inject_first && fetch_part[0]) ? read_data.b : read_data.a;
+
+  logic               mul_valid;
+  logic signed [34:0] mul_a, mul_b;
+  logic               mul_neg;
+  logic signed [12:0] mul_eq;
+  logic               mul_zero;
+
+  always_comb begin
+    mul_valid = recip_issue || fetch_valid;
+    mul_neg = recip_issue ? !recip_step[0] : fetch_neg;
+    mul_eq = fetch_kind == SCHUR ? 13'(x_exp) + 13'(y_exp)
+             : fetch_kind == OUT ? out_eq : 13'(read_data.e) + 13'(r_e);
+    mul_zero = fetch_kind == SCHUR ? x_zero || y_zero : read_data.zero;
+    if (recip_issue) begin
+      mul_a = x1;
+      mul_b = r_m;
+    end else if (fetch_kind == SCHUR) begin
+      mul_a = x_part;
+      mul_b = y_part;
+    end else begin
+      mul_a = read_part;
+      mul_b = r_m;
+    end
+  end
+
   logic signed [17:0] a_hi, b_hi, a_lo, b_lo;
   assign a_hi = m0_a[34:17];
   assign b_hi = m0_b[34:17];
@@ -216,17 +221,17 @@ module leaf #(
   always_ff @(posedge clk) begin
     m0_valid <= mul_valid && !rst;
     m0_recip <= recip_issue;
-    m0_first <= mul_first;
-    m0_last  <= mul_last;
-    m0_im    <= mul_im;
+    m0_first <= fetch_first;
+    m0_last  <= fetch_last;
+    m0_im    <= fetch_im;
     m0_neg   <= mul_neg;
     m0_a     <= mul_a;
     m0_b     <= mul_b;
-    m_dest[0]  <= op_dest;
-    m_kind[0]  <= op_kind;
+    m_dest[0]  <= {fetch_row, fetch_col};
+    m_kind[0]  <= fetch_kind;
     m_eq[0]    <= mul_eq;
     m_zero[0]  <= mul_zero;
-    m_final[0] <= k == 2'd3;
+    m_final[0] <= fetch_final;
 
     m1_valid <= m0_valid && !rst;
     {m1_recip, m1_first, m1_last, m1_im, m1_neg} <= {m0_recip, m0_first, m0_last, m0_im, m0_neg};
@@ -255,14 +260,15 @@ module leaf #(
   end
 
   // complex accumulation of the element products
-  logic signed [70:0] acc_re, acc_im, term;
+  logic signed [70:0] acc, term;
+  logic signed [46:0] acc_first;
   logic               acc_done;
-  number_t            acc_z;
-  logic signed [13:0] acc_distance;
+  logic signed [34:0] acc_z_a, acc_z_b;
   logic [3:0]         acc_dest;
   kind_t              acc_kind;
-  logic signed [12:0] acc_eq;
-  logic               acc_zero, acc_final;
+  logic               acc_final, acc_q_big;
+  logic [5:0]         acc_shift;
+  logic signed [13:0] acc_ex;
 
   // a negative term is added as its complement with the carry in at the bottom, one adder
   logic signed [70:0] base;
@@ -272,200 +278,131 @@ module leaf #(
   /* verilator lint_on UNUSEDSIGNAL */
 
   assign term = m3_neg ? ~71'(m3_p) : 71'(m3_p);
-  assign base = m3_first ? '0 : m3_im ? acc_im : acc_re;
+  // the reciprocal steps subtract from a power of two, or take the product alone
+  assign base = m3_recip ? {3'd0, recip_step == 2'd2, 31'd0, recip_step == 2'd0, 35'd0}
+                : m3_first ? '0 : acc;
   assign sum = {base, 1'b1} + {term, m3_neg};
 
-  // the stored term is read during m2, and no write to it is pending
-  assign read_two_addr = m_dest[2];
+  // the stored term is registered again during m3, off the block RAM output
+  always_ff @(posedge clk)
+    stored <= read_data;
 
   always_ff @(posedge clk) begin
     acc_done <= m3_valid && !m3_recip && m3_last && !rst;
     if (m3_valid && !m3_recip) begin
-      if (m3_im) acc_im <= sum[71:1];
-      else acc_re <= sum[71:1];
+      acc <= sum[71:1];
+      if (!m3_im) acc_first <= sum[71:25];
+      if (!m3_im && m_kind[3] == OUT) acc_first <= '0;
     end
-    acc_dest  <= m_dest[3];
-    acc_kind  <= m_kind[3];
-    acc_eq    <= m_eq[3];
-    acc_zero  <= m_zero[3];
-    acc_final <= m_final[3];
-    acc_z     <= read_two;
-    acc_distance <= 14'(m_eq[3]) - 14'(read_two.e) + 14'sd36;
   end
 
-  // combine, one part per cycle: the larger term passes, the smaller is shifted down to it
+  // Combine, one part per cycle: the larger term passes, the smaller is shifted down to it.
+  // The output passes as a Schur update with no product, shifted down to the largest exponent,
+  // so its gap is never negative.
+  logic signed [13:0] distance;
   logic               z_live, q_live, product_top;
   logic [5:0]         pair_shift;
-  logic               pair_q_big, pair_q_half;
+  logic               pair_q_big;
   logic signed [13:0] pair_ex;
 
-  assign z_live = acc_kind == SCHUR && !acc_z.zero;
-  assign q_live = !acc_zero;
-  assign product_top = !z_live || (q_live && acc_distance >= 0);
+  assign distance = 14'(m_eq[3]) - 14'(stored.e) + 14'sd36;
+  assign z_live = m_kind[3][1] && !stored.zero;
+  assign q_live = !m_zero[3];
+  assign product_top = !z_live || m_kind[3] == OUT || (q_live && distance >= 0);
 
+  // A shift of 48 or more leaves only the sign, so the shift is held at 63 beyond that. The
+  // shift only matters when both terms are live, and then the distance has the sign its
+  // branch expects. Exponents enter the normalizer less 34, so it only adds the bit length.
   always_comb begin
     pair_q_big = 1'b1;
-    pair_q_half = 1'b0;
     pair_shift = '0;
-    pair_ex = 14'(acc_eq) + 14'sd23;
-    if (acc_kind == SCHUR) begin
+    pair_ex = 14'(m_eq[3]) - 14'sd10;
+    if (m_kind[3][1]) begin
       if (product_top) begin
-        pair_q_half = 1'b1;
-        pair_shift = acc_distance > 14'sd47 ? 6'd47 : 6'(acc_distance);
-        pair_ex = 14'(acc_eq) + 14'sd24;
+        pair_shift = distance[13:6] != '0 ? 6'd63 : distance[5:0];
       end else begin
         pair_q_big = 1'b0;
-        pair_shift = -acc_distance > 14'sd47 ? 6'd48 : 6'(14'sd1 - acc_distance);
-        pair_ex = 14'(acc_z.e) - 14'sd12;
+        pair_shift = distance[13:6] != '1 || distance[5:0] == '0 ? 6'd63 : -distance[5:0];
+        pair_ex = 14'(stored.e) - 14'sd46;
       end
     end
   end
 
+  // the details of an element are taken with its last part and held for both parts
+  always_ff @(posedge clk)
+    if (m3_valid && !m3_recip && m3_last) begin
+      acc_dest  <= m_dest[3];
+      acc_kind  <= m_kind[3];
+      acc_final <= m_final[3];
+      acc_q_big <= pair_q_big;
+      acc_shift <= pair_shift;
+      acc_ex    <= pair_ex;
+      // only a Schur update and the output take the stored term
+      acc_z_a    <= stored.a;
+      acc_z_b    <= stored.b;
+      if (!m_kind[3][1]) begin
+        acc_z_a <= '0;
+        acc_z_b <= '0;
+      end
+    end
+
   // the second part of an element follows the first on the next cycle
   logic               second;
-  logic signed [47:0] second_q;
-  logic signed [34:0] second_z;
-  logic               second_q_live, second_z_live, second_q_big, second_q_half, second_final;
-  logic [5:0]         second_shift;
-  logic signed [13:0] second_ex;
-  logic [3:0]         second_dest;
-  kind_t              second_kind;
-
-  // output parts are read a cycle ahead of the combine
-  logic               out_launch, out_first;
-  logic signed [47:0] out_value;
-  logic [3:0]         out_dest;
-  logic signed [13:0] out_distance, out_gap;
-
-  assign out_distance = 14'(out_max) - 14'(read_one.e);
-
-  always_ff @(posedge clk) begin
-    out_launch <= state == OUTPUT && !rst;
-    out_first  <= !count[0];
-    out_dest   <= count[4:1];
-    out_value  <= {count[0] ? read_one.b : read_one.a, 13'd0};
-    out_gap    <= out_distance;
-  end
+  logic signed [46:0] second_q;
 
   // part selection into the combine
-  logic               cin_valid, cin_first, cin_last, cin_output, cin_final;
+  logic               cin_valid, cin_first, cin_output, cin_final;
   logic signed [47:0] cin_q;
   logic signed [34:0] cin_z;
-  logic               cin_q_live, cin_z_live, cin_q_big, cin_q_half;
+  logic               cin_q_big;
   logic [5:0]         cin_shift;
   logic signed [13:0] cin_ex;
   logic [3:0]         cin_dest;
   kind_t              cin_kind;
 
-  always_comb begin
-    cin_valid = acc_done;
-    cin_first = 1'b1;
-    cin_last = 1'b0;
-    cin_output = 1'b0;
-    cin_final = acc_final;
-    cin_q = acc_re[70:23];
-    cin_z = acc_z.a;
-    cin_q_live = q_live;
-    cin_z_live = z_live;
-    cin_q_big = pair_q_big;
-    cin_q_half = pair_q_half;
-    cin_shift = pair_shift;
-    cin_ex = pair_ex;
-    cin_dest = acc_dest;
-    cin_kind = acc_kind;
-    if (second) begin
-      cin_valid = 1'b1;
-      cin_first = 1'b0;
-      cin_last = 1'b1;
-      cin_final = second_final;
-      cin_q = second_q;
-      cin_z = second_z;
-      cin_q_live = second_q_live;
-      cin_z_live = second_z_live;
-      cin_q_big = second_q_big;
-      cin_q_half = second_q_half;
-      cin_shift = second_shift;
-      cin_ex = second_ex;
-      cin_dest = second_dest;
-      cin_kind = second_kind;
-    end else if (out_launch) begin
-      // the output is round_shift(a, ep - e), formed as a right shift of a << 13
-      cin_valid = 1'b1;
-      cin_first = out_first;
-      cin_last = !out_first;
-      cin_output = 1'b1;
-      cin_q = out_value;
-      cin_q_live = 1'b1;
-      cin_z_live = 1'b0;
-      cin_q_big = 1'b0;
-      // the gap is never negative, since ep is the largest exponent
-      cin_shift = out_gap[13:6] != '0 ? 6'd63 : out_gap[5:0];
-      cin_dest = out_dest;
-    end
-  end
+  assign cin_valid = acc_done || second;
+  assign cin_first = !second;
+  assign cin_final = acc_final;
+  assign cin_q = second ? 48'(second_q) : 48'(acc_first);
+  assign cin_z = second ? acc_z_b : acc_z_a;
+  assign cin_q_big = acc_q_big;
+  assign cin_shift = acc_shift;
+  assign cin_ex = acc_ex;
+  assign cin_dest = acc_dest;
+  assign cin_kind = acc_kind;
+  assign cin_output = acc_kind == OUT;
 
   always_ff @(posedge clk) begin
     second        <= acc_done && !rst;
-    second_q      <= acc_im[70:23];
-    second_z      <= acc_z.b;
-    second_q_live <= q_live;
-    second_z_live <= z_live;
-    second_q_big  <= pair_q_big;
-    second_q_half <= pair_q_half;
-    second_shift  <= pair_shift;
-    second_ex     <= pair_ex;
-    second_dest   <= acc_dest;
-    second_kind   <= acc_kind;
-    second_final  <= acc_final;
+    second_q      <= acc[70:24];
+    if (acc_kind == OUT) second_q <= '0;
   end
-
-  logic               c0_valid, c0_first, c0_last, c0_output, c0_final;
-  logic signed [47:0] c0_big, c0_small;
-  logic [5:0]         c0_shift;
-  logic signed [13:0] c0_ex;
-  logic [3:0]         c0_dest;
-  kind_t              c0_kind;
 
   logic signed [47:0] q_term, z_term;
 
-  // products enter at 2**23 of their exponent, the stored term at 2**12 of its own
-  assign q_term = cin_q_live ? cin_q : '0;
-  assign z_term = cin_z_live ? 48'($signed({cin_z, 12'd0})) : '0;
+  // products enter at 2**24 of their exponent, the stored term at 2**12 of its own
+  assign q_term = cin_q;
+  assign z_term = 48'($signed({cin_z, 12'd0}));
 
-  always_ff @(posedge clk) begin
-    c0_valid  <= cin_valid && !rst;
-    c0_first  <= cin_first;
-    c0_last   <= cin_last;
-    c0_output <= cin_output;
-    c0_final  <= cin_final;
-    c0_big    <= cin_q_big ? (cin_q_half ? q_term >>> 1 : q_term) : z_term;
-    c0_small  <= cin_q_big ? z_term : q_term;
-    c0_shift  <= cin_shift;
-    c0_ex     <= cin_ex;
-    c0_dest   <= cin_dest;
-    c0_kind   <= cin_kind;
-  end
-
-  logic               c1_valid, c1_first, c1_last, c1_output, c1_final;
+  logic               c1_valid, c1_first, c1_output, c1_final;
   logic signed [47:0] c1_big, c1_small;
   logic signed [13:0] c1_ex;
   logic [3:0]         c1_dest;
   kind_t              c1_kind;
 
   always_ff @(posedge clk) begin
-    c1_valid  <= c0_valid && !rst;
-    c1_first  <= c0_first;
-    c1_last   <= c0_last;
-    c1_output <= c0_output;
-    c1_final  <= c0_final;
-    c1_big    <= c0_big;
-    c1_small  <= c0_small >>> c0_shift;
-    c1_ex     <= c0_ex;
-    c1_dest   <= c0_dest;
-    c1_kind   <= c0_kind;
+    c1_valid  <= cin_valid && !rst;
+    c1_first  <= cin_first;
+    c1_output <= cin_output;
+    c1_final  <= cin_final;
+    c1_big    <= cin_q_big ? q_term : z_term;
+    c1_small  <= (cin_q_big ? z_term : q_term) >>> cin_shift;
+    c1_ex     <= cin_ex;
+    c1_dest   <= cin_dest;
+    c1_kind   <= cin_kind;
   end
 
-  logic               c2_valid, c2_first, c2_last, c2_output, c2_final;
+  logic               c2_valid, c2_first, c2_output, c2_final;
   logic signed [47:0] c2_sum;
   logic signed [13:0] c2_ex;
   logic [3:0]         c2_dest;
@@ -474,7 +411,6 @@ module leaf #(
   always_ff @(posedge clk) begin
     c2_valid  <= c1_valid && !rst;
     c2_first  <= c1_first;
-    c2_last   <= c1_last;
     c2_output <= c1_output;
     c2_final  <= c1_final;
     c2_sum    <= c1_big + c1_small;
@@ -483,22 +419,27 @@ module leaf #(
     c2_kind   <= c1_kind;
   end
 
-  // normalize to 35 bits, one part per cycle, shared by the ops, the pivot and the output
+  // normalize to 35 bits, one part per cycle, shared by ops, loads, pivot and output
   logic               pivot_inject;
-  logic               n_in_valid, n_in_first, n_in_last, n_in_pivot, n_in_output, n_in_final;
+  logic               n_in_valid, n_in_first, n_in_pivot, n_in_output, n_in_final;
   logic signed [47:0] n_in_value;
   logic signed [13:0] n_in_ex;
   logic [3:0]         n_in_dest;
   kind_t              n_in_kind;
 
-  // the pivot enters in a gap of the ops, never between the two parts of an element
-  logic               n0_valid, n0_first, n0_last;
-  assign pivot_inject = pivot_state == P_INJECT && !c2_valid && !(n0_valid && n0_last && !n0_first);
+  // Every entry is a pair of parts on consecutive cycles. The pivot enters as its real part
+  // and a zero, a loaded element as both its parts, each in a gap of two cycles in the ops.
+  // The element is read in the cycle before, and the read port then rests for a cycle, so
+  // the block RAM output holds it for both parts.
+  logic               n0_valid, n0_first, inject_free;
+  assign inject_free = !c1_valid && !cin_valid && !inject_first
+                       && !stored_read && !stored_read_next;
+  assign pivot_inject = pivot_state == P_INJECT && inject_free;
+  assign normalize_go = normalize_active && side_addr != '0 && pivot_state != P_INJECT && inject_free;
 
   always_comb begin
     n_in_valid = c2_valid;
     n_in_first = c2_first;
-    n_in_last = c2_last;
     n_in_pivot = 1'b0;
     n_in_output = c2_output;
     n_in_final = c2_final;
@@ -507,12 +448,15 @@ module leaf #(
     n_in_dest = c2_dest;
     n_in_kind = c2_kind;
     if (!c2_valid) begin
-      n_in_valid = pivot_inject;
-      n_in_first = 1'b1;
-      n_in_last = 1'b1;
-      n_in_pivot = 1'b1;
-      n_in_value = {read_one.a, 13'd0};
-      n_in_ex = 14'(read_one.e) - 14'sd13;
+      n_in_valid = inject_first || inject_second;
+      n_in_first = !inject_second;
+      n_in_pivot = inject_pivot;
+      n_in_output = 1'b0;
+      n_in_final = 1'b0;
+      n_in_value = {inject_second && inject_pivot ? '0 : read_part, 13'd0};
+      n_in_ex = 14'(read_data.e) - 14'sd47;
+      n_in_dest = inject_dest;
+      n_in_kind = COL;
     end
   end
 
@@ -525,7 +469,7 @@ module leaf #(
     return length;
   endfunction
 
-  logic               n0_pivot, n0_output, n0_final, n0_live;
+  logic               n0_pivot, n0_output, n0_final;
   logic signed [47:0] n0_value;
   logic [46:0]        n0_bits;
   logic signed [13:0] n0_ex;
@@ -535,19 +479,17 @@ module leaf #(
   always_ff @(posedge clk) begin
     n0_valid  <= n_in_valid && !rst;
     n0_first  <= n_in_first;
-    n0_last   <= n_in_last;
     n0_pivot  <= n_in_pivot;
     n0_output <= n_in_output;
     n0_final  <= n_in_final;
     n0_value  <= n_in_value;
     n0_bits   <= n_in_value[46:0] ^ {47{n_in_value[47]}};
-    n0_live   <= n_in_value != '0;
     n0_ex     <= n_in_ex;
     n0_dest   <= n_in_dest;
     n0_kind   <= n_in_kind;
   end
 
-  logic               nb_valid, nb_first, nb_last, nb_pivot, nb_output, nb_final, nb_live;
+  logic               nb_valid, nb_first, nb_pivot, nb_output, nb_final, nb_live;
   logic signed [47:0] nb_value;
   logic [5:0]         nb_length [6];
   logic signed [13:0] nb_ex;
@@ -557,11 +499,10 @@ module leaf #(
   always_ff @(posedge clk) begin
     nb_valid  <= n0_valid && !rst;
     nb_first  <= n0_first;
-    nb_last   <= n0_last;
     nb_pivot  <= n0_pivot;
     nb_output <= n0_output;
     nb_final  <= n0_final;
-    nb_live   <= n0_live;
+    nb_live   <= n0_value != '0;
     nb_value  <= n0_value;
     for (int g = 0; g < 6; g++)
       nb_length[g] <= byte_length(g == 5 ? {1'b0, n0_bits[46:40]} : n0_bits[8 * g +: 8], g);
@@ -570,7 +511,7 @@ module leaf #(
     nb_kind   <= n0_kind;
   end
 
-  logic               n1_valid, n1_first, n1_last, n1_pivot, n1_output, n1_final, n1_live;
+  logic               n1_valid, n1_first, n1_pivot, n1_output, n1_final, n1_live;
   logic signed [47:0] n1_value;
   logic [5:0]         n1_nb, n1_length, n1_pair_nb;
   logic signed [13:0] n1_ex;
@@ -586,7 +527,6 @@ module leaf #(
   always_ff @(posedge clk) begin
     n1_valid  <= nb_valid && !rst;
     n1_first  <= nb_first;
-    n1_last   <= nb_last;
     n1_pivot  <= nb_pivot;
     n1_output <= nb_output;
     n1_final  <= nb_final;
@@ -599,9 +539,9 @@ module leaf #(
     n1_kind   <= nb_kind;
   end
 
-  // The first part of an element waits a cycle for the length of the second, then the second
-  // is shifted with the saved length of the pair.
-  logic               hold_valid, hold_live;
+  // The first part of a pair waits a cycle for the length of the second, then both are
+  // shifted by the length of the pair, the first when the second comes and the second after.
+  logic               hold_valid, hold_live, hold_pivot;
   logic signed [47:0] hold_value;
   logic [5:0]         pair_nb;
   logic               pair_live, hold_output, hold_final;
@@ -609,48 +549,12 @@ module leaf #(
   logic [3:0]         hold_dest;
   kind_t              hold_kind;
 
-  logic               s_valid, s_first, s_last, s_pivot, s_output, s_final, s_live;
-  logic signed [47:0] s_value;
+  logic               s_valid, s_live;
   logic [5:0]         s_nb;
-  logic signed [13:0] s_ex;
-  logic [3:0]         s_dest;
-  kind_t              s_kind;
 
-  always_comb begin
-    s_valid = n1_valid && !(n1_first && !n1_last);
-    s_first = n1_first;
-    s_last = n1_last;
-    s_pivot = n1_pivot;
-    s_output = n1_output;
-    s_final = n1_final;
-    s_value = n1_value;
-    s_nb = n1_nb;
-    s_live = n1_live;
-    s_ex = n1_ex;
-    s_dest = n1_dest;
-    s_kind = n1_kind;
-    if (n1_valid && n1_last && !n1_first) begin
-      // second part here, first part from the hold register
-      s_first = 1'b1;
-      s_last = 1'b0;
-      s_value = hold_value;
-      s_nb = n1_pair_nb;
-      s_live = hold_live || n1_live;
-    end else if (hold_valid) begin
-      s_valid = 1'b1;
-      s_first = 1'b0;
-      s_last = 1'b1;
-      s_pivot = 1'b0;
-      s_output = hold_output;
-      s_final = hold_final;
-      s_value = hold_value;
-      s_nb = pair_nb;
-      s_live = pair_live;
-      s_ex = hold_ex;
-      s_dest = hold_dest;
-      s_kind = hold_kind;
-    end
-  end
+  assign s_valid = (n1_valid && !n1_first) || hold_valid;
+  assign s_nb = hold_valid ? pair_nb : n1_pair_nb;
+  assign s_live = hold_valid ? pair_live : hold_live || n1_live;
 
   logic               n2_valid, n2_first, n2_last, n2_pivot, n2_output, n2_final, n2_zero;
   logic signed [35:0] n2_value;
@@ -659,42 +563,44 @@ module leaf #(
   kind_t              n2_kind;
 
   always_ff @(posedge clk) begin
-    if (n1_valid && n1_first && !n1_last) begin
-      hold_value <= n1_value;
-      hold_live  <= n1_live;
-    end else if (n1_valid && n1_last && !n1_first) begin
+    if (n1_valid && n1_first) begin
       hold_value  <= n1_value;
-      pair_nb     <= s_nb;
-      pair_live   <= s_live;
+      hold_live   <= n1_live;
+      hold_pivot  <= n1_pivot;
       hold_output <= n1_output;
       hold_final  <= n1_final;
       hold_ex     <= n1_ex;
       hold_dest   <= n1_dest;
       hold_kind   <= n1_kind;
+    end else if (n1_valid) begin
+      hold_value <= n1_value;
+      pair_nb    <= s_nb;
+      pair_live  <= s_live;
     end
-    hold_valid <= n1_valid && n1_last && !n1_first && !rst;
+    hold_valid <= n1_valid && !n1_first && !rst;
 
     n2_valid  <= s_valid && !rst;
-    n2_first  <= s_first;
-    n2_last   <= s_last;
-    n2_pivot  <= s_pivot;
-    n2_output <= s_output;
-    n2_final  <= s_final;
+    n2_first  <= !hold_valid;
+    n2_last   <= hold_valid;
+    n2_pivot  <= hold_pivot;
+    n2_output <= hold_output;
+    n2_final  <= hold_final;
     n2_zero   <= !s_live;
-    n2_value  <= 36'((s_value <<< (s_output ? 6'd0 : 6'd47 - s_nb)) >>> 12);
-    n2_ex     <= 12'(s_ex + 14'(s_nb) - 14'sd34);
-    n2_dest   <= s_dest;
-    n2_kind   <= s_kind;
+    // the output is round_shift(a, ep - e), here from a << 12 shifted down and one back up
+    n2_value  <= 36'((hold_value <<< (hold_output ? 6'd1 : 6'd47 - s_nb)) >>> 12);
+    n2_ex     <= 12'(hold_ex + 14'(s_nb));
+    n2_dest   <= hold_dest;
+    n2_kind   <= hold_kind;
   end
 
-  // Round at bit 13, where only a positive result can round past the top. The bits below 12
-  // cannot reach the result and are not kept.
-  function automatic logic signed [34:0] round_top(input logic signed [35:0] top);
-    logic signed [35:0] rounded;
-    rounded = 36'((37'(top) + 37'sd1) >>> 1);
-    if (rounded > 36'sh3_ffff_ffff) return 35'sh3_ffff_ffff;
-    return rounded[34:0];
-  endfunction
+  // Round at bit 13, where only the largest positive value can round past the top. The bits
+  // below 12 cannot reach the result and are not kept. A zero result needs no clearing, since
+  // its value is zero.
+  logic signed [34:0] rounded;
+  logic               round_over;
+
+  assign rounded = n2_value[35:1] + 35'(n2_value[0]);
+  assign round_over = n2_value == 36'h7_ffff_ffff;
 
   logic               n3_valid, n3_first, n3_last, n3_pivot, n3_output, n3_final, n3_zero;
   logic signed [34:0] n3_mant;
@@ -712,8 +618,10 @@ module leaf #(
     n3_zero   <= n2_zero;
     n3_dest   <= n2_dest;
     n3_kind   <= n2_kind;
-    n3_e      <= n2_zero ? EZL : n2_ex;
-    n3_mant   <= n2_zero && !n2_output ? '0 : round_top(n2_value);
+    n3_e      <= n2_ex;
+    if (n2_zero) n3_e <= EZL;
+    n3_mant   <= rounded;
+    if (round_over) n3_mant <= 35'sh3_ffff_ffff;
   end
 
   // write-back of an element once both parts are rounded
@@ -724,7 +632,7 @@ module leaf #(
   always_ff @(posedge clk)
     if (n3_valid && n3_first && !n3_last) first_mant <= n3_mant;
 
-  assign result_valid = n3_valid && n3_last && !n3_first && !n3_output;
+  assign result_valid = n3_valid && n3_last && !n3_first && !n3_output && !n3_pivot;
   assign result.zero = n3_zero;
   assign result.e = n3_e;
   assign result.a = first_mant;
@@ -733,12 +641,15 @@ module leaf #(
   assign r_write = pivot_state == P_WRITE && !result_valid;
 
   always_comb begin
-    write_enable = load_write || result_valid || r_write;
+    write_enable = load_valid || result_valid || r_write;
     write_addr = n3_dest;
     write_data = result;
-    if (load_write) begin
-      write_addr = load_addr;
-      write_data = load_number;
+    if (load_valid) begin
+      write_addr = load_index;
+      write_data.zero = 1'b0;
+      write_data.e = 12'(block_exp);
+      write_data.b = 35'(load_im);
+      write_data.a = 35'(load_re);
     end else if (!result_valid) begin
       write_addr = {pk, pk};
       write_data.zero = 1'b0;
@@ -749,9 +660,10 @@ module leaf #(
   end
 
   always_comb begin
-    read_one_addr = op_dest;
-    if (pivot_state == P_INJECT) read_one_addr = {pk, pk};
-    else if (state == OUTPUT) read_one_addr = count[4:1];
+    read_enable = !inject_first;
+    read_addr = op_dest;
+    if (stored_read) read_addr = m_dest[1];
+    else if (pivot_inject || normalize_go) read_addr = side_addr;
   end
 
   // output, one element every two cycles in index order
@@ -762,38 +674,35 @@ module leaf #(
     inv_re    <= first_mant;
     inv_im    <= n3_mant;
     inv_flag  <= clamp_flag;
-    inv_exp   <= out_max > 12'sd511 ? 10'sd511 : out_max < -12'sd512 ? -10'sd512 : out_max[9:0];
+    inv_exp   <= out_max[11:9] != {3{out_max[11]}} ? {out_max[11], {9{!out_max[11]}}}
+                 : out_max[9:0];
   end
 
   // recip product returns
-  // e1 >> 17 and e2 >> 33 less their leading one, from the high product bits and a borrow
-  logic signed [18:0] v_sum;
-  logic [34:0]        g_sum;
   logic signed [34:0] x2;
 
-  assign v_sum = 19'sd131072 - 19'(x0) - 19'(m3_p[33:17]) - 19'(m3_p[16:0] != '0);
-  assign g_sum = 35'h4_0000_0000 - 35'(m3_p[69:33]) - 35'(m3_p[32:0] != '0);
   assign x2 = x1 + 35'(m3_p >>> 34);
 
-  assign busy = load_valid || load_write || out_launch || m0_valid || m1_valid || m2_valid || m3_valid || acc_done || second
-                || c0_valid || c1_valid || c2_valid || n0_valid || nb_valid || n1_valid || hold_valid
+  assign busy = load_valid || fetch_valid || inject_first || inject_second
+                || m0_valid || m1_valid || m2_valid || m3_valid || acc_done || second
+                || c1_valid || c2_valid || n0_valid || nb_valid || n1_valid || hold_valid
                 || n2_valid || n3_valid;
 
   // pivot and reciprocal of the next level, overlapping the ops of the current one
+  assign pivot_start = pivot_state == P_IDLE && pivot_armed && !pending[{pk, pk}];
+
   always_ff @(posedge clk) begin
     case (pivot_state)
       P_IDLE:
-        if (pivot_armed && !pending[{pk, pk}]) pivot_state <= P_INJECT;
+        if (pivot_start) pivot_state <= P_INJECT;
 
       P_INJECT:
-        if (pivot_inject) begin
-          pivot_ok <= !read_one.zero && !read_one.a[34] && read_one.a != '0;
-          pivot_state <= P_NORM;
-        end
+        if (pivot_inject) pivot_state <= P_NORM;
 
       P_NORM:
         if (n3_valid && n3_pivot) begin
-          if (pivot_ok) begin
+          // a pivot that is zero or negative is clamped
+          if (!n3_zero && !n3_mant[34]) begin
             pm <= n3_mant[33:0];
             pe <= n3_e;
           end else begin
@@ -809,7 +718,8 @@ module leaf #(
       P_SEED: begin
         seed_wait <= 1'b1;
         if (seed_wait) begin
-          r_m <= 35'(seed_q);
+          x1 <= 35'(seed_q);
+          r_m <= 35'(pm[33:16]);
           pivot_state <= P_REQUEST;
         end
       end
@@ -819,25 +729,21 @@ module leaf #(
       P_WAIT:
         if (m3_valid && m3_recip) begin
           case (recip_step)
-            2'd0: r_m <= 35'(v_sum);
+            2'd0: r_m <= 35'(sum[71:18]);
             2'd1: begin
-              x1 <= 35'({x0, 17'd0}) + 35'(m3_p);
-              r_m <= 35'({x0, 17'd0}) + 35'(m3_p);
+              x1 <= sum[35:1];
+              r_m <= 35'(pm);
             end
-            2'd2: r_m <= g_sum;
+            2'd2: r_m <= 35'(sum[71:34]);
             default: ;
           endcase
           recip_step <= recip_step + 2'd1;
           pivot_state <= P_REQUEST;
           if (recip_step == 2'd3) begin
             pivot_state <= P_WRITE;
-            if (x2[33]) begin
-              r_m <= x2;
-              r_e <= -pe - 12'sd67;
-            end else begin
-              r_m <= x2 <<< 1;
-              r_e <= -pe - 12'sd68;
-            end
+            // r_e is -pe - 67, or one less when x2 needs a shift
+            r_m <= x2[33] ? x2 : x2 <<< 1;
+            r_e <= ~pe - (x2[33] ? 12'sd66 : 12'sd67);
           end
         end
 
@@ -878,6 +784,7 @@ module leaf #(
 
   // largest exponent of the last level
   always_ff @(posedge clk) begin
+    out_eq <= 13'(out_max) - 13'sd36;
     if (r_write && pk == 2'd3)
       out_max <= r_e;
     else if (result_valid && n3_final && !n3_zero && n3_e > out_max)
@@ -894,16 +801,32 @@ module leaf #(
     if (op_issue && part == 2'd0) pending[op_dest] <= 1'b1;
     if (result_valid) pending[n3_dest] <= 1'b0;
 
+    // the side read address walks the loaded elements after the first pivot, then holds
+    // the pivot of each level
+    if (pivot_start) side_addr <= {pk, pk};
+    inject_first  <= (pivot_inject || normalize_go) && !rst;
+    inject_second <= inject_first && !rst;
+    if (pivot_inject || normalize_go) begin
+      inject_pivot <= pivot_inject;
+      inject_dest  <= side_addr;
+    end
+    if ((pivot_inject && normalize_active) || normalize_go) side_addr <= side_addr + 4'd1;
+    if (normalize_go && side_addr == 4'd15) normalize_active <= 1'b0;
+
     if (n3_valid && !n3_output && !n3_pivot && n3_kind == ROW) row_part[{n3_dest[1:0], n3_last}] <= n3_mant;
 
-    if (op_issue && op_kind == COL) col_part[{op_row, part[0]}] <= panel_part;
-    if (op_issue && op_kind == COL && part == 2'd0) col_head[op_row] <= {read_one.zero, read_one.e};
+    if (fetch_valid && fetch_kind == COL) col_part[{fetch_row, fetch_part[0]}] <= read_part;
+    if (fetch_valid && fetch_kind == COL && fetch_part == 2'd0)
+      col_head[fetch_row] <= {read_data.zero, read_data.e};
 
     case (state)
       IDLE, LOAD: begin
         if (piv_valid && piv_last) state <= LOAD;
         if (state == LOAD && !busy) begin
           level_active <= 1'b0;
+          pending <= 16'hfffe;
+          normalize_active <= 1'b1;
+          side_addr <= '0;
           state <= RUN;
         end
       end
@@ -964,13 +887,18 @@ module leaf #(
       end
 
       DRAIN: begin
-        count <= '0;
+        op_kind <= OUT;
+        op_row <= '0;
+        op_col <= '0;
+        part <= '0;
         if (!busy && pending == '0) state <= OUTPUT;
       end
 
+      // output ops, two parts per element in index order
       OUTPUT: begin
-        count <= count + 5'd1;
-        if (count == 5'd31) state <= IDLE;
+        part <= {1'b0, !part[0]};
+        if (part[0]) {op_row, op_col} <= {op_row, op_col} + 4'd1;
+        if (part[0] && op_dest == 4'd15) state <= IDLE;
       end
 
       default: state <= IDLE;
@@ -986,9 +914,9 @@ module leaf #(
       op_step <= '0;
       op_index <= '0;
       part <= '0;
-      count <= '0;
       row_ready <= '0;
       pending <= '0;
+      normalize_active <= 1'b0;
     end
   end
 

@@ -29,7 +29,7 @@ module leaf_tb;
   // internal dumps for debugging, which Icarus cannot elaborate
 `ifndef __ICARUS__
   always @(posedge clk)
-    if (dut.state == dut.OUTPUT && dut.count == 5'd0)
+    if (dut.state == dut.OUTPUT && dut.op_dest == 4'd0 && dut.part == 2'd0)
       for (int n = 0; n < 16; n++)
         $fdisplay(out, "L %0d %0d %0d %0d %0d %0d", dut.k, n, dut.store[n].zero, $signed(dut.store[n].e),
                   $signed(dut.store[n].a), $signed(dut.store[n].b));
@@ -61,9 +61,11 @@ module leaf_tb;
       end
       send(c);
       cycles = 0;
+      // a unit that stops must fail the run, not hang it
       while (!(inv_valid && inv_last)) begin
         @(negedge clk);
         cycles++;
+        if (cycles > 4000) $fatal(1, "case %0d: no result after %0d cycles", c, cycles);
       end
       @(negedge clk);
       $fdisplay(out, "C %0d %0d", c, cycles);
