@@ -355,6 +355,58 @@ def leaf_cases(rng, engine_results):
         mant = np.zeros((4, 4, 2), dtype=np.int64)
         mant[np.arange(4), np.arange(4), 0] = values[first:first + 4]
         cases.append((f"seed_sweep_{first // 2}", mant, 0))
+    return cases + leaf_corner_cases()
+
+
+def diagonal_block(values):
+    mant = np.zeros((4, 4, 2), dtype=np.int64)
+    mant[np.arange(4), np.arange(4), 0] = values
+    return mant
+
+
+# blocks that take the rarely used paths of the leaf, each checked for its path by the model tests
+def leaf_corner_cases():
+    cases = []
+
+    # 65581 times its own reciprocal lands below one by less than half a step of the 35-bit
+    # result, so the row product rounds past the top and saturates, in both parts
+    mant = diagonal_block([65581] * 4)
+    mant[0, 1] = (65581, 0)
+    mant[0, 2] = (0, 65581)
+    cases.append(("round_saturate_row", mant, 0))
+
+    # the same products negated by the column op
+    mant = diagonal_block([65581] * 4)
+    mant[1, 0] = (-65581, 0)
+    mant[2, 0] = (0, -65581)
+    cases.append(("round_saturate_column", mant, 0))
+
+    # 65537 times its reciprocal lands 2**-34 below one, and 65535 plus that lies so close
+    # below 2**16 that the Schur result rounds past the top and saturates
+    mant = diagonal_block([65537, 65535, 65536, 65536])
+    mant[0, 1] = (65537, 0)
+    mant[1, 0] = (-1, 0)
+    cases.append(("round_saturate_schur", mant, 0))
+
+    # the reciprocal of one is 2**-34 low, so the second pivot is the residue 2**-18, and the
+    # later levels cancel exactly to zero and add products far below the stored term
+    mant = np.zeros((4, 4, 2), dtype=np.int64)
+    mant[..., 0] = 65536
+    cases.append(("rank_one", mant, 0))
+
+    # a pivot with only an imaginary part is clamped like a zero one
+    mant = diagonal_block([65536] * 4)
+    mant[1, 1] = (0, 65536)
+    cases.append(("imaginary_pivot", mant, 0))
+
+    # from a seeded search over blocks of extreme entries: a Schur result of the first level
+    # saturates, the second level adds products 2**99 below the stored term, and the last
+    # pivot is negative
+    real = np.array([[1, -1, 65536, 2],
+                     [1, 131071, 1, 2],
+                     [-1, 2, -1, 65536],
+                     [-1, 1, 131071, 131071]], dtype=np.int64)
+    cases.append(("schur_product_below", np.stack((real, np.zeros_like(real)), axis=-1), -121))
     return cases
 
 

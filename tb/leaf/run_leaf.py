@@ -6,6 +6,7 @@ import sys
 import numpy as np
 
 from uws import leaf as model
+from uws.vectors import leaf_corner_cases
 
 ROOT = pathlib.Path(__file__).resolve().parents[2]
 
@@ -58,7 +59,8 @@ def write_inputs(path, blocks):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--cases", type=int, default=200)
+    parser.add_argument("--cases", type=int, default=200,
+                        help="random blocks after the corner blocks, or the most taken from --file")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--file", help="leaf_in.hex style input instead of random blocks")
     parser.add_argument("--rtl", default=str(ROOT / "rtl/leaf/leaf.sv"), help="design file under test")
@@ -78,7 +80,9 @@ def main():
     if args.file:
         blocks = cases_from_file(args.file, args.cases)
     else:
-        blocks = random_cases(np.random.default_rng(args.seed), args.cases)
+        # the corner blocks of the unit set go first, since random blocks miss their paths
+        blocks = [(mant, exp) for _, mant, exp in leaf_corner_cases()]
+        blocks += random_cases(np.random.default_rng(args.seed), args.cases)
     write_inputs(out / "in.hex", blocks)
 
     sources = [str(ROOT / "tb/leaf/leaf_tb.sv"), args.rtl]

@@ -1,0 +1,129 @@
+import collections
+import os
+
+import numpy as np
+import pytest
+
+from uws import leaf as lf
+from uws import vectors
+from uws.fixedpoint import nb, round_shift
+
+CASES = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "cases")
+
+# path each corner case of the leaf unit set must take
+EXPECTED = {
+    "round_saturate_row": {"saturate_row"},
+    "round_saturate_column": {"saturate_column"},
+    "round_saturate_schur": {"saturate_schur"},
+    "rank_one": {"cancel_schur", "product_below"},
+    "imaginary_pivot": {"pivot_imaginary", "clamp"},
+    "schur_product_below": {"saturate_schur", "product_below", "pivot_negative", "clamp"},
+}
+
+
+def saturates(values):
+    flat = [int(v) for v in np.asarray(values, dtype=object).flat]
+    if not any(flat):
+        return False
+    n = max(nb(v) for v in flat) - (lf.LEAF_WIDTH - 1)
+    return any(round_shift(v, n) > lf.LEAF_MAX for v in flat)
+
+
+# runs the model with its helpers wrapped, counting the paths taken
+def paths(monkeypatch, mant, exp):
+    seen = collections.Counter()
+    op = []
+    number, lmul, lfms, from_block, combine = lf.number, lf.lmul, lf.lfms, lf.from_block, lf.combine
+
+    def counted_number(pair, ex):
+        result = number(pair, ex)
+        kind = op[-1] if op else "pivot"
+        if kind in ("row", "column", "schur") and ex is not None and saturates(pair):
+            seen[f"saturate_{kind}"] += 1
+        if kind == "schur" and ex is not None and lf.is_zero(pair):
+            seen["cancel_schur"] += 1
+        # the pivot is read only from a live diagonal, so a zero here had only an imaginary part
+        if kind == "pivot":
+            if lf.is_zero(result):
+                seen["pivot_imaginary"] += 1
+            elif result[0] < 0:
+                seen["pivot_negative"] += 1
+        return result
+
+    def within(kind, function):
+        def wrapped(*args, **kwargs):
+            op.append(kind)
+            try:
+                return function(*args, **kwargs)
+            finally:
+                op.pop()
+        return wrapped
+
+    def counted_lmul(x, y, neg=False):
+        return within("column" if neg else "row", lmul)(x, y, neg)
+
+    # a product whose field ends 64 or more bits below the stored term only leaves its sign
+    def counted_combine(terms, g, W):
+        if op and op[-1] == "schur" and all(e is not None for _, e, _ in terms):
+            (_, ez, wz), (_, eq, wq) = terms
+            if eq + wq - (ez + wz) <= -64:
+                seen["product_below"] += 1
+        return combine(terms, g, W)
+
+    monkeypatch.setattr(lf, "number", counted_number)
+    monkeypatch.setattr(lf, "lmul", counted_lmul)
+    monkeypatch.setattr(lf, "lfms", within("schur", lfms))
+    monkeypatch.setattr(lf, "from_block", within("load", from_block))
+    monkeypatch.setattr(lf, "combine", counted_combine)
+    result = lf.leaf(mant, exp)
+    if result.flag:
+        seen["clamp"] += 1
+    return seen, result
+
+
+def corner_cases():
+    return {tag: (mant, exp) for tag, mant, exp in vectors.leaf_corner_cases()}
+
+
+def test_every_corner_case_has_its_paths():
+    assert set(corner_cases()) == set(EXPECTED)
+
+
+@pytest.mark.parametrize("tag", sorted(EXPECTED))
+def test_corner_case_reaches_its_path(monkeypatch, tag):
+    mant, exp = corner_cases()[tag]
+    seen, result = paths(monkeypatch, mant, exp)
+    missing = {path for path in EXPECTED[tag] if seen[path] == 0}
+    assert not missing, f"{tag} misses {sorted(missing)}, took {dict(seen)}"
+
+    # the wrappers change nothing
+    monkeypatch.undo()
+    plain = lf.leaf(mant, exp)
+    assert (plain.exp, plain.flag) == (result.exp, result.flag)
+    assert (np.asarray(plain.mant) == np.asarray(result.mant)).all()
+
+
+def test_plain_blocks_take_no_corner_path(monkeypatch):
+    identity = np.zeros((4, 4, 2), dtype=np.int64)
+    identity[np.arange(4), np.arange(4), 0] = 65536
+    seen, _ = paths(monkeypatch, identity, 0)
+    assert not seen
+
+
+def test_corner_cases_are_in_the_unit_set():
+    rows = [line.split() for line in open(os.path.join(CASES, "leaf_index.txt"))
+            if line.strip() and not line.startswith("//")]
+    words = [int(line, 16) for line in open(os.path.join(CASES, "leaf_in.hex"))
+             if line.strip() and not line.startswith("//")]
+    numbers = {tag: int(number) for number, tag, _ in rows}
+    for tag, (mant, exp) in corner_cases().items():
+        assert tag in numbers, tag
+        record = words[33 * numbers[tag]:33 * numbers[tag] + 33]
+        assert record == [w & 0xFFFFFFFF for w in vectors.block_words(mant, exp)], tag
+
+
+# the output rounding cannot pass the top, because every element is a normalized mantissa shifted
+# right by a non-negative amount, so the saturation only acts inside the ops
+@pytest.mark.parametrize("shift", range(0, 40))
+def test_output_rounding_never_saturates(shift):
+    assert round_shift(lf.LEAF_MAX, shift) <= lf.LEAF_MAX
