@@ -128,7 +128,7 @@ identity operand, so a level holds 79 lane operations and the lane-busy counter 
 which counts lane cycles of every pass, reads 8 x 79 x 64 = 40,448 per inversion. The half-busy
 bar is judged on the useful work, so a run passes when every inversion takes at most 7,168
 cycles. The schedule is generated for a leaf that delivers P' within 370 cycles of the last
-pivot element, a bound the leaf meets with 353 at most. It takes 672 cycles for levels 0 to 6 and
+pivot element, a bound the leaf meets with 360 at most. It takes 672 cycles for levels 0 to 6 and
 800 for level 7, whose write-back the inverse copy paces, so an inversion takes 5,904 cycles,
 inside the 6,000-cycle target (schedule report of the model, and the engine's cycle counter,
 which reads 5,905 in the top-level runs). A slower leaf stalls the engine but never changes
@@ -162,20 +162,20 @@ word.
      - 5,904
      - 65.6 us
    * - Weight product, quantizer and weight frame written into the transmit FIFO
-     - 4,591
-     - 51.0 us
+     - 4,523
+     - 50.3 us
    * - Weight frame of 263 words on the line at 480 Mb/s, after at most one idle word
      -
      - 17.6 us
    * - Total, engine free
      -
-     - 181.6 us
+     - 180.9 us
    * - Total, group waiting one whole inversion behind its predecessor
      -
-     - 247.2 us
+     - 246.5 us
 
-The margin is 52.8 us. The long top-level run measures 181.7 us for a group on the grid and
-221.6 us at most. A group waits when its frame follows the one before it by less than a
+The margin is 53.5 us. The long top-level run measures 181.0 us for a group on the grid and
+220.9 us at most. A group waits when its frame follows the one before it by less than a
 covariance and an inversion. It then waits first for the covariance unit and then for the
 engine, which takes a new problem only after the weight product has accepted the previous
 inverse. Worked through with the figures above, a back-to-back pair followed by frames on the
@@ -201,7 +201,7 @@ first block until the engine takes the previous problem.
 An estimate slot is held from H0 to the end of the weight product, which reads it. The latency
 limit bounds that end at 300 - 17.6 = 282.4 us after the CRC word, so a slot is held at most
 25.8 + 282.4 = 308 us, 3.7 group periods, and the ring holds four groups. At the budgeted worst
-case of 252.1 us a slot is held 260 us, 3.1 periods.
+case of 246.5 us a slot is held 25.8 + 246.5 - 17.6 = 254.7 us, 3.1 periods.
 
 Resources
 ---------
@@ -213,8 +213,8 @@ multiplier is at most 18 bits wide. The 18x20 Schur product and the 20x16 weight
 upper 18 bits of the 20-bit operand on the multiplier and add the product of its two low bits by
 shift and add. A chain therefore uses 56 MULT18X18D and the image 112 of 156.
 
-A DP16KD block RAM holds 18 Kbit and is at most 36 bits wide at 512 words, so a 48-bit store word
-and a 40-bit copy word each take two of them side by side. The block RAMs of a chain:
+A DP16KD block RAM holds 18 Kbit and is at most 36 bits wide at 512 words, so a store word of
+48 mantissa and 8 exponent bits takes two of them side by side. The block RAMs of a chain:
 
 .. list-table::
    :header-rows: 1
@@ -232,32 +232,39 @@ and a 40-bit copy word each take two of them side by side. The block RAMs of a c
    * - Estimate ring
      - 4 slots x 256 words x 32 bits
      - 2
+   * - Covariance block buffer
+     - 2 blocks in conversion, 36-bit sums (the 37th bit is rebuilt on reading)
+     - 1
    * - Matrix store
-     - 9 banks x 512 x 48 bits, two problems of 1,024 elements
+     - 9 banks x 512 x 56 bits, two problems of 1,024 elements, each word with its block
+       exponent
      - 18
    * - Lane memories
-     - 9 lanes x (X and P' 1, S operands 2, D operands 2)
+     - 9 lanes x (X and P' 1, S operands 2, D operands and the lane's op table 2)
      - 45
    * - Tick sequence
-     - one 139-bit word per tick of 16 cycles, the lanes' capture strobes among its fields
-     - 4
+     - one 107-bit word per tick of 16 cycles, the lanes' capture strobes among its fields
+     - 3
+   * - P' buffer
+     - 32 x 36 bits, P' as the words broadcast into the lanes
+     - 2
    * - Inverse copy
-     - 2 halves x 512 x 40 bits, written two elements a cycle
-     - 4
+     - 1,024 x 48 bits with its exponents, two ports, written two elements a cycle
+     - 3
    * - Leaf inverter
-     - reciprocal seed table and a copy of the working matrix
-     - 4
+     - reciprocal seed table, working matrix, Schur panel operands
+     - 6
    * - Weight product
-     - accumulators and normalized weights
+     - accumulators, normalized weights, weight frame queue
      - 7
    * - Transmit FIFO
      - 1,024 x 33 bits
      - 2
    * - Chain
      -
-     - 93
+     - 96
 
-The register bus has none, so the image takes 186, as the whole-design pack of commit 0e42221
+The register bus has none, so the image takes 192, as the whole-design pack of commit 1043276
 reports, and the SDRAM capture controller is planned with 6 more. Against the LFE5U-85F:
 
 .. list-table::
@@ -271,25 +278,32 @@ reports, and the SDRAM capture controller is planned with 6 more. Against the LF
      - Fill
    * - Logic cells (LUT4)
      - 43,900
-     - 82,974 after packing
+     - 60,081 after packing
      - 83,640
-     - 99.2%
+     - 71.8%
+   * - Flip-flops
+     - 
+     - 70,661 after packing
+     - 83,640
+     - 84.5%
    * - DP16KD
      - 112
-     - 186 (192 with the capture controller)
+     - 192 (198 with the capture controller)
      - 208
-     - 89% (92%)
+     - 92% (95%)
    * - MULT18X18D
      - 112
      - 112
      - 156
      - 72%
 
-The block RAMs exceed the estimate by 74, in the wider store and copy, the lane memories that
-hold the engines' operands and staging instead of LUT RAM, and the three pilot copies, and 22 stay
-free. The logic is taken from the whole-design pack, not derived: it is nearly twice the
-requirements' estimate, mostly in the engines (28,812 logic cells each), and leaves the device
-less than 1% free.
+The block RAMs exceed the estimate by 80, in the wider store and copy, the lane memories that
+hold the engines' operands, op tables and P' instead of LUT RAM, and the three pilot copies, and
+16 stay free. The logic is taken from the whole-design pack, not derived. It is 37% above the
+requirements' estimate, mostly in the engines, whose 24-bit store and 48-bit combine are wider
+than the estimate assumed, and several units hold values in flip-flops where LUT RAM or a
+multiplexer would cost logic cells, which is why the flip-flops fill more of the device than the
+logic does.
 
 Number format
 -------------

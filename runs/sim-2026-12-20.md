@@ -97,3 +97,29 @@ On a clean clone of b9bc421, whose RTL is that of 1533d61, the resets run passes
 checks, the clocks run 719 of 719 (carrier A resumed 150.4 us after a 1 ms outage and 75.4 us
 after a 1 us dropout), the four-state run 2 of 2, and the short run with coverage 174 of 174 with
 873 of 922 RTL lines, 94.7%.
+
+## All runs again after the second area cut (RTL of commit 1043276)
+
+The engine lanes and shell, leaf, weight product, covariance stage and register bus were
+reworked for area, a register slice now sits between the covariance stage and the engine, and
+the engine takes load words through a stage of its own. Every run was repeated side by side in
+the working tree whose RTL is that of 1043276 (`make sim-long sim-resets sim-clocks four-state
+coverage`).
+
+| Run | Verdict | Figures |
+|---|---|---|
+| long | 752 passed, 0 failed | 66 of 66 frames per carrier bit exact, none dropped, 12,041 and 12,037 frames a second, latency 181.0 us min, 181.6 us mean, 220.9 us max; 5,905 cycles per inversion, lane-busy fraction 0.761 |
+| resets | 741 passed, 0 failed | the other carrier undisturbed, no stale or repeated frame, 5 frames per carrier lost inside their own resets |
+| clocks | 719 passed, 0 failed | A resumed 150.4 us after a 1 ms outage and 75.4 us after a 1 us dropout |
+| four-state (Icarus) | 2 passed, 0 failed | |
+| short with line coverage | 174 passed, 0 failed | 977 of 1,039 RTL lines, 94.0% |
+
+```
+carrier A inversion: 5905 to 5905 cycles (limit 7168), lane-busy fraction at least 0.761 over 70 samples
+weight A: latency from last input word to last weight word 180.95 us min, 181.59 us mean, 220.87 us max (limit 300 us)
+weight A: 65 frames in 5398.1 us, 12041 frames per second
+carrier A latency register: 18279 solver cycles, 203.10 us
+```
+
+The weight product now takes 4,523 cycles from accepting a group to its CRC word, 68 fewer than
+before, which the latency figures show.
