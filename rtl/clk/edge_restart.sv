@@ -40,8 +40,17 @@ module edge_restart #(
       endcase
     end
 
-  assign stop    = state != IDLE;
-  assign div_rst = state == RESET;
-  assign busy    = state != IDLE;
+  // The stop and divider reset leave from registers, because a decode of the state would
+  // glitch between states (RELEASED to IDLE passes RESET) on inputs that act at once.
+  always_ff @(posedge clk or posedge arst)
+    if (arst) begin
+      stop    <= 1'b0;
+      div_rst <= 1'b0;
+    end else begin
+      stop    <= state != IDLE;
+      div_rst <= state == RESET;
+    end
+
+  assign busy = state != IDLE || stop;
 
 endmodule

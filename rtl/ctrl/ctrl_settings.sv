@@ -59,7 +59,12 @@ module ctrl_settings #(
   // fewer than the request, so a control reset is seen no later than the
   // request it clears
 
-  ctrl_sync              u_alive (.clk(dst_clk), .rst(dst_rst), .d(!ctrl_rst), .q(ctrl_alive));
+  // the reset itself crosses, with no gate before the first stage, and is inverted after it
+  logic ctrl_down;
+
+  ctrl_sync #(.INIT(1'b1)) u_alive (.clk(dst_clk), .rst(dst_rst), .d(ctrl_rst), .q(ctrl_down));
+
+  assign ctrl_alive = !ctrl_down;
   ctrl_sync #(.STAGES(3)) u_req  (.clk(dst_clk), .rst(dst_rst), .d(req),       .q(req_seen));
 
   always_ff @(posedge dst_clk or posedge dst_rst)

@@ -56,7 +56,11 @@ module async_fifo #(
   // the epochs, echoes and their synchronizers are never reset, so a side whose
   // clock stops must be held in reset. the hold crosses in two stages and the
   // pointers and epochs in three, so the hold is always seen first. a side
-  // leaving reset takes the other side to hold until it hears otherwise
+  // leaving reset takes the other side to hold until it hears otherwise.
+  // the first two pointer stages run free, so nothing gates a pointer before
+  // its first stage; only the third clears while a side holds. a side is
+  // released only after the other side has cleared its pointer and echoed,
+  // which takes longer than two stages, so the free stages hold zero by then
 
   pointer_t w_pointer;
   pointer_t w_pointer_gray;
@@ -138,8 +142,8 @@ module async_fifo #(
       w_fresh       <= 1'b0;
       w_bump        <= w_fresh;
       w_peer_hold   <= {w_peer_hold[0], r_hold};
-      w_read_meta   <= w_released ? r_gray : '0;
-      w_read_delay  <= w_released ? w_read_meta : '0;
+      w_read_meta   <= r_gray;
+      w_read_delay  <= w_read_meta;
       w_read_sync   <= w_released ? w_read_delay : '0;
       w_read_binary <= w_released ? from_gray(w_read_sync) : '0;
       w_level       <= w_released ? w_used : pointer_t'(DEPTH);
@@ -209,8 +213,8 @@ module async_fifo #(
       r_fresh       <= 1'b0;
       r_bump        <= r_fresh;
       r_peer_hold   <= {r_peer_hold[0], w_hold};
-      r_write_meta  <= r_released ? w_gray : '0;
-      r_write_delay <= r_released ? r_write_meta : '0;
+      r_write_meta  <= w_gray;
+      r_write_delay <= r_write_meta;
       r_write_sync  <= r_released ? r_write_delay : '0;
       r_cleared     <= r_clearing;
       r_flush       <= r_clearing && !r_cleared;

@@ -129,7 +129,13 @@ module rx_link #(
       crc <= crc_next;
   end
 
-  assign aligned = locked[0] && locked[1];
+  // both pairs locked, registered before it leaves the receive domain
+  logic both_locked;
+
+  assign both_locked = locked[0] && locked[1];
+
+  always_ff @(posedge clk)
+    aligned <= both_locked && !rst;
 
   // fifo write and verdict
   logic       write;
@@ -217,7 +223,7 @@ module rx_link #(
         ev_overrun      <= reasons[4];
       end
 
-      if (!aligned) begin
+      if (!both_locked) begin
         state   <= HUNT;
         bad_run <= '0;
       end else if (word_valid) begin
@@ -265,7 +271,7 @@ module rx_link #(
       // frame bookkeeping
       crc_clear <= 1'b0;
       crc_step  <= 1'b0;
-      if (word_valid && aligned) begin
+      if (word_valid && both_locked) begin
         if (state != FRAME || finish) begin
           index      <= '0;
           crc_clear  <= 1'b1;
