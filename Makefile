@@ -19,9 +19,9 @@ PRIMS := $(wildcard tb/prims/*.sv)
 LPF := syn/uws_top.lpf
 
 .PHONY: ci test mutants model benches pins model-test schedule vectors vectors-check accuracy accuracy-short \
-        lint unit sim sim-long sim-resets sim-clocks four-state coverage synth pack pnr pnr-seeds release clean
+        tools-test crossings crossings-routed lint unit sim sim-long sim-resets sim-clocks four-state coverage synth pack pnr pnr-seeds release clean
 
-ci: pins model-test schedule vectors-check accuracy-short lint unit benches sim synth pack mutants
+ci: pins model-test tools-test schedule vectors-check accuracy-short lint unit benches sim synth pack crossings mutants
 test: ci
 
 # board plan
@@ -32,6 +32,9 @@ pins:
 # model
 model-test:
 	$(PY) -m pytest tests/model -q -p no:cacheprovider
+
+tools-test:
+	$(PY) -m pytest tests/tools -q -p no:cacheprovider
 
 schedule:
 	mkdir -p $(B)/schedule
@@ -126,6 +129,15 @@ pnr: $(B)/pnr/seed$(SEED)/report.json
 	$(PY) tools/placement_png.py $(B)/pnr/seed$(SEED)/routed.json $(B)/pnr/seed$(SEED)/placement.png
 
 pnr-seeds: $(foreach s,$(SEEDS),$(B)/pnr/seed$(s)/report.json)
+
+# clock crossings against syn/crossings.txt, in the netlist and with routed delays
+crossings: $(B)/synth/uws_top.json
+	mkdir -p $(B)/crossings
+	$(PY) tools/crossings.py $< --lpf $(LPF) --list syn/crossings.txt | tee $(B)/crossings/synth.txt
+
+crossings-routed: $(B)/pnr/seed$(SEED)/report.json
+	$(PY) tools/crossings.py $(B)/pnr/seed$(SEED)/routed.json --lpf $(LPF) --list syn/crossings.txt \
+	  --report $< | tee $(B)/pnr/seed$(SEED)/crossings.txt
 
 clean:
 	rm -rf $(B)/*

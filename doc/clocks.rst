@@ -242,74 +242,206 @@ carrier B's start never depends on PLL_UL.
 Clock crossings
 ---------------
 
-Every crossing is listed below. The bound applies to the routed delay from the launching
-register to the first synchronizer flop, as reported per clock pair by nextpnr-ecp5. For a Gray
-pointer it keeps the skew between bits below one launching cycle, so at most one bit is seen in
-transition. For a bus held stable by a handshake it keeps the bus settled before the synchronized
-request can be acted on.
+Every path that starts at a flip-flop, a LUT RAM's storage or a block RAM output on one clock and
+ends at a flip-flop input, a RAM write port, an asynchronous reset or an edge clock control of
+another clock is a crossing. Input pins and the PLL lock outputs are sources without a clock. The
+crossings of the image are listed in ``syn/crossings.txt`` by source, destination, kind and bound,
+and ``tools/crossings.py`` checks a netlist against that list. It finds the clock of every
+sequential cell from the FREQUENCY constraints, following clock buffers, ECLKSYNCB and CLKDIVF
+back to their source, traces every path through the logic between two cells, and fails on a
+crossing that no entry matches, on an entry that matches no crossing, and on a crossing that breaks
+the rules of its kind.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 36 26 18
+   :widths: 22 46 32
+
+   * - Kind
+     - Structure
+     - Bound on the routed delay
+   * - Two-stage synchronizer (``sync``)
+     - a net with no logic from the source flop to the first stage, whose output drives the
+       second stage and nothing else
+     - one period of the destination clock
+   * - Gray-coded FIFO pointer (``gray``)
+     - as a synchronizer, for every bit
+     - one period of the faster clock
+   * - Data held under a handshake (``handshake``)
+     - the capturing flop is enabled by the synchronized request, logic allowed
+     - one period of the faster clock
+   * - FIFO memory read (``memory``)
+     - write and read port on their own clocks, the read address taken from the read side's
+       pointer
+     - none, the pointer crossing orders it
+   * - Reset synchronizer (``reset``)
+     - the asynchronous reset of a flop chain whose first stage loads a constant, logic allowed
+       ahead of it
+     - none
+   * - Edge clock control (``edge``)
+     - ECLKSYNCB stop, CLKDIVF reset and gearbox reset from a sequencer
+     - none, each step is held while the edge clock is stopped
+
+The routed delay of a crossing is the arrival time that nextpnr-ecp5 reports for the capturing
+pin in the detailed net timing of its JSON report (``--report`` with
+``--detailed-timing-report``). It counts the launching flop's clock-to-output delay, the logic and
+the routing, but no clock insertion delay. The report does not say which launching clock an
+arrival belongs to, so where a pin has arrivals from more than one clock the largest is taken, or
+the worst path of the clock pair if that is lower. When every bit of a Gray pointer arrives within
+one period of the faster clock, a read sees at most one bit in transition, which is the pointer
+skew rule of an asynchronous FIFO. The same bound keeps handshake data settled before the
+synchronized request can load it. A source without a clock has no launching edge, so its
+synchronizer has no bound.
+
+The table below gives the crossings of carrier A and those shared by both carriers. Carrier B
+has the same crossings on its own clocks, and its transmit start sequencer runs on tx_b_seq_clk.
+Bits count the capturing flops of a group, and a block RAM counts as one. In the netlist of this
+revision (commit 5640514) the check finds 1,582 crossing paths in all.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 34 14 10 18
 
    * - From, to
      - What
-     - Method
+     - Kind
+     - Bits
      - Bound
-   * - rx_x to solve_x
-     - receive FIFO pointers, frame markers
-     - asynchronous FIFO, Gray pointers, two-flop synchronizers
-     - 8.3 ns
-   * - solve_x to tx_x
-     - whole weight frames
-     - asynchronous FIFO, Gray pointers advanced per whole frame
-     - 8.3 ns
-   * - solve_x to sdram
-     - whole capture records
-     - asynchronous FIFO per carrier, Gray pointers
+   * - rx_a to solve
+     - receive FIFO write pointer
+     - gray
+     - 10
+     - 8.33 ns
+   * - solve to rx_a
+     - receive FIFO read pointer
+     - gray
+     - 10
+     - 8.33 ns
+   * - rx_a to solve, solve to rx_a
+     - receive FIFO reset hold
+     - sync
+     - 1 each way
+     - 11.11 ns into solve, 8.33 ns into rx_a
+   * - rx_a to solve, solve to rx_a
+     - receive FIFO reset epoch and echo
+     - gray
+     - 6 each way
+     - 8.33 ns
+   * - rx_a to solve
+     - receive FIFO memory
+     - memory
+     - 1 RAM
+     - none
+   * - solve to tx_a
+     - transmit FIFO write pointer, advanced per whole frame
+     - gray
+     - 11
+     - 8.33 ns
+   * - tx_a to solve
+     - transmit FIFO read pointer
+     - gray
+     - 11
+     - 8.33 ns
+   * - solve to tx_a, tx_a to solve
+     - transmit FIFO reset hold
+     - sync
+     - 1 each way
+     - 8.33 ns into tx_a, 11.11 ns into solve
+   * - solve to tx_a, tx_a to solve
+     - transmit FIFO reset epoch and echo
+     - gray
+     - 6 each way
+     - 8.33 ns
+   * - solve to tx_a
+     - transmit FIFO memory
+     - memory
+     - 2 RAMs
+     - none
+   * - ctrl to solve
+     - settings request, control liveness
+     - sync
+     - 2
+     - 11.11 ns
+   * - ctrl to solve
+     - settings of chain A (regularization, enable)
+     - handshake
+     - 33
+     - 11.11 ns
+   * - solve to ctrl
+     - settings acknowledge, settings delivered, domain in reset
+     - sync
+     - 3
+     - 20.0 ns
+   * - ctrl to sdram
+     - capture settings request, control liveness
+     - sync
+     - 2
+     - 10.0 ns
+   * - ctrl to sdram
+     - capture settings
+     - handshake
+     - 64
      - 10.0 ns
    * - sdram to ctrl
-     - read-back words
-     - asynchronous FIFO, Gray pointers
-     - 10.0 ns
-   * - either side of a FIFO
-     - paired FIFO reset request
-     - two-flop synchronizer, synchronous clear
-     - 8.3 ns
-   * - ctrl to solve_x, sdram
-     - settings
-     - request and acknowledge toggles per domain, data held until acknowledged and through a
-       control reset
+     - settings acknowledge, settings delivered, domain in reset
+     - sync
+     - 3
      - 20.0 ns
-   * - every domain to ctrl
-     - status snapshots, counters, settings in use
-     - snapshot register loaded under a request and acknowledge handshake
-     - 8.3 ns
-   * - every domain to ctrl
-     - domain in reset, settings delivered, PLL lock
-     - two-flop synchronizer of a level
-     - none
-   * - rx_x to ctrl
-     - clock activity, link aligned
-     - top bit of a free-running 5-bit counter on rx_x_clk, and the aligned level, each through a
-       two-flop synchronizer
+   * - rx_a, tx_a to ctrl
+     - snapshot request, domain in reset
+     - sync
+     - 2 each
      - 20.0 ns
-   * - ctrl to every domain
-     - RESET bits, supervisor hold
-     - asynchronous assertion, release through the domain's synchronizer
+   * - solve, sdram to ctrl
+     - snapshot request
+     - sync
+     - 1 each (2 for solve)
+     - 20.0 ns
+   * - ctrl to rx_a, solve, tx_a, sdram
+     - snapshot acknowledge
+     - sync
+     - 1 each
+     - one destination period
+   * - rx_a, solve, tx_a, sdram to ctrl
+     - snapshots of counters and settings in use (solve: counters of the chain 228, settings in
+       use 33)
+     - handshake
+     - 96, 228 and 33, 32, 64
+     - 8.33, 11.11, 8.33, 10.0 ns
+   * - rx_a to ctrl
+     - clock activity toggle, link aligned
+     - sync
+     - 2
+     - 20.0 ns
+   * - pins to ctrl
+     - spi_sck, spi_cs_n, spi_mosi
+     - sync
+     - 3
      - none
-   * - ctrl to rx edge clock cells
-     - ECLKSYNCB stop, CLKDIVF reset
-     - sequencer on ctrl_clk, each step held for five cycles while the edge clock is stopped
-     - none
-   * - PLL lock to tx start sequencer
+   * - PLL locks to ctrl, to the transmit start sequencers
      - lock
-     - three-flop synchronizer on the sequencer's clock
+     - sync
+     - 3, 1
      - none
-   * - tx start sequencer to tx edge clock cells
-     - ECLKSYNCB stop, CLKDIVF and ODDRX2F reset
-     - each step held for five cycles while the edge clock is stopped
+   * - board reset, locks, ctrl, start sequencer to every domain
+     - resets of rx_a, solve_a, tx_a, sdram, ctrl and the transmit start sequencer
+     - reset
+     - 13, 10, 13, 11, 3, 3
      - none
+   * - ctrl to rx_a edge clock, solve to tx_a edge clock
+     - ECLKSYNCB stop, CLKDIVF and gearbox reset
+     - edge
+     - 4, 5
+     - none
+
+The two synchronizers of a solver or SDRAM domain's reset state, one in its settings channel and
+one in its snapshot, are identical and are merged by synthesis, so they share one entry. The SDRAM
+capture FIFOs and the read-back FIFO are not in the image yet, so the list has no entry for them.
+
+The list names registers by their RTL names. The LUT mapping of yosys drops the name of a
+flip-flop output that feeds only logic, and the flip-flop is then named after a neighbouring
+cell. The synthesis script therefore marks every flip-flop output as kept between the two halves
+of synth_ecp5 (``setattr -set keep 1`` on the Q nets of TRELLIS_FF after ``-run begin:map_luts``),
+which costs 6 LUT4 in the whole image.
 
 A paired FIFO reset works as follows. The side whose own domain is in reset is reset
 asynchronously. The other side receives the request through a synchronizer and clears
