@@ -205,7 +205,9 @@ module engine #(
   logic [8:0][70:0] bus;
   logic [3:0]       bus_elem;
   logic [2:0][47:0] group_bus;
-  logic [52:0]      pivot_bus;
+  logic [52:0]      pivot_bus, pivot_stage;
+  logic [52:36]     pivot_tag;
+  logic [35:0]      pivot_word;
   logic [8:0]       wb_valid, wb_overflow, lane_busy, bank_ld_ready;
   logic [3:0]       wb_elem [9];
   logic [47:0]      wb_data [9];
@@ -252,7 +254,7 @@ module engine #(
       .clk, .rst, .run(run_lane[m]), .init(init_lane[m]),
       .pre_start(phase == 4'd0 && word[FIELD_PRESTART + m]),
       .capture(word[FIELD_CAPTURE + 3 * m +: 3]),
-      .own_bus(bus[m][55:0]), .group_bus, .bus_elem, .pivot_bus,
+      .own_bus(bus[m][55:0]), .group_bus, .bus_elem, .pivot_tag, .pivot_word,
       .wb_valid(wb_valid[m]), .wb_elem(wb_elem[m]), .wb_data(wb_data[m]), .wb_exp(wb_exp[m]),
       .wb_block(wb_block[m]), .wb_version(wb_version[m]), .wb_overflow(wb_overflow[m]),
       .busy(lane_busy[m])
@@ -416,6 +418,19 @@ module engine #(
       end
       pivot_bus <= {casting, broadcast[0], entry, pivot_exp, pivot_q};
     end
+
+  // the lanes' two pivot stages, held once for all nine
+  always_ff @(posedge clk)
+    if (rst) begin
+      pivot_stage <= '0;
+      pivot_tag <= '0;
+    end else if (run) begin
+      pivot_stage <= pivot_bus;
+      pivot_tag <= pivot_stage[52:36];
+    end
+
+  always_ff @(posedge clk)
+    if (run) pivot_word <= pivot_stage[52] ? pivot_stage[35:0] : '0;
 
   // flags and counters
   logic [15:0] cycles, pivot_stall, copy_stall;

@@ -11,7 +11,8 @@ module engine_lane #(
   input  logic [2:0][47:0] group_bus,
   input  logic [3:0]       bus_elem,
   input  logic [2:0]       capture,
-  input  logic [52:0]      pivot_bus,
+  input  logic [52:36]     pivot_tag,
+  input  logic [35:0]      pivot_word,
 
   output logic             wb_valid,
   output logic [3:0]       wb_elem,
@@ -193,7 +194,6 @@ module engine_lane #(
   logic [47:0]      cross_word;
   logic [51:0]      cross_q;
   logic [55:0]      own_q;
-  logic [52:0]      pivot_q;
 
   // the element index comes from the engine, so it does not pass the crossbar
   assign cross_word = group_bus[strobe[2][0] ? cross_ctx.group_x : cross_ctx.group_s];
@@ -204,10 +204,6 @@ module engine_lane #(
       own_q <= own_bus;
     end
 
-  always_ff @(posedge clk)
-    if (rst) pivot_q <= '0;
-    else if (run) pivot_q <= pivot_bus;
-
   logic hit_x, hit_s, hit_d;
 
   assign hit_x = strobe[3][0];
@@ -217,9 +213,7 @@ module engine_lane #(
   logic        hit_x_q, hit_s_q, hit_d_q;
   logic [51:0] cross_qq;
   logic [59:0] own_qq;
-  logic [52:36] pivot_qq;
   logic [37:0] x_top;
-  logic [35:0] pivot_data;
   logic        capture_parity_q, capture_narrow_q, capture_negate_q;
 
   always_ff @(posedge clk)
@@ -227,12 +221,10 @@ module engine_lane #(
       hit_x_q <= 1'b0;
       hit_s_q <= 1'b0;
       hit_d_q <= 1'b0;
-      pivot_qq <= '0;
     end else if (run) begin
       hit_x_q <= hit_x;
       hit_s_q <= hit_s;
       hit_d_q <= hit_d;
-      pivot_qq <= pivot_q[52:36];
     end
 
   always_ff @(posedge clk)
@@ -241,7 +233,6 @@ module engine_lane #(
       own_qq <= {cross_q[51:48], own_q};
       // X and P' meet in the narrowing adder, each register holding zero while the other writes
       x_top <= hit_x ? {cross_q[39:21], cross_q[19:1]} : '0;
-      pivot_data <= pivot_q[52] ? pivot_q[35:0] : '0;
       capture_parity_q <= match_ctx.parity;
       capture_narrow_q <= match_ctx.s_narrow;
       capture_negate_q <= match_ctx.negate;
@@ -282,13 +273,13 @@ module engine_lane #(
       d_we <= 1'b0;
       y_we <= 1'b0;
     end else if (run) begin
-      xp_we <= hit_x_q || pivot_qq[52];
+      xp_we <= hit_x_q || pivot_tag[52];
       d_we <= hit_d_q;
       y_we <= hit_s_q;
-      xp_wdata <= {narrow(x_top[37:19], pivot_data[35:18]), narrow(x_top[18:0], pivot_data[17:0])};
-      if (pivot_qq[52]) begin
-        xp_waddr <= {1'b1, pivot_qq[51:46]};
-        exp_p[pivot_qq[51]] <= pivot_qq[45:36];
+      xp_wdata <= {narrow(x_top[37:19], pivot_word[35:18]), narrow(x_top[18:0], pivot_word[17:0])};
+      if (pivot_tag[52]) begin
+        xp_waddr <= {1'b1, pivot_tag[51:46]};
+        exp_p[pivot_tag[51]] <= pivot_tag[45:36];
       end else begin
         xp_waddr <= {2'b00, capture_parity_q, cross_qq[51:48]};
         if (hit_x_q) exp_x <= cross_qq[47:40];
@@ -305,7 +296,7 @@ module engine_lane #(
 `ifndef SYNTHESIS
   // the narrowing adder takes one of X and P'
   always @(posedge clk)
-    if (!rst && run && hit_x_q && pivot_qq[52])
+    if (!rst && run && hit_x_q && pivot_tag[52])
       $error("lane %0d: an X capture meets a P' write", LANE);
 `endif
 
