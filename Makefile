@@ -19,7 +19,7 @@ PRIMS := $(wildcard tb/prims/*.sv)
 LPF := syn/uws_top.lpf
 
 .PHONY: ci test mutants model benches pins model-test schedule vectors vectors-check accuracy accuracy-short \
-        tools-test crossings crossings-routed lint unit sim sim-long sim-resets sim-clocks four-state coverage synth pack pnr pnr-seeds release clean
+        tools-test crossings crossings-routed smoke lint unit sim sim-long sim-resets sim-clocks four-state coverage synth pack pnr pnr-seeds release clean
 
 ci: pins model-test tools-test schedule vectors-check accuracy-short lint unit benches sim synth pack crossings mutants
 test: ci
@@ -129,6 +129,10 @@ pnr: $(B)/pnr/seed$(SEED)/report.json
 	$(PY) tools/placement_png.py $(B)/pnr/seed$(SEED)/routed.json $(B)/pnr/seed$(SEED)/placement.png
 
 pnr-seeds: $(foreach s,$(SEEDS),$(B)/pnr/seed$(s)/report.json)
+
+# synthesized netlist on the short top-level run
+smoke: $(B)/synth/uws_top.json
+	$(PY) tools/netlist_smoke.py --jobs 6
 
 # clock crossings against syn/crossings.txt, in the netlist and with routed delays
 crossings: $(B)/synth/uws_top.json

@@ -74,8 +74,8 @@ def build_verilator(args, out, design, plusargs):
     bench = [str(ROOT / "tb" / "top" / name) for name in BENCH]
     # lint is a step of its own, so warnings are kept in build.txt but do not stop the run
     command = ["verilator", "--binary", "--timing", "-Wno-fatal", "-j", str(args.jobs),
-               "--top-module", "uws_top_tb", "-Mdir", str(out / "obj"), "-o", "uws_top_tb",
-               bench[0]] + design + bench[1:]
+               "--top-module", "uws_top_tb", "-Mdir", str(out / "obj"), "-o", "uws_top_tb"] \
+        + args.verilator_options + [bench[0]] + design + bench[1:]
     if args.coverage:
         command[1:1] = ["--coverage-line"]
         plusargs += ["+finish_on_failure", f"+verilator+coverage+file+{out / 'coverage.dat'}"]
@@ -108,6 +108,10 @@ def main():
                         help="collect line coverage and report it for the files under rtl/")
     parser.add_argument("--timeout", type=int, default=3600, help="wall-clock limit in seconds")
     parser.add_argument("--jobs", type=int, default=4)
+    parser.add_argument("--verilator-option", action="append", default=[], dest="verilator_options",
+                        metavar="OPTION", help="further Verilator option, given as "
+                        "--verilator-option=OPTION and repeatable (a netlist run needs the "
+                        "include folder of the cell models)")
     args, plusargs = parser.parse_known_args()
     mode = args.mode or "short"
     out = (args.out or ROOT / "build" / f"sim-{mode}").resolve()

@@ -73,3 +73,36 @@ link's edge clock is promoted to the bank and edge clock of the clock plan. The 
 normalize and write-back and 260 on the multiply-accumulate; the measured alternatives that
 would share a normalizer between lanes or write back a tick later cost 128 to 288 cycles an
 inversion, above the 6,176-cycle schedule they had to beat.
+
+## Second cut (commit 1043276)
+
+Every solver unit and the register bus were reworked again for logic cells, each unit alone
+against its own figure and benches, and the image was packed on a clean `make synth pack`.
+
+| Resource | 0e42221 | 1043276 | Device | Share |
+|---|---|---|---|---|
+| TRELLIS_COMB | 82,974 | 60,081 | 83,640 | 71.8% |
+| TRELLIS_FF | 62,694 | 70,661 | 83,640 | 84.5% |
+| TRELLIS_RAMW | 1,174 | 480 | 10,455 | 4.6% |
+| DP16KD | 186 | 192 | 208 | 92% |
+| MULT18X18D | 112 | 112 | 156 | 72% |
+
+| Unit alone, out of context (seed 1) | Logic cells at 0e42221 | At 1043276 | Fmax, aim |
+|---|---|---|---|
+| engine | 28,812 | 21,738 (25,128 FF) | 133.0 MHz, 120 |
+| engine lane | 2,898 | 2,176 | 166 MHz, 120 |
+| leaf | 3,523 | 2,460 | 130.7 MHz, 120 |
+| weight product | 4,090 | 2,337 | 139.4 MHz, 120 |
+| covariance stage | 2,531 | 1,356 | 167.7 MHz, 120 |
+| register bus | 2,538 | 1,438 | 137.1 MHz, 70 |
+
+The engine lanes take their op tables and X and P' from block RAM and clear accumulators and
+shifter inputs through their registers; the engine keeps its P' buffer, copy and exponents in
+block RAM and drives every lane and bank from its own copy of the freeze; the leaf keeps its
+working matrix and panel operands in block RAM; the weight product, covariance stage and register
+bus share their shifters and counters. Bit-exactness and the cycle counts are unchanged (engine,
+leaf, weight product, covariance and register-bus benches, unit benches, and every top-level run
+in runs/sim-2026-12-20.md).
+
+Most of the logic saved was paid for in flip-flops, which rose by 8,000 while the logic fell by
+23,000. That moved the limit: see the placement record of the same day (runs/pnr-2026-12-20.md).
