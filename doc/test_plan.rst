@@ -60,8 +60,10 @@ Units
        a load in the first cycle after it
      - CI
    * - Leaf and weight-product benches
-     - every committed case, random blocks, the saturated corners, layer exponents past both
-       limits, back-pressure, reset in mid-traffic and new work in the first cycle after it
+     - every committed case, random blocks, the saturated corners, the leaf's directed cases
+       (rounding saturation of row, column and Schur results, rank-one and imaginary pivots),
+       layer exponents past both limits, back-pressure, reset in mid-traffic and new work in the
+       first cycle after it
      - CI
    * - Link benches
      - receive alignment with drifting clocks and pair skew, CRC and length verdicts, link resets
@@ -116,6 +118,18 @@ Image
      - the whole image maps to the device, fits it, every clock constraint reaches its net and
        every link's edge clock lands where the clock plan puts it
      - CI
+   * - Clock crossings
+     - every crossing of the synthesized netlist against the committed list: no crossing
+       unlisted and no entry unmatched, no logic before a synchronizer's first stage and no
+       other load on it; with a routed design and its detailed timing report, every Gray pointer
+       and handshake within one period of the faster clock and every synchronizer input within
+       one destination period; the tool's tests on small netlists, most of them failing inputs
+     - CI (netlist), ``make crossings-routed`` (routed)
+   * - Netlist smoke run
+     - the short top-level run on the synthesized netlist with yosys's cell models and
+       behavioural block RAM and multiplier models, which checks the block RAM contents that the
+       synthesis front end reads
+     - ``make smoke``
    * - Planted faults
      - faults drawn from a fixed list of operators into copies of the pin table, LPF, RTL and
        model must each be caught
@@ -137,5 +151,9 @@ Planned
   clearing only the FIFO's read side synchronously, with carrier B's records undisturbed; host
   read-back refused during an armed capture.
 * An RTL bench at the row panel's exponent extremes.
-* The smoke run on the synthesized netlist, hold, the crossing and I/O reports of a routed design,
-  and the bitstream.
+* Hold, the routed crossing bounds and the I/O timing report of a routed design, and the
+  bitstream. The place-and-route target and the report tools exist, but the image has not placed
+  since its flip-flops passed 84% of the device (runs/pnr-2026-12-20.md).
+* A leaf case whose P' exponent reaches the 10-bit clamp of the leaf port. Seeded searches of
+  30,000 to 100,000 blocks reached 332 at most, and the model does not clamp, so the unit bench,
+  which compares 10 bits, would need a change for such a case.
