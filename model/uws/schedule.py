@@ -16,7 +16,9 @@ DURATION = {SCHUR: 4, ROW: 8, COLUMN: 8, DIAG: 8}
 READ_LATENCY = 3        # bank read issued -> element on the bank bus
 WRITEBACK_OFFSET = 18   # op end -> bank write of element 0
 FORWARD_LATENCY = 1     # bank write -> the same element on the bank bus
-CAPTURE_LATENCY = 4     # element on a bus -> readable by a lane operand read
+CAPTURE_LATENCY = 4     # element on a bus -> written into X/P' memory (shares its port with P')
+DIRECT_CAPTURE_LATENCY = 2  # element on a bus -> written into the S or D memory
+OPERAND_READ_DELAY = 1  # X, P' and S reads land one cycle after the op cycle they serve
 PIVOT_LATENCY = 1       # element on bank 0's bus -> piv port
 LEAF_LATENCY = 370      # last piv element -> last inv element; the leaf takes 353 at most
 PIVOT_SETUP = 2         # last inv element -> earliest start of the broadcast tick
@@ -133,20 +135,20 @@ def operand_reads(op):
         for r in range(4):
             for c in range(4):
                 for k in range(4):
-                    reads.append((16 * r + 4 * c + k, "Y", "S", 4 * k + c))
+                    reads.append((16 * r + 4 * c + k + OPERAND_READ_DELAY, "Y", "S", 4 * k + c))
         for e in range(16):
             reads.append((4 * e + D_READ_DELAY, "D", "D", e))
         for r in range(4):
             for c in range(4):
                 for k in range(4):
-                    reads.append((16 * r + 4 * c + k, "XP", "X", 4 * r + k))
+                    reads.append((16 * r + 4 * c + k + OPERAND_READ_DELAY, "XP", "X", 4 * r + k))
         return reads
     for outer in range(4):
         for inner in range(4):
             r, c = (inner, outer) if op.kind == COLUMN else (outer, inner)
             for p in range(2):
                 for k in range(4):
-                    cycle = 8 * (4 * outer + inner) + 4 * p + k
+                    cycle = 8 * (4 * outer + inner) + 4 * p + k + OPERAND_READ_DELAY
                     if op.kind == COLUMN:
                         reads.append((cycle, "Y", "S", 4 * r + k))
                     elif op.kind == ROW:
@@ -156,7 +158,8 @@ def operand_reads(op):
             for p in range(2):
                 for k in range(4):
                     element = 4 * k + outer if op.kind == COLUMN else 4 * outer + k
-                    reads.append((8 * (4 * outer + inner) + 4 * p + k, "XP", "P", 16 * p + element))
+                    reads.append((8 * (4 * outer + inner) + 4 * p + k + OPERAND_READ_DELAY, "XP", "P",
+                                  16 * p + element))
     assert two_pass
     return reads
 
@@ -706,7 +709,7 @@ def lane_reads(lane, seq, schedule, bus, pivot_bus):
             if value is None or value[2] != e:
                 found.append(f"lane {lane} cycle {first + e}: {role} capture for {op} finds no element {e} "
                              f"on bus {bank}")
-            written = first + e + CAPTURE_LATENCY - 1
+            written = first + e + (CAPTURE_LATENCY if role == "X" else DIRECT_CAPTURE_LATENCY) - 1
             key = (port, written)
             if key in port_use:
                 found.append(f"lane {lane} cycle {written}: {role} capture for {op} "

@@ -138,7 +138,7 @@ module engine_lane #(
   /* verilator lint_off UNUSEDSIGNAL */
   capture_t    next_context;
   /* verilator lint_on UNUSEDSIGNAL */
-  logic [35:0] xp_q, xp_data;
+  logic [35:0] xp_data;
   logic [47:0] d_raw;
 
   assign next_code = next_op[11:0];
@@ -210,32 +210,21 @@ module engine_lane #(
   assign hit_s = strobe[3][1];
   assign hit_d = strobe[3][2];
 
-  logic        hit_x_q, hit_s_q, hit_d_q;
-  logic [51:0] cross_qq;
-  logic [59:0] own_qq;
+  logic        hit_x_q;
+  logic [3:0]  x_element;
   logic [37:0] x_top;
-  logic        capture_parity_q, capture_narrow_q, capture_negate_q;
+  logic        x_parity;
 
   always_ff @(posedge clk)
-    if (rst) begin
-      hit_x_q <= 1'b0;
-      hit_s_q <= 1'b0;
-      hit_d_q <= 1'b0;
-    end else if (run) begin
-      hit_x_q <= hit_x;
-      hit_s_q <= hit_s;
-      hit_d_q <= hit_d;
-    end
+    if (rst) hit_x_q <= 1'b0;
+    else if (run) hit_x_q <= hit_x;
 
   always_ff @(posedge clk)
     if (run) begin
-      cross_qq <= cross_q[51:0];
-      own_qq <= {cross_q[51:48], own_q};
       // X and P' meet in the narrowing adder, each register holding zero while the other writes
       x_top <= hit_x ? {cross_q[39:21], cross_q[19:1]} : '0;
-      capture_parity_q <= match_ctx.parity;
-      capture_narrow_q <= match_ctx.s_narrow;
-      capture_negate_q <= match_ctx.negate;
+      x_element <= cross_q[51:48];
+      x_parity <= match_ctx.parity;
     end
 
   // operand narrowing
@@ -256,12 +245,9 @@ module engine_lane #(
   endfunction
 
   // operand memory writes
-  logic        xp_we, d_we, y_we;
+  logic        xp_we;
   logic [6:0]  xp_waddr;
-  logic [4:0]  d_waddr, y_waddr;
   logic [35:0] xp_wdata;
-  logic [47:0] d_wdata;
-  logic [41:0] y_wdata;
   // The operand exponents are read once, as the op starts, and the captures for the following op
   // begin only after its capture context switches, so one register each is enough.
   logic [7:0]  exp_x, exp_s, exp_d;
@@ -270,27 +256,18 @@ module engine_lane #(
   always_ff @(posedge clk)
     if (rst) begin
       xp_we <= 1'b0;
-      d_we <= 1'b0;
-      y_we <= 1'b0;
     end else if (run) begin
       xp_we <= hit_x_q || pivot_tag[52];
-      d_we <= hit_d_q;
-      y_we <= hit_s_q;
       xp_wdata <= {narrow(x_top[37:19], pivot_word[35:18]), narrow(x_top[18:0], pivot_word[17:0])};
       if (pivot_tag[52]) begin
         xp_waddr <= {1'b1, pivot_tag[51:46]};
         exp_p[pivot_tag[51]] <= pivot_tag[45:36];
       end else begin
-        xp_waddr <= {2'b00, capture_parity_q, cross_qq[51:48]};
-        if (hit_x_q) exp_x <= cross_qq[47:40];
+        xp_waddr <= {2'b00, x_parity, x_element};
       end
-      d_waddr <= {capture_parity_q, own_qq[59:56]};
-      d_wdata <= own_qq[47:0];
-      if (hit_d_q) exp_d <= own_qq[55:48];
-      y_waddr <= {capture_parity_q, cross_qq[51:48]};
-      y_wdata <= {operand(cross_qq[39:20], capture_narrow_q, capture_negate_q),
-                  operand(cross_qq[19:0], capture_narrow_q, capture_negate_q)};
-      if (hit_s_q) exp_s <= cross_qq[47:40];
+      if (hit_x) exp_x <= cross_q[47:40];
+      if (hit_d) exp_d <= own_q[55:48];
+      if (hit_s) exp_s <= cross_q[47:40];
     end
 
 `ifndef SYNTHESIS
@@ -300,39 +277,9 @@ module engine_lane #(
       $error("lane %0d: an X capture meets a P' write", LANE);
 `endif
 
-  // operand read addresses
   logic [1:0] kind;
-  logic       level_odd;
 
   assign kind = code[10:9];
-  assign level_odd = code[6];
-
-  logic [4:0] y_raddr;
-  logic [6:0] xp_raddr;
-
-  always_comb begin
-    logic [3:0] element;
-    logic [1:0] r, c, k;
-    logic       column;
-    column = kind == KIND_COLUMN;
-    k = cycle[1:0];
-    if (kind == KIND_SCHUR) begin
-      r = cycle[5:4];
-      c = cycle[3:2];
-    end else if (column) begin
-      c = cycle[6:5];
-      r = cycle[4:3];
-    end else begin
-      r = cycle[6:5];
-      c = cycle[4:3];
-    end
-    element = column ? {r, k} : {k, c};
-    y_raddr = {code_parity, element};
-
-    // the row operand is read as the product needs it
-    if (kind == KIND_SCHUR) xp_raddr = {2'b00, code_parity, cycle[5:4], k};
-    else xp_raddr = {1'b1, level_odd, cycle[2], column ? {k, cycle[6:5]} : {cycle[6:5], k}};
-  end
 
   // operand memories
   // X and P' are read as each product needs them. Captures for an op two ahead and the pivot of
@@ -345,21 +292,25 @@ module engine_lane #(
   initial
     for (int position = 0; position < 128; position++) d_mem[128 + position] = 48'(TABLE[19 * position +: 19]);
   (* ram_style = "block", no_rw_check *) logic [41:0] y_mem [32];
-  logic [41:0] y_q, y_data;
+  logic [41:0] y_data;
+  logic [6:0]  xp_read;
+  logic [4:0]  y_read;
 
+  // D and S are written straight from the capture registers. X waits two cycles more for the
+  // narrowing adder it shares with P'.
   always_ff @(posedge clk)
     if (run) begin
       if (xp_we) xp_mem[xp_waddr] <= xp_wdata;
-      if (d_we) d_mem[{3'b000, d_waddr}] <= d_wdata;
-      if (y_we) y_mem[y_waddr] <= y_wdata;
+      if (hit_d) d_mem[{3'b000, match_ctx.parity, cross_q[51:48]}] <= own_q[47:0];
+      if (hit_s)
+        y_mem[{match_ctx.parity, cross_q[51:48]}] <= {operand(cross_q[39:20], match_ctx.s_narrow, match_ctx.negate),
+                                                      operand(cross_q[19:0], match_ctx.s_narrow, match_ctx.negate)};
     end
 
   always_ff @(posedge clk)
     if (run) begin
-      xp_q <= xp_mem[xp_raddr];
-      xp_data <= xp_q;
-      y_q <= y_mem[y_raddr];
-      y_data <= y_q;
+      xp_data <= xp_mem[xp_read];
+      y_data <= y_mem[y_read];
     end
 
   // multiply-accumulate pipeline
@@ -371,33 +322,50 @@ module engine_lane #(
     logic       pass;
     logic [1:0] k;
     logic       identity;
+    logic       level_odd;
   } mac_ctl_t;
 
-  mac_ctl_t ctl [8];
+  mac_ctl_t ctl [9];
   mac_ctl_t ctl_in;
   // each tap reads only the fields its stage needs
   /* verilator lint_off UNUSEDSIGNAL */
-  mac_ctl_t at_swap, at_operand, at_fetch, at_read, at_lead, at_sum, at_combine, at_late;
+  mac_ctl_t at_address, at_swap, at_operand, at_fetch, at_read, at_lead, at_sum, at_combine, at_late;
   /* verilator lint_on UNUSEDSIGNAL */
 
-  assign at_swap = ctl[0];
-  assign at_operand = ctl[1];
-  assign at_fetch = ctl[2];
-  assign at_read = ctl[3];
-  assign at_lead = ctl[4];
-  assign at_sum = ctl[5];
-  assign at_combine = ctl[6];
-  assign at_late = ctl[7];
+  assign at_address = ctl[0];
+  assign at_swap = ctl[1];
+  assign at_operand = ctl[2];
+  assign at_fetch = ctl[3];
+  assign at_read = ctl[4];
+  assign at_lead = ctl[5];
+  assign at_sum = ctl[6];
+  assign at_combine = ctl[7];
+  assign at_late = ctl[8];
 
-  // D is read as its element reaches the combine, so it needs no buffer. The port reads the op
-  // table in every other cycle.
-  logic d_read;
+  // operand read addresses
+  // The addresses are registered instead of the read data, so the operands reach the
+  // multipliers straight from the memories. The row operand is read as the product needs it.
+  always_ff @(posedge clk)
+    if (run) begin
+      logic [1:0] r, c;
+      logic       column;
+      {r, c} = at_address.element;
+      column = at_address.kind == KIND_COLUMN;
+      y_read <= {at_address.parity, column ? {r, at_address.k} : {at_address.k, c}};
+      if (at_address.kind == KIND_SCHUR) xp_read <= {2'b00, at_address.parity, r, at_address.k};
+      else xp_read <= {1'b1, at_address.level_odd, at_address.pass, column ? {at_address.k, c} : {r, at_address.k}};
+    end
 
-  assign d_read = at_fetch.valid && at_fetch.k == 2'd3 && at_fetch.kind == KIND_SCHUR;
-  assign table_read = !d_read;
+  // D is read as its element nears the combine, so it needs no buffer. The port holds D for a
+  // second cycle and reads the op table in the other two, which include the cycle after a start.
+  logic d_read, d_hold;
+
+  assign d_read = at_operand.valid && at_operand.k == 2'd3 && at_operand.kind == KIND_SCHUR;
+  assign d_hold = at_fetch.valid && at_fetch.k == 2'd3 && at_fetch.kind == KIND_SCHUR;
+  assign table_read = !d_read && !d_hold;
 
   always_ff @(posedge clk)
-    if (run) d_raw <= d_mem[d_read ? {3'b000, at_fetch.parity, at_fetch.element} : {1'b1, index}];
+    if (run && !d_hold) d_raw <= d_mem[d_read ? {3'b000, at_operand.parity, at_operand.element} : {1'b1, index}];
 
   always_comb begin
     ctl_in = '0;
@@ -413,49 +381,58 @@ module engine_lane #(
       ctl_in.pass = cycle[2];
     end
     ctl_in.identity = kind == KIND_DIAG && cycle[1:0] == cycle[4:3];
+    ctl_in.level_odd = code[6];
   end
 
   always_ff @(posedge clk)
     if (rst) begin
-      for (int s = 0; s < 8; s++) ctl[s] <= '0;
+      for (int s = 0; s < 9; s++) ctl[s] <= '0;
     end else if (run) begin
       ctl[0] <= ctl_in;
-      for (int s = 1; s < 8; s++) ctl[s] <= ctl[s-1];
+      for (int s = 1; s < 9; s++) ctl[s] <= ctl[s-1];
     end
 
 
   // An 18 x 20 product is an 18 x 18 multiply of the top bits plus the low part added beside it.
   logic signed [17:0] a_re, a_im, b_re, b_im;
-  logic        [3:0][17:0] one;
-  logic        [3:0][19:0] two;
   logic signed [35:0] p_rr, p_ii, p_ri, p_ir;
-  logic signed [19:0] s_rr, s_ii, s_ri, s_ir;
   logic signed [36:0] high_re, high_im;
-  logic signed [20:0] low_re, low_im;
+  logic signed [20:0] early_re, early_im, low_re, low_im;
+  logic [3:0][17:0]   one;
   logic signed [38:0] sum_re, sum_im;
   logic signed [40:0] acc_re, acc_im, total_re, total_im, held_im;
 
-  // low products, the operand times l taken apart as l[0] + 2 l[1] + 4 l[2]
-  // Each part register is cleared rather than muxed, and l is 0 to 4, so l[1] and l[2] are
-  // never both set.
+  // low products
+  // The operand times l is taken apart as l[0] + 2 l[1] + 4 l[2], and l is 0 to 4, so l[1] and
+  // l[2] are never both set. The l[0] parts are registers cleared rather than muxed.
   logic [35:0]      operand_word;
   logic [3:0][17:0] low_operand;
-  logic [3:0][2:0]  low_weight;
+  logic [3:0]       low_one;
+  logic [2:1]       weight_re, weight_im;
 
   assign operand_word = xp_data;
   assign low_operand = {operand_word[35:18], operand_word[17:0], operand_word[35:18], operand_word[17:0]};
-  assign low_weight = at_operand.kind == KIND_DIAG ? '0
-                      : {y_data[2:0], y_data[23:21], y_data[23:21], y_data[2:0]};
+  assign low_one = at_operand.kind == KIND_DIAG ? '0 : {y_data[0], y_data[21], y_data[21], y_data[0]};
 
   for (genvar n = 0; n < 4; n++) begin : low_part
     always_ff @(posedge clk)
       if (run) begin
-        if (low_weight[n][0]) one[n] <= low_operand[n];
+        if (low_one[n]) one[n] <= low_operand[n];
         else one[n] <= '0;
-        if (!low_weight[n][1] && !low_weight[n][2]) two[n] <= '0;
-        else two[n] <= low_weight[n][1] ? {low_operand[n][17], low_operand[n], 1'b0} : {low_operand[n], 2'b00};
       end
   end
+
+  function automatic logic signed [19:0] scaled(input logic signed [17:0] x, input logic [2:1] l);
+    return l[1] ? 20'(x) <<< 1 : l[2] ? 20'(x) <<< 2 : 20'sd0;
+  endfunction
+
+  // each part is kept as an adder of its own, which takes fewer cells than the merged sum
+  (* keep *) logic [3:0][19:0] part;
+
+  assign part[0] = 20'(signed'(one[0])) + scaled(a_re, weight_re);
+  assign part[1] = 20'(signed'(one[1])) + scaled(a_im, weight_im);
+  assign part[2] = 20'(signed'(one[2])) + scaled(a_re, weight_im);
+  assign part[3] = 20'(signed'(one[3])) + scaled(a_im, weight_re);
 
   assign total_re = acc_re + 41'(sum_re);
   assign total_im = acc_im + 41'(sum_im);
@@ -464,6 +441,8 @@ module engine_lane #(
     if (run) begin
       a_re <= operand_word[17:0];
       a_im <= operand_word[35:18];
+      weight_re <= at_operand.kind == KIND_DIAG ? 2'd0 : y_data[2:1];
+      weight_im <= at_operand.kind == KIND_DIAG ? 2'd0 : y_data[23:22];
       if (at_operand.kind == KIND_DIAG) begin
         b_re <= at_operand.identity ? 18'sd65536 : 18'sd0;
         b_im <= 18'sd0;
@@ -476,14 +455,12 @@ module engine_lane #(
       p_ii <= a_im * b_im;
       p_ri <= a_re * b_im;
       p_ir <= a_im * b_re;
-      s_rr <= 20'(signed'(one[0])) + signed'(two[0]);
-      s_ii <= 20'(signed'(one[1])) + signed'(two[1]);
-      s_ri <= 20'(signed'(one[2])) + signed'(two[2]);
-      s_ir <= 20'(signed'(one[3])) + signed'(two[3]);
+      early_re <= 21'(signed'(part[0])) - 21'(signed'(part[1]));
+      early_im <= 21'(signed'(part[2])) + 21'(signed'(part[3]));
       high_re <= 37'(p_rr) - 37'(p_ii);
       high_im <= 37'(p_ri) + 37'(p_ir);
-      low_re <= 21'(s_rr) - 21'(s_ii);
-      low_im <= 21'(s_ri) + 21'(s_ir);
+      low_re <= early_re;
+      low_im <= early_im;
       sum_re <= {high_re + 37'(low_re >>> 2), low_re[1:0]};
       sum_im <= {high_im + 37'(low_im >>> 2), low_im[1:0]};
       if (at_sum.k == 2'd3) held_im <= total_im;
@@ -553,8 +530,8 @@ module engine_lane #(
     else if (run) begin
       if (const_delay[0]) exponents_read <= 1'b1;
       else if (switch_delay[3]) exponents_read <= 1'b0;
-      if (exponents_read && (hit_x_q && cross_qq[47:40] != exp_x || hit_s_q && cross_qq[47:40] != exp_s
-                             || hit_d_q && own_qq[55:48] != exp_d))
+      if (exponents_read && (hit_x && cross_q[47:40] != exp_x || hit_s && cross_q[47:40] != exp_s
+                             || hit_d && own_q[55:48] != exp_d))
         $error("lane %0d: an operand exponent changes after its op has started", LANE);
     end
 `endif
@@ -601,10 +578,8 @@ module engine_lane #(
   logic signed [40:0] s_re_q, s_im_q;
   logic signed [47:0] shift_in, shift_q;
   logic [5:0]         shift_amount, shift_amount_q;
-  shift_tag_t         shift_tag, shift_tag_q, coarse_tag, fine_tag;
-  logic signed [47:0] coarse_q;
+  shift_tag_t         shift_tag, shift_tag_q, fine_tag;
   logic signed [47:0] fine_q, first_one, first_two, out_value;
-  logic [2:0]         fine_amount;
   logic               out_valid, out_imag;
   logic [3:0]         out_element;
   logic               out_parity;
@@ -691,26 +666,21 @@ module engine_lane #(
       if (shift_amount_q[5]) x = x >>> 32;
       if (shift_amount_q[4]) x = x >>> 16;
       if (shift_amount_q[3]) x = x >>> 8;
-      coarse_q <= x;
-      fine_amount <= shift_amount_q[2:0];
-      x = coarse_q;
-      if (fine_amount[2]) x = x >>> 4;
-      if (fine_amount[1]) x = x >>> 2;
-      if (fine_amount[0]) x = x >>> 1;
+      if (shift_amount_q[2]) x = x >>> 4;
+      if (shift_amount_q[1]) x = x >>> 2;
+      if (shift_amount_q[0]) x = x >>> 1;
       fine_q <= x;
     end
 
   always_ff @(posedge clk)
     if (rst) begin
       shift_tag_q <= '0;
-      coarse_tag <= '0;
       fine_tag <= '0;
       out_valid <= 1'b0;
       out_imag <= 1'b0;
     end else if (run) begin
       shift_tag_q <= shift_tag;
-      coarse_tag <= shift_tag_q;
-      fine_tag <= coarse_tag;
+      fine_tag <= shift_tag_q;
       out_valid <= fine_tag.valid && fine_tag.second;
       out_imag <= fine_tag.imag;
     end
@@ -771,7 +741,6 @@ module engine_lane #(
   // A row panel result keeps 20 bits, left-aligned in the 24-bit field.
   logic [5:0]  bits, bits_q;
   logic [1:0]  norm_step;
-  logic [8:0]  wb_code;
   logic        narrow_result;
   logic signed [11:0] top_sel;
   logic [5:0]  norm_shift;
@@ -806,7 +775,8 @@ module engine_lane #(
       bits_q <= bits;
       narrow_result <= const_code[final_parity][10:9] == KIND_ROW;
       top_sel <= top_exp[final_parity];
-      wb_code <= const_code[final_parity][8:0];
+      wb_block <= const_code[final_parity][5:0];
+      wb_version <= {1'b0, const_code[final_parity][8:6]} + 4'd1;
       // the top bit is zero only for an all-zero magnitude
       zero_raw <= !(negative || bits != 6'd0) ||
                   !(present_first[final_parity] || present_second[final_parity]);
@@ -833,12 +803,18 @@ module engine_lane #(
     end
 
   // write-back
-  // Element 0 is written 18 cycles after the op ends, which the schedule relies on.
+  // Element 0 is written 18 cycles after the op ends, which the schedule relies on. The block's
+  // exponent, index and version are held from before its first element to after its last.
+  assign wb_exp = block_exp8;
+
   logic        wb_run;
   logic [3:0]  wb_count;
   logic        read_valid;
   logic [3:0]  read_element;
   logic [47:0] read_re, read_im;
+
+  // the stage is read a cycle after the count, straight into the coarse shifter
+  assign {read_im, read_re} = stage[read_element];
   logic [5:0]  right;
   logic [30:0] coarse_re, coarse_im;
   logic        round_valid;
@@ -910,7 +886,6 @@ module engine_lane #(
   always_ff @(posedge clk)
     if (run) begin
       read_element <= wb_count;
-      {read_im, read_re} <= stage[wb_count];
       coarse_re <= coarse(read_re, right[5:3]);
       coarse_im <= coarse(read_im, right[5:3]);
       round_element <= read_element;
@@ -939,9 +914,9 @@ module engine_lane #(
   always @(posedge clk)
     if (rst || init) unread <= '0;
     else if (run) begin
-      if (wb_run) unread[wb_count] <= 1'b0;
+      if (read_valid) unread[read_element] <= 1'b0;
       if (out_valid && out_imag) begin
-        if (unread[out_element] && !(wb_run && wb_count == out_element))
+        if (unread[out_element] && !(read_valid && read_element == out_element))
           $error("lane %0d: staged element %0d is overwritten before its write-back", LANE, out_element);
         unread[out_element] <= 1'b1;
       end
@@ -959,9 +934,6 @@ module engine_lane #(
         wb_data[27:24] <= 4'd0;
         wb_data[3:0] <= 4'd0;
       end
-      wb_exp <= block_exp8;
-      wb_block <= wb_code[5:0];
-      wb_version <= {1'b0, wb_code[8:6]} + 4'd1;
       wb_overflow <= fine_valid && fine_element == 4'd0 && block_overflow;
     end
 
