@@ -264,7 +264,7 @@ A DP16KD block RAM holds 18 Kbit and is at most 36 bits wide at 512 words, so a 
      -
      - 96
 
-The register bus has none, so the image takes 192, as the whole-design pack of commit 1043276
+The register bus has none, so the image takes 192, as the whole-design pack of commit 461a133
 reports, and the SDRAM capture controller is planned with 6 more. Against the LFE5U-85F:
 
 .. list-table::
@@ -278,14 +278,14 @@ reports, and the SDRAM capture controller is planned with 6 more. Against the LF
      - Fill
    * - Logic cells (LUT4)
      - 43,900
-     - 60,081 after packing
+     - 60,086 after packing
      - 83,640
      - 71.8%
    * - Flip-flops
-     - 
-     - 70,661 after packing
+     -
+     - 59,423 after packing
      - 83,640
-     - 84.5%
+     - 71.0%
    * - DP16KD
      - 112
      - 192 (198 with the capture controller)
@@ -301,9 +301,9 @@ The block RAMs exceed the estimate by 80, in the wider store and copy, the lane 
 hold the engines' operands, op tables and P' instead of LUT RAM, and the three pilot copies, and
 16 stay free. The logic is taken from the whole-design pack, not derived. It is 37% above the
 requirements' estimate, mostly in the engines, whose 24-bit store and 48-bit combine are wider
-than the estimate assumed, and several units hold values in flip-flops where LUT RAM or a
-multiplexer would cost logic cells, which is why the flip-flops fill more of the device than the
-logic does.
+than the estimate assumed. The flip-flops matter as much as the logic, because nextpnr-ecp5 puts
+the eight flip-flops of a logic tile on one clock and one LSR net: the image's flip-flops need at
+least 7,743 of the 10,455 tiles (74%), and at 88% neither placer finished.
 
 Number format
 -------------

@@ -37,11 +37,12 @@ holds capture records.
 
 The test command is `make ci`, which `.ci/run` calls after installing what it needs. It takes
 about 15 minutes on 15 cores and runs, in order: the pin check against the Trellis database, the
-model unit tests, the schedule check, a check that the committed test vectors match a fresh run,
+model unit tests, the tests of the crossing check, the schedule check, a check that the committed test vectors match a fresh run,
 a 200-solve accuracy run, Verilator lint of the whole RTL and an Icarus build, the four unit
 benches, the Icarus benches of the links, covariance stage and register bus, the short top-level
 simulation, whole-design synthesis with synth_ecp5, nextpnr packing for the device with the
-utilization, clock-constraint and edge-clock checks, and the planted-fault run.
+utilization, clock-constraint and edge-clock checks, the clock-crossing check of the synthesized
+netlist against syn/crossings.txt, and the planted-fault run.
 
 Tools: yosys with read_slang, nextpnr-ecp5, ecppack, Verilator 5, Icarus Verilog 12 or newer and
 Python 3.11 with numpy and pytest. Outside CI:
@@ -51,7 +52,8 @@ Python 3.11 with numpy and pytest. Outside CI:
 | `make accuracy` | the 10,000-solve accuracy study |
 | `make sim-long`, `make sim-resets`, `make sim-clocks` | full-rate run of 66 groups per carrier, each domain reset alone, clock loss and return |
 | `make four-state`, `make coverage` | Icarus run with unknowns checked after reset, line coverage of the short run |
-| `make pnr SEED=n` | place and route on one seed, report of every clock against its target, placement picture; `PNR_FLAGS` passes further nextpnr options, `FLOORPLAN=` drops the floorplan |
+| `make pnr SEED=n` | place and route on one seed (static placer, router2 on four threads), report of every clock against its target and of hold, placement picture; `PNR_FLAGS` passes further nextpnr options, `FLOORPLAN=` drops the floorplan |
+| `make crossings-routed SEED=n` | the crossing check with the routed delays of that seed's run |
 | `make vectors` | regenerate tests/cases from the model |
 | `make model` | model-check the settings channel with rumur (Debian package rumur) |
 
@@ -60,42 +62,36 @@ result and can be a link to a cache folder.
 
 ## Status
 
-Figures below come from commit 1533d61 (simulation runs repeated on b9bc421, whose RTL is the same) unless a row names another commit or run.
+Figures below come from commit 461a133 unless a row names another commit or run.
 
 | Item | Status | Figure and run |
 |---|---|---|
 | Accuracy bar, 99% within 0.3 dB, whole set and condition 1,000 to 10,000 | met | 99.99% and 99.97% (seed 1), 100.00% and 100.00% (seed 2) over 10,000 solves each; runs/accuracy-2026-12-20-f2.md |
 | Bit-exact weights, RTL against the model | met | 14 of 14 smoke frames, 132 of 132 long-run frames; runs/sim-2026-12-20.md |
+| Bit-exact weights, synthesized netlist against the model | met on the short run | 14 of 14 smoke frames on the netlist of 5640514 (`make smoke`) |
 | 12,000 groups a second per carrier, no drop | met in simulation | 12,041 and 12,037 frames a second over 66 groups; runs/sim-2026-12-20.md |
-| Latency at most 300 us | met in simulation | 221.6 us at most; runs/sim-2026-12-20.md |
+| Latency at most 300 us | met in simulation | 220.9 us at most; runs/sim-2026-12-20.md |
 | Inversion within 7,168 cycles (lanes half busy) | met | 5,905 cycles, lane-busy fraction 0.761 |
 | Inversion target of 6,000 cycles | met | 5,904 cycles in the schedule, 5,905 by the engine's counter |
 | Clock loss and return within 64 groups, other carrier undisturbed | met in simulation | carrier A resumed 150.4 us after its clock returned |
 | Each domain reset alone, other carrier undisturbed | met in simulation | 741 passed, 0 failed in the resets run; runs/sim-2026-12-20.md |
 | Settings channel ordering and replay under resets | met in the model | runs/murphi-2026-12-20.md |
-| Line coverage of 90% | met on the short run | 94.7%; runs/sim-2026-12-20.md |
+| Every clock crossing listed and synchronized | met in the netlist | 1,582 crossing paths of the netlist of 5640514 against syn/crossings.txt (`make crossings`, in CI); routed bounds not run |
+| Line coverage of 90% | met on the short run | 94.0%; runs/sim-2026-12-20.md |
 | No unknown control output after reset (Icarus) | met | runs/sim-2026-12-20.md |
-| Fits the device | packs with 0.8% to spare, does not route | 82,974 of 83,640 logic cells after packing (commit 0e42221); known issue 1 |
-| Every clock met in place and route, four seeds | open | placed on seed 1, routing did not converge (commit 0e42221); runs/pnr-2026-12-20.md, known issue 1 |
+| Fits the device | met after packing | 60,086 logic cells (71.8%), 59,423 flip-flops (71.0%), 192 of 208 block RAMs, 112 of 156 multipliers; runs/synth-2026-12-20.md |
+| Every clock met in place and route, four seeds | open | PNR_STATUS |
 | SDRAM capture controller | open | not built; known issue 2 |
-| Netlist smoke test, bitstream | open | not run; known issue 3 |
+| Bitstream | open | not packed; known issue 3 |
 
 ## Known issues
 
-1. The image only just fits the device. The whole-design pack of 0e42221 needs 82,974 of 83,640
-   logic cells (99.2%) and 186 of 208 block RAMs, against the requirements' estimate of 43,900
-   LUTs and 112 block RAMs. Each engine takes 28,812 logic cells (each lane 2,898), the leaf 3,523
-   and the weight product 4,090. The first cut, from 126,731 cells, is in
-   runs/synth-2026-12-20.md. A device this full leaves the placer and router almost no freedom:
-   routing does not converge, and the lanes' combine and normalize paths need a further cut to
-   bring the image near 80% before timing at 90 MHz can be judged.
+1. PNR_ISSUE
 2. The SDRAM capture controller is not built. The SDRAM pins are held at their inactive levels
    (clock low, CKE low, deselected, masked, data bus released), the covariance stage has no
    capture side channel, and READ_DATA returns 0 with ERROR bit1 set.
-3. No routed design yet, so the clocks' routed frequencies, hold, the crossing and I/O reports, the
-   netlist smoke test and the bitstream are not run. The first attempt placed the image on seed 1
-   (placer estimate 72.1 MHz for solve_clk with the floorplan, against 90) but neither router
-   converged at 99.2% of the logic; runs/pnr-2026-12-20.md holds the figures and the picture.
+3. Without a routed design the routed crossing bounds (`make crossings-routed`), hold, the I/O
+   timing budget against routed delays and the bitstream are not run.
 4. Loss of lock of each PLL is not yet exercised at the top level; the transmit bench covers the
    loss of the reference in mid-frame, and the register-bus benches cover the resets that a lock
    loss causes.
@@ -103,3 +99,15 @@ Figures below come from commit 1533d61 (simulation runs repeated on b9bc421, who
    taken from the simulation models and not yet seen on a device.
 6. The Murphi models cover one settings channel with one register and two host writes; the
    shared CONTROL register, the ERROR bits and the sdram channel on its own are not modelled.
+7. The logic is 37% above the requirements' estimate (60,086 logic cells against 43,900 LUTs) and
+   the block RAMs 71% above it (192 against 112), mostly in the engines, whose 24-bit store and
+   48-bit combine are wider than the estimate assumed (see the specification, Resources).
+8. The leaf port's 10-bit P' exponent clamp is not reached by any test: seeded searches of up to
+   100,000 blocks reached 332 at most, the model does not clamp, and the unit bench compares only
+   10 bits, so a case past 511 would show a mismatch between the model and the bench. A planted
+   fault that computes the bit length of a negative leaf input from its two's complement is not
+   caught; it changes only how an exact negative power of two is stored, with the same value,
+   and is believed to have no visible effect, which has not been proved.
+9. The netlist smoke run uses behavioural models of DP16KD and MULT18X18D written for it
+   (tb/netlist), because yosys declares both as black boxes; they follow yosys's own mapping of
+   the initial contents and port widths and are not checked against the device.

@@ -69,3 +69,68 @@ from 28,812 to their budget of 22,000 logic cells each, in the lanes' combine (a
 a lane) and normalize and write-back paths (about 410). Then regions are added for the links at
 their banks, and router2 is tried first. The timing estimates above already point at the solver
 clock as the hardest, as the requirements expect.
+
+## One solver chain alone (working tree between d25f922 and 05492df)
+
+To find the solver clock's paths without the congestion of a full device, one `solver_chain`
+(covariance stage, engine, leaf, weight product) was synthesized and placed and routed out of
+context at 90 MHz, seeds 1 and 2, static placer, router1.
+
+| Run | Logic cells | Placer estimate | Routed | Worst path |
+|---|---|---|---|---|
+| chain of f15791b, seed 1 | 39,022 | 73.9 MHz | 89.2 MHz | covariance load word, engine bank ready, covariance pipeline enable (11.21 ns, 27 steps) |
+| same, seed 2 | 39,022 | 68.3 MHz | 81.6 MHz | the same loop |
+| chain with the register slice, seed 1 | 35,823 | 79.6 MHz | 91.1 MHz | slice output, bank_of, bank write enable, store write port (10.98 ns) |
+| same, seed 2 | 35,823 | 79.3 MHz | 88.7 MHz | the same path (11.27 ns) |
+
+```
+Info:   clk-to-q  0.40  0.40 Source u_cov.ld_block_TRELLIS_FF_Q_3.Q
+Info:    routing  1.08  1.47 Net ld_block[3] (71,42) -> (69,54)
+...
+Info:    routing  1.33  10.22 Net u_cov.advance (84,47) -> (91,36)
+Info: 3.17 ns logic, 8.04 ns routing
+```
+
+The first loop was cut by a register slice between the covariance stage and the engine (commit
+d25f922), the second by a load stage inside the engine that decodes a word's bank and local
+index into registers (commit f290c7c). The chain has not been routed again since, so the next
+worst path of the solver clock is not known.
+
+## Second attempt on the whole image (commits 1043276 and 5640514)
+
+After the second area cut the image packs to 60,081 logic cells (71.8%) but 70,661 flip-flops
+(84.5%); see runs/synth-2026-12-20.md. Neither placer of nextpnr-ecp5 0.11.1 finished placing it.
+
+| Netlist | Placer | Floorplan | Stopped after | State when stopped |
+|---|---|---|---|---|
+| 1043276 | static, seeds 1 and 2 | chain halves | 50 min | "Strict legalising 81101 cells", no output for 45 min |
+| 1043276 | static, seed 1 | chain halves, links beside their banks, register bus at the bottom | 25 min | "Strict legalising 415 cells" (block RAM and multiplier step), no output for 20 min |
+| 5640514 | static, seed 1 | chain halves | 57 min | "Strict legalising 81128 cells" |
+| 5640514 | static, seed 1 | none | 35 min | "Strict legalising 81128 cells" |
+| 5640514 | HeAP, seed 1 | chain halves | 53 min | first iteration of the main analytical placer not finished |
+| 5640514 | HeAP, seed 1 | none | 25 min | the same |
+| 5640514 | HeAP, beta 0.95, seed 1 | none | 42 min | the same |
+
+## Cause
+
+nextpnr-ecp5 places the eight flip-flops of a logic tile only if they share one clock and one LSR
+net, and the two of a slice only if they share one clock enable. Grouping the image's flip-flops
+by clock and LSR, and within a group by clock enable into slices, gives at least 9,211 tiles
+of the device's 10,455 (88%), with 2,985 flip-flop sites lost to partly filled tiles. The image
+of 0e42221, with 62,694 flip-flops (75%) and 99.2% of the logic, placed in 20 minutes, so the
+legalisers are limited by the flip-flops, not the logic. The second area cut moved logic into
+registers (flip-flops up by 8,000 while logic fell by 23,000), mostly as pipeline registers of
+the engine lanes' datapath (a lane and its bank hold about 2,700 flip-flops).
+
+```
+FFs 70671 control sets 1605 LSR nets 645 CE nets 897
+clk/lsr groups 657 min slices 35680 min tiles 9211 of 10455
+```
+
+## Fix
+
+The flip-flops must come down to about 62,000, near the figure at which the image last placed,
+without giving back the logic: the lanes' wide pipeline registers merged where the logic between
+them is short (a lane alone runs at 166 MHz against a 120 MHz aim), the P' stages that every
+lane held held once in the engine (commit de52785, about 1,700), and the register bus's cleared
+copies replaced.

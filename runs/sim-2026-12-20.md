@@ -123,3 +123,13 @@ carrier A latency register: 18279 solver cycles, 203.10 us
 
 The weight product now takes 4,523 cycles from accepting a group to its CRC word, 68 fewer than
 before, which the latency figures show.
+
+## Repeated on the RTL of 461a133
+
+The engine lanes' flip-flops were cut (461a133) and the P' stages moved into the engine (de52785),
+and the crossings were reworked (5640514), so every run was repeated on 461a133. The figures are
+those of 1043276 except the largest latency (220.86 us against 220.87 us): long 752 passed, 0
+failed, 66 of 66 frames per carrier, 12,041 and 12,037 frames a second, 5,905 cycles per
+inversion, lane-busy fraction 0.761, latency 180.95 us min, 181.59 us mean, 220.86 us max; resets
+741 passed, 0 failed; clocks 719 passed, 0 failed (resumed 150.4 us and 75.4 us after the clock
+returned); four-state 2 passed, 0 failed; coverage 977 of 1,039 lines, 94.0%.

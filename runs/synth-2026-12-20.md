@@ -106,3 +106,16 @@ in runs/sim-2026-12-20.md).
 
 Most of the logic saved was paid for in flip-flops, which rose by 8,000 while the logic fell by
 23,000. That moved the limit: see the placement record of the same day (runs/pnr-2026-12-20.md).
+
+## Flip-flops cut (commit 461a133)
+
+The image of 1043276 would not place (runs/pnr-2026-12-20.md). The lanes' pipeline registers
+were merged where the logic between them is short and the P' stages that every lane held were
+held once in the engine. A lane alone went from 2,506 to 1,970 flip-flops at 2,183 logic cells and
+155.6 MHz; the engine synthesizes to 19,504 flip-flops (24,280 before).
+
+| Resource | 1043276 | 461a133 | Device | Share |
+|---|---|---|---|---|
+| TRELLIS_COMB | 60,081 | 60,086 | 83,640 | 71.8% |
+| TRELLIS_FF | 70,661 | 59,423 | 83,640 | 71.0% |
+| logic tiles the flip-flops need at least | 9,211 | 7,743 | 10,455 | 74% |
