@@ -30,7 +30,8 @@ def lpf_targets(path):
 def find_clock(fmax, net):
     if net in fmax:
         return fmax[net]
-    hits = [name for name in fmax if name.endswith("." + net)]
+    # nextpnr names a promoted clock $glbnet$<net>, and a net inside a unit <path>.<net>
+    hits = [name for name in fmax if name.endswith("$" + net) or name.endswith("." + net)]
     return fmax[hits[0]] if len(hits) == 1 else None
 
 
