@@ -293,3 +293,37 @@ marked planned is not yet in the repository.
      - Cycle model runs rtl (pass) and rtl-first-snapshot (fails as listed). Directed bench,
        control reset at 120 offsets after a delivery: 47 chains wrong on the earlier snapshot
        logic, none on the fix.
+   * - 28
+     - Gated signals ahead of the first synchronizer stage
+     - The crossing check traced every path between two clocks of the synthesized netlist. The
+       FIFO pointers entered their first synchronizer stage through a LUT that cleared them
+       while a side held, the settings channels synchronized an inverted control reset, and the
+       receive link's aligned flag was the AND of two flops of the receive domain. Each can
+       present a glitch or a mix of old and new bits to the first stage.
+     - minor
+     - The first two pointer stages run free and only the third clears; the control reset
+       crosses as it is and is inverted after the synchronizer; aligned leaves its domain from a
+       register.
+     - make crossings (in CI): 1,582 crossing paths pass on the netlist of 5640514 and the
+       earlier netlist fails on these three groups. FIFO stress bench (5,024 and 5,619 frames
+       under 686 random resets in each mode), top-level resets and clocks runs.
+   * - 29
+     - Edge-clock controls decoded from a binary state
+     - The edge restart sequencer drove ECLKSYNCB stop and the CLKDIVF and gearbox reset from a
+       decode of its two-bit state. Going from RELEASED (11) to IDLE (00) can pass through RESET
+       (10), which pulses the divider reset as the edge clock restarts, and STOPPED (01) to RESET
+       (10) can pass through IDLE, which lets the edge clock run for a moment while stopped.
+     - serious
+     - Both controls leave the sequencer from registers.
+     - Found by reading the netlist's crossings; zero-delay simulation cannot show the glitch.
+       Link benches and the top-level clocks run pass with the registered controls.
+   * - 30
+     - The image could not be placed with its flip-flops at 84.5% of the device
+     - After the area cut moved logic into registers, the flip-flops needed at least 9,211 of
+       10,455 logic tiles, because nextpnr-ecp5 puts the eight flip-flops of a tile on one clock
+       and one LSR net. Both placers stalled in legalisation on every seed and floorplan tried.
+     - serious
+     - The lanes' pipeline registers were merged where the logic between them is short and the
+       P' stages held once per engine: 59,423 flip-flops, at least 7,743 tiles.
+     - runs/pnr-2026-12-20.md: seeds 2, 3 and 4 place in 12 to 15 minutes. Routing is still
+       open (known issue 1 of the README).
