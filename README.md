@@ -80,13 +80,22 @@ Figures below come from commit 461a133 unless a row names another commit or run.
 | Line coverage of 90% | met on the short run | 94.0%; runs/sim-2026-12-20.md |
 | No unknown control output after reset (Icarus) | met | runs/sim-2026-12-20.md |
 | Fits the device | met after packing | 60,086 logic cells (71.8%), 59,423 flip-flops (71.0%), 192 of 208 block RAMs, 112 of 156 multipliers; runs/synth-2026-12-20.md |
-| Every clock met in place and route, four seeds | open | PNR_STATUS |
+| Every clock met in place and route, four seeds | open | placed on seeds 2, 3 and 4 of 461a133 (seed 1 did not place); no seed routed: router2 diverged, router1 stopped with 100,209 to 176,358 of about 299,500 arcs left; placer estimate for solve_clk 72.6 to 79.4 MHz against 90; runs/pnr-2026-12-20.md, known issue 1 |
 | SDRAM capture controller | open | not built; known issue 2 |
 | Bitstream | open | not packed; known issue 3 |
 
 ## Known issues
 
-1. PNR_ISSUE
+1. The image places but does not route. At 461a133 it packs to 60,086 logic cells (71.8%) and
+   59,423 flip-flops (71.0%), and the static placer places it with the chain-half floorplan on
+   seeds 2, 3 and 4 (seed 1 stalled in legalisation). router2 diverges after 7 iterations and
+   router1 slows to 60 to 160 s per 1,000 arcs with a third to a half of the arcs left. The
+   placement picture shows the links and the register bus squeezed between the two chain regions,
+   far from their pins. Before routing, nextpnr estimates solve_clk at 72.6 to 79.4 MHz against
+   90 and the receive clocks at 95.5 to 110.9 MHz against 120; the other clocks are estimated
+   above their targets. An earlier version of the image with its flip-flops at 84.5% of the
+   device did not place at all, because the eight flip-flops of a tile must share one clock and
+   one LSR net. runs/pnr-2026-12-20.md holds every attempt, its cause and the next steps.
 2. The SDRAM capture controller is not built. The SDRAM pins are held at their inactive levels
    (clock low, CKE low, deselected, masked, data bus released), the covariance stage has no
    capture side channel, and READ_DATA returns 0 with ERROR bit1 set.

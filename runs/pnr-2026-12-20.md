@@ -134,3 +134,74 @@ without giving back the logic: the lanes' wide pipeline registers merged where t
 them is short (a lane alone runs at 166 MHz against a 120 MHz aim), the P' stages that every
 lane held held once in the engine (commit de52785, about 1,700), and the register bus's cleared
 copies replaced.
+
+## Third attempt, after the flip-flop cut (commit 461a133)
+
+With 59,423 flip-flops (71.0%, at least 7,743 tiles) and 60,086 logic cells (71.8%) the static
+placer placed the image with the chain-half floorplan on seeds 2, 3 and 4 in 12 to 15 minutes.
+Seed 1 stayed in "Strict legalising 75659 cells" for 25 minutes and was stopped.
+
+```
+make pnr SEED=n PNR_FLAGS=--timing-allow-fail      # static placer, router2 on four threads
+nextpnr-ecp5 ... --seed n --placer static --router router1 --pre-place syn/floorplan.py \
+  --timing-allow-fail --report ... --detailed-timing-report --write ...
+```
+
+The placer's estimate before routing, against each clock's target:
+
+| Clock | Target MHz | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|
+| solve_clk | 90 | 79.4 | 72.6 | 76.7 |
+| rx_a_word_clk | 120 | 107.8 | 105.8 | 95.5 |
+| rx_b_word_clk | 120 | 98.1 | 106.6 | 110.9 |
+| tx_a_word_clk | 120 | 141.7 | 135.8 | 146.9 |
+| tx_b_word_clk | 120 | 152.2 | 117.9 | 161.7 |
+| tx_b_seq_clk | 90 | 520.3 | 572.4 | 551.0 |
+| sdram_core_clk | 100 | 236.2 | 281.6 | 196.0 |
+| ctrl_clk | 50 | 81.2 | 106.5 | 88.8 |
+
+router2 did not converge on seed 2: the overused wires fell to 32,069 by iteration 7 and then
+rose, the pattern of the first attempt at 99% of the logic, so router2 was stopped on all seeds
+and router1 started on seeds 2, 3 and 4.
+
+```
+Info:     iter=6 wires=1483762 overused=33327 overuse=34156 archfail=NA
+Info:     iter=7 wires=1497480 overused=32069 overuse=32792 archfail=NA
+Info:     iter=8 wires=1505319 overused=32261 overuse=33015 archfail=NA
+Info:     iter=9 wires=1514815 overused=33364 overuse=34164 archfail=NA
+Info:     iter=10 wires=1523665 overused=34497 overuse=35303 archfail=NA
+Info:     iter=11 wires=1535477 overused=36399 overuse=37211 archfail=NA
+Info:     iter=12 wires=1548025 overused=40065 overuse=41052 archfail=NA
+Info:     iter=13 wires=1555446 overused=42588 overuse=43663 archfail=NA
+```
+
+router1 did not finish on any seed. Each run started fast and slowed as it ripped up more routes,
+and all three were stopped at the end of the working session:
+
+| Seed | Arcs | Left when stopped | Router time | Last 1,000 iterations |
+|---|---|---|---|---|
+| 2 | 299,469 | 145,880 | 46 min | 161 s |
+| 3 | 299,489 | 100,209 | 34 min | 71 s |
+| 4 | 299,446 | 176,358 | 35 min | 62 s |
+
+```
+Info:     524000 |   155585     366219 |  687   313 |    100209|      71.12    2062.74|
+```
+
+So no clock has a routed frequency yet, and hold, the worst routed paths and the routed crossing
+bounds are not known. The placer's estimates above are the only timing figures of the whole
+image.
+
+The placement picture of seed 2 (runs/pnr-2026-12-20-placement-461a133.png; chain A green on
+the left, chain B red on the right, register bus yellow, receive links orange and blue, transmit
+links purple and cyan) shows the links and the register bus pushed into the middle of the die
+between the two chain regions, far from the receive and transmit pins at the left and right
+edges. That is where the receive clocks' estimates of 95 to 111 MHz come from.
+
+## Next
+
+The logic and flip-flops now leave a quarter of the device free, so the congestion is local. The
+next runs put the links beside their banks and the register bus in a box of its own (the boxes
+stalled the placer when the flip-flops filled 88% of the tiles, and have not been tried at 74%),
+write router2's congestion maps (`--router2-heatmap`) to find the hot spots, and route on more
+seeds. The solver clock's estimate of 72 to 79 MHz against 90 then needs timing work of its own.
