@@ -52,7 +52,7 @@ Python 3.11 with numpy and pytest. Outside CI:
 | `make accuracy` | the 10,000-solve accuracy study |
 | `make sim-long`, `make sim-resets`, `make sim-clocks` | full-rate run of 66 groups per carrier, each domain reset alone, clock loss and return |
 | `make four-state`, `make coverage` | Icarus run with unknowns checked after reset, line coverage of the short run |
-| `make pnr SEED=n` | place and route on one seed (static placer, router2 on four threads), report of every clock against its target and of hold, placement picture; `PNR_FLAGS` passes further nextpnr options, `FLOORPLAN=` drops the floorplan |
+| `make pnr SEED=n` | place and route on one seed (static placer, router2 on four threads, `ROUTER=router1` for router1), report of every clock against its target and of hold, placement picture; `PNR_FLAGS` passes further nextpnr options, `FLOORPLAN=` drops the floorplan |
 | `make crossings-routed SEED=n` | the crossing check with the routed delays of that seed's run |
 | `make vectors` | regenerate tests/cases from the model |
 | `make model` | model-check the settings channel with rumur (Debian package rumur) |
@@ -92,8 +92,8 @@ Figures below come from commit 461a133 unless a row names another commit or run.
    router1 slows to 60 to 160 s per 1,000 arcs with a third to a half of the arcs left. The
    placement picture shows the links and the register bus squeezed between the two chain regions,
    far from their pins. Before routing, nextpnr estimates solve_clk at 72.6 to 79.4 MHz against
-   90 and the receive clocks at 95.5 to 110.9 MHz against 120; the other clocks are estimated
-   above their targets. An earlier version of the image with its flip-flops at 84.5% of the
+   90, the receive clocks at 95.5 to 110.9 MHz against 120 and tx_b_word_clk at 117.9 MHz on
+   seed 3; the other estimates are above their targets. An earlier version of the image with its flip-flops at 84.5% of the
    device did not place at all, because the eight flip-flops of a tile must share one clock and
    one LSR net. runs/pnr-2026-12-20.md holds every attempt, its cause and the next steps.
 2. The SDRAM capture controller is not built. The SDRAM pins are held at their inactive levels
