@@ -111,9 +111,14 @@ pack: $(B)/synth/uws_top.json
 	$(PY) tools/check_util.py $(B)/pack/nextpnr.log --lpf $(LPF) --edge-clocks syn/edge_clocks.txt
 
 # a seed's run is redone when the netlist, floorplan, constraints or options change in content
-PNR_OPTIONS = --placer static --router $(ROUTER) --threads $(THREADS) $(FLOORPLAN) $(PNR_FLAGS)
-ROUTER ?= router2
+# The placer minimizes wire length alone (--no-tmdriv): the routing fabric, not the logic, is the
+# scarce resource at this fill, and the timing-driven placement left more arcs for router1 to
+# finish. router2 takes THREADS threads; router1 and the static placer run on one.
+ROUTER ?= router1
 THREADS ?= 4
+PLACER_TIMING ?= --no-tmdriv
+PNR_OPTIONS = --placer static --router $(ROUTER) $(if $(filter router2,$(ROUTER)),--threads $(THREADS)) \
+              $(PLACER_TIMING) $(FLOORPLAN) $(PNR_FLAGS)
 
 $(B)/pnr/seed%/inputs.stamp: $(B)/synth/uws_top.json FORCE
 	mkdir -p $(@D)
@@ -121,7 +126,8 @@ $(B)/pnr/seed%/inputs.stamp: $(B)/synth/uws_top.json FORCE
 	$(PY) tools/stamp.py $@ $< syn/floorplan.py $(LPF) $(@D)/options.txt
 
 $(B)/pnr/seed%/report.json: $(B)/pnr/seed%/inputs.stamp
-	nextpnr-ecp5 $(DEVICE) --json $(B)/synth/uws_top.json --lpf $(LPF) --seed $* $(PNR_OPTIONS) \
+	PNR_DEMAND=$(@D)/demand nextpnr-ecp5 $(DEVICE) --json $(B)/synth/uws_top.json --lpf $(LPF) --seed $* \
+	  $(PNR_OPTIONS) --pre-route tools/pnr_demand.py \
 	  --report $@ --detailed-timing-report --textcfg $(@D)/uws_top.config --write $(@D)/routed.json --log $(@D)/nextpnr.log
 
 pnr: $(B)/pnr/seed$(SEED)/report.json

@@ -52,7 +52,7 @@ Python 3.11 with numpy and pytest. Outside CI:
 | `make accuracy` | the 10,000-solve accuracy study |
 | `make sim-long`, `make sim-resets`, `make sim-clocks` | full-rate run of 66 groups per carrier, each domain reset alone, clock loss and return |
 | `make four-state`, `make coverage` | Icarus run with unknowns checked after reset, line coverage of the short run |
-| `make pnr SEED=n` | place and route on one seed (static placer, router2 on four threads, `ROUTER=router1` for router1), report of every clock against its target and of hold, placement picture; `PNR_FLAGS` passes further nextpnr options, `FLOORPLAN=` drops the floorplan |
+| `make pnr SEED=n` | place and route on one seed (static placer minimizing wire length, router1; `ROUTER=router2` for router2 on `THREADS` threads, `PLACER_TIMING=` for timing-driven placement), report of every clock against its target and of hold, placement picture, wire demand of the placement by unit, signal and tile (tools/pnr_demand.py); `PNR_FLAGS` passes further nextpnr options, `FLOORPLAN=` drops the floorplan |
 | `make crossings-routed SEED=n` | the crossing check with the routed delays of that seed's run |
 | `make vectors` | regenerate tests/cases from the model |
 | `make model` | model-check the settings channel with rumur (Debian package rumur) |
