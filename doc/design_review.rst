@@ -225,8 +225,8 @@ marked planned is not yet in the repository.
      - The utilization of the first whole-device run is recorded against the estimate, and the
        excess stands as a known issue rather than a cut in function.
      - Run record "First whole-design synthesis and pack": 126,731 logic cells against 83,640,
-       82,974 after the first area cut. Run record "First place and route of the whole image":
-       placed, routing does not converge at that fill. Open, and listed as a known issue.
+       82,974 after the first area cut, 60,086 after the second. Run record "Whole image routed":
+       routed on one seed at that fill. The excess over the estimate is listed as a known issue.
    * - 22
      - The lane's exponent path width was not stated
      - The row-panel term exponent ep + eY + 17 spans -616 to 661 and its top reaches 700, which
@@ -325,5 +325,15 @@ marked planned is not yet in the repository.
      - serious
      - The lanes' pipeline registers were merged where the logic between them is short and the
        P' stages held once per engine: 59,423 flip-flops, at least 7,743 tiles.
-     - runs/pnr-2026-12-20.md: seeds 2, 3 and 4 place in 12 to 15 minutes. Routing is still
-       open (known issue 1 of the README).
+     - runs/pnr-2026-12-20.md: seeds 2, 3 and 4 place in 12 to 15 minutes.
+   * - 31
+     - The placed image needed more wire than the device has near its chains
+     - With the placement weighted for timing, router2 diverged and router1 slowed to over 100 s
+       per 1,000 arcs on every seed. router2's congestion maps show the length-2 wires 77 to 79%
+       used across the device, about 299,500 arcs in all, most of them inside the lanes.
+     - serious
+     - The static placer places for wire length alone (``--no-tmdriv``), 9% less wire. The
+       timing cost of that placement is taken up in the logic of the failing paths.
+     - runs/pnr-2026-12-21.md: seed 3 routes in 94 minutes, seeds 4 to 7 did not finish. Three
+       clocks miss (solve_clk 72.9 MHz, the receive clocks 109.7 and 111.4 MHz); open, known
+       issues 1 and 2 of the README.

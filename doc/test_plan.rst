@@ -151,9 +151,9 @@ Planned
   clearing only the FIFO's read side synchronously, with carrier B's records undisturbed; host
   read-back refused during an armed capture.
 * An RTL bench at the row panel's exponent extremes.
-* Hold, the routed crossing bounds and the I/O timing report of a routed design, and the
-  bitstream. The place-and-route target and the report tools exist, but the image has not placed
-  since its flip-flops passed 84% of the device (runs/pnr-2026-12-20.md).
+* Hold and the routed crossing bounds on four seeds, the I/O timing report, and the bitstream.
+  One seed has been routed, with no hold violation reported and every crossing within its bound
+  (runs/pnr-2026-12-21.md). Its three missed clocks keep the release from writing a bitstream.
 * A leaf case whose P' exponent reaches the 10-bit clamp of the leaf port. Seeded searches of
   30,000 to 100,000 blocks reached 332 at most, and the model does not clamp, so the unit bench,
   which compares 10 bits, would need a change for such a case.

@@ -76,47 +76,52 @@ Figures below come from commit 461a133 unless a row names another commit or run.
 | Clock loss and return within 64 groups, other carrier undisturbed | met in simulation | carrier A resumed 150.4 us after its clock returned |
 | Each domain reset alone, other carrier undisturbed | met in simulation | 741 passed, 0 failed in the resets run; runs/sim-2026-12-20.md |
 | Settings channel ordering and replay under resets | met in the model | runs/murphi-2026-12-20.md |
-| Every clock crossing listed and synchronized | met in the netlist | 1,582 crossing paths of the netlist of 5640514 against syn/crossings.txt (`make crossings`, in CI); routed bounds not run |
+| Every clock crossing listed and synchronized | met in the netlist | 1,582 crossing paths of the netlist of 5640514 against syn/crossings.txt (`make crossings`, in CI) |
 | Line coverage of 90% | met on the short run | 94.0%; runs/sim-2026-12-20.md |
 | No unknown control output after reset (Icarus) | met | runs/sim-2026-12-20.md |
 | Fits the device | met after packing | 60,086 logic cells (71.8%), 59,423 flip-flops (71.0%), 192 of 208 block RAMs, 112 of 156 multipliers; runs/synth-2026-12-20.md |
-| Every clock met in place and route, four seeds | open | placed on seeds 2, 3 and 4 of 461a133 (seed 1 did not place); no seed routed: router2 diverged, router1 stopped with 100,209 to 176,358 of about 299,500 arcs left; placer estimate for solve_clk 72.6 to 79.4 MHz against 90; runs/pnr-2026-12-20.md, known issue 1 |
-| SDRAM capture controller | open | not built; known issue 2 |
-| Bitstream | open | not packed; known issue 3 |
+| Routed image | met on one seed | seed 3 of 461a133 routed in 94 minutes (static placer for wire length, router1), no hold violation reported; seeds 4 to 7 and the timing-driven placement of seed 3 had 30,000 to 51,000 arcs left after 70 to 125 minutes; runs/pnr-2026-12-21.md |
+| Every clock met in place and route, four seeds | open | seed 3 of 461a133: solve_clk 72.9 MHz against 90, rx_a_word_clk 109.7 and rx_b_word_clk 111.4 against 120; tx 148.5 and 149.8, sdram 253.4, ctrl 99.5 MHz met; runs/pnr-2026-12-21.md, known issue 1 |
+| Every clock crossing within its bound after routing | met on one seed | 1,582 paths in 99 groups, seed 3 of 461a133; runs/pnr-2026-12-21.md |
+| SDRAM capture controller | open | not built; known issue 3 |
+| Bitstream | open | not packed; known issue 4 |
 
 ## Known issues
 
-1. The image places but does not route. At 461a133 it packs to 60,086 logic cells (71.8%) and
-   59,423 flip-flops (71.0%), and the static placer places it with the chain-half floorplan on
-   seeds 2, 3 and 4 (seed 1 stalled in legalisation). router2 diverges after 7 iterations and
-   router1 slows to 60 to 160 s per 1,000 arcs with a third to a half of the arcs left. The
-   placement picture shows the links and the register bus squeezed between the two chain regions,
-   far from their pins. Before routing, nextpnr estimates solve_clk at 72.6 to 79.4 MHz against
-   90, the receive clocks at 95.5 to 110.9 MHz against 120 and tx_b_word_clk at 117.9 MHz on
-   seed 3; the other estimates are above their targets. An earlier version of the image with its flip-flops at 84.5% of the
-   device did not place at all, because the eight flip-flops of a tile must share one clock and
-   one LSR net. runs/pnr-2026-12-20.md holds every attempt, its cause and the next steps.
-2. The SDRAM capture controller is not built. The SDRAM pins are held at their inactive levels
+1. Three clocks miss their targets in the one routed run (seed 3 of 461a133): solve_clk at
+   72.9 MHz against 90, rx_a_word_clk at 109.7 and rx_b_word_clk at 111.4 against 120. Routing
+   is 80 to 90% of each failing path. The solver clock's worst path is the load handshake between
+   the covariance stage and the engine (eight LUT levels across the chain half), the receive
+   links sit near the die centre, 50 columns from their pins, with the gearbox outputs feeding
+   logic directly (rx_a) and seven LUT levels into the FIFO's discard enable (rx_b). Only the
+   worst path of each clock is known; the paths behind them are not.
+2. The image routes on one seed of five tried. The length-2 wires are 77 to 79% used across the
+   device in router2's congestion maps, and only the placement for wire length alone
+   (`--no-tmdriv`) left router1 a problem it finished. That placement gives up timing weight: its
+   estimate for solve_clk was 61.4 MHz against 72.6 for the timing-driven one. The 18 lanes carry
+   60% of the placed wire length. runs/pnr-2026-12-21.md holds the attempts.
+3. The SDRAM capture controller is not built. The SDRAM pins are held at their inactive levels
    (clock low, CKE low, deselected, masked, data bus released), the covariance stage has no
    capture side channel, and READ_DATA returns 0 with ERROR bit1 set.
-3. Without a routed design the routed crossing bounds (`make crossings-routed`), hold, the I/O
-   timing budget against routed delays and the bitstream are not run.
-4. Loss of lock of each PLL is not yet exercised at the top level; the transmit bench covers the
+4. The edge-clock paths into the IDDRX2F and ODDRX2F gearboxes are not timed by nextpnr, the
+   I/O timing budget is not checked against routed delays, and no bitstream is written while
+   clocks are missed.
+5. Loss of lock of each PLL is not yet exercised at the top level; the transmit bench covers the
    loss of the reference in mid-frame, and the register-bus benches cover the resets that a lock
    loss causes.
-5. The receive and transmit gearbox bit order (IDDRX2F output Q0 and ODDRX2F input D0 first) is
+6. The receive and transmit gearbox bit order (IDDRX2F output Q0 and ODDRX2F input D0 first) is
    taken from the simulation models and not yet seen on a device.
-6. The Murphi models cover one settings channel with one register and two host writes; the
+7. The Murphi models cover one settings channel with one register and two host writes; the
    shared CONTROL register, the ERROR bits and the sdram channel on its own are not modelled.
-7. The logic is 37% above the requirements' estimate (60,086 logic cells against 43,900 LUTs) and
+8. The logic is 37% above the requirements' estimate (60,086 logic cells against 43,900 LUTs) and
    the block RAMs 71% above it (192 against 112), mostly in the engines, whose 24-bit store and
    48-bit combine are wider than the estimate assumed (see the specification, Resources).
-8. The leaf port's 10-bit P' exponent clamp is not reached by any test: seeded searches of up to
+9. The leaf port's 10-bit P' exponent clamp is not reached by any test: seeded searches of up to
    100,000 blocks reached 332 at most, the model does not clamp, and the unit bench compares only
    10 bits, so a case past 511 would show a mismatch between the model and the bench. A planted
    fault that computes the bit length of a negative leaf input from its two's complement is not
    caught; it changes only how an exact negative power of two is stored, with the same value,
    and is believed to have no visible effect, which has not been proved.
-9. The netlist smoke run uses behavioural models of DP16KD and MULT18X18D written for it
+10. The netlist smoke run uses behavioural models of DP16KD and MULT18X18D written for it
    (tb/netlist), because yosys declares both as black boxes; they follow yosys's own mapping of
    the initial contents and port widths and are not checked against the device.

@@ -1,0 +1,157 @@
+# Whole image routed, 2026-12-21
+
+The image of commit 461a133 was placed and routed to completion on LFE5U-85F, CABGA554,
+speed 8, seed 3. The static placer ran without timing weighting (`--no-tmdriv`), with the two
+chain halves of syn/floorplan.py, and router1 routed every arc in 94 minutes. Three clocks miss
+their targets: solve_clk (72.9 MHz against 90), rx_a_word_clk (109.7 against 120) and
+rx_b_word_clk (111.4 against 120). The others are met, nextpnr reported no hold violation, and
+every clock crossing is within its bound with routed delays.
+
+The netlist was made by `make synth`. A second synthesis at commit 3a03db3, whose RTL and
+synthesis script are those of 461a133, gave a byte-identical netlist. The options are those of
+`make pnr SEED=3 PNR_FLAGS=--timing-allow-fail` at 3a03db3. The run itself was started by a
+scratch script with the same nextpnr options and a diagnostic pre-route script in place of
+tools/pnr_demand.py, which reads the placement and changes nothing.
+
+```
+nextpnr-ecp5 --85k --package CABGA554 --speed 8 --json build/synth/uws_top.json \
+  --lpf syn/uws_top.lpf --seed 3 --placer static --router router1 --no-tmdriv \
+  --pre-place syn/floorplan.py --timing-allow-fail --report ... --detailed-timing-report --write ...
+Info: Routing complete.
+Info: Router1 time 5653.94s
+	Elapsed (wall clock) time (h:mm:ss or m:ss): 1:40:48
+	Maximum resident set size (kbytes): 2574256
+```
+
+## Utilization
+
+| Resource | Used | Device | Share |
+|---|---|---|---|
+| TRELLIS_COMB | 60,086 | 83,640 | 71.8% |
+| TRELLIS_FF | 59,423 | 83,640 | 71.0% |
+| TRELLIS_RAMW | 480 | 10,455 | 4.6% |
+| DP16KD | 192 | 208 | 92.3% |
+| MULT18X18D | 112 | 156 | 71.8% |
+| EHXPLLL, ECLKSYNCB, CLKDIVF | 3, 6, 4 | 4, 10, 4 | |
+| TRELLIS_IO | 76 | 365 | 20.8% |
+
+## Clocks
+
+Achieved frequency after routing (tools/pnr_report.py on the run's report), with the placer's
+estimate before routing:
+
+| Clock | Target MHz | Placer estimate | Routed | Slack ns | Met |
+|---|---|---|---|---|---|
+| solve_clk | 90 | 61.4 | 72.9 | -2.60 | no |
+| rx_a_word_clk | 120 | 102.5 | 109.7 | -0.78 | no |
+| rx_b_word_clk | 120 | 101.6 | 111.4 | -0.64 | no |
+| tx_a_word_clk | 120 | 117.9 | 148.5 | 1.60 | yes |
+| tx_b_word_clk | 120 | 110.5 | 149.8 | 1.66 | yes |
+| tx_b_seq_clk | 90 | 501.3 | 387.7 | 8.53 | yes |
+| sdram_core_clk | 100 | 176.7 | 253.4 | 6.05 | yes |
+| ctrl_clk | 50 | 83.2 | 99.5 | 9.95 | yes |
+
+The reference clocks (25 MHz into the PLLs) and the 240 MHz forwarded receive clocks (into
+ECLKSYNCB and the IDDRX2F gearboxes) have no register path in the fabric, so nextpnr reports no
+frequency for them and tools/pnr_report.py lists them as not met. The edge-clock paths into the
+gearboxes are not timed by nextpnr at all; their budget is in the pin plan, not in this run.
+
+## Worst paths
+
+| Clock | Delay ns | Logic ns (cells) | Routing ns | From | To |
+|---|---|---|---|---|---|
+| solve_clk | 13.72 | 1.44 (8) | 11.59 | u_chain_a.u_engine.g_copy[4].run_bank_q | u_chain_a.u_engine.stage_bank |
+| rx_a_word_clk | 9.11 | 1.08 (6) | 7.53 | rx_a_d[1] IDDRX2F | u_rx_a.u_link.u_align1.count |
+| rx_b_word_clk | 8.97 | 1.26 (7) | 7.32 | u_rx_b.u_link.index | u_rx_b.u_fifo.u_fifo.w_discard |
+| ctrl_clk | 10.05 | 0.90 (5) | 8.76 | u_ctrl.u_regs.picked_b[0] | u_ctrl.u_regs.rsp_data |
+| tx_a_word_clk | 6.74 | 0.36 (2) | 5.98 | u_ctrl.u_tx_a_counts.phase | u_ctrl.u_snap_tx_a.shadow |
+| tx_b_word_clk | 6.68 | 0.90 (5) | 5.38 | u_tx_b.u_fifo.u_fifo.r_peer_epoch | u_tx_b.u_fifo.u_fifo.r_gray |
+
+```
+Info:   clk-to-q  0.40  0.40 Source u_chain_a.u_engine.g_copy[4].run_bank_q_TRELLIS_FF_Q.Q
+Info:    routing  1.38  1.77 Net u_chain_a.u_engine.run_bank[4] (22,28) -> (17,24)
+Info:    routing  2.72  4.67 Net u_chain_a.u_engine.g_lane[4].u_bank.write_addr_LUT4_Z_3_C[3] (17,24) -> (28,50)
+Info:    routing  0.71  10.01 Net u_chain_a.eng_ld_ready (42,56) -> (42,57)
+Info:    routing  2.10  13.43 Net u_chain_a.u_engine.stage_bank_TRELLIS_FF_Q_LSR (40,51) -> (25,36)
+Info: 2.12 ns logic, 11.59 ns routing
+Info:   clk-to-q  0.50  0.50 Source rx_a_d[1]$tr_io$IOL.RXDATA0
+Info:    routing  4.15  4.65 Net u_rx_a.pair1_bits[0] (0,38) -> (52,51)
+```
+
+## Crossings
+
+tools/crossings.py on the routed netlist and report (the commands of `make crossings-routed`)
+found all 1,582 crossing paths in the 99 groups of syn/crossings.txt, none with logic where
+none is allowed, and every routed delay within its bound.
+
+```
+group                  kind       from             to                bits logic  worst ns  bound ns  pass
+rx_a.write_pointer     gray       rx_a_word_clk    solve_clk           10     0      1.18      8.33  yes
+snap_sdram.data        handshake  sdram_core_clk   ctrl_clk            64     0      1.87     10.00  yes
+PASS
+```
+
+## Cause
+
+Routing delay is 80 to 90% of every failing path. The solver clock's worst path is the load
+handshake between the covariance stage and the engine: each bank's load-ready is the inverse of
+its lane's write-back, the engine's load stage combines the nine of them with the one-hot bank of
+the staged element, and the result returns through the register slice in solver_chain to the
+stage's load enable. That is eight LUT levels and two wires across the chain half (the lane at
+column 17, the engine's load stage at 28 to 42). The receive links are placed near the centre of
+the die, 50 columns from their pins, because the two chain regions take both halves; the
+IDDRX2F outputs feed the pair alignment logic directly, so 4.15 ns of the rx_a path is the wire
+from the pin. The rx_b path is seven LUT levels from the frame index through the idle, room and
+open terms to the FIFO's discard enable.
+
+## Routability
+
+Before this run, no placement of the image had been routed. router2 diverged, and router1 on the
+timing-driven placement slowed to more than 100 s per 1,000 arcs with tens of thousands of arcs
+left. The router2 congestion maps (`--router2-heatmap`) of the timing-driven placement of seed 3
+show why: at iteration 8 the length-2 wires were 77 to 79% used across the whole device, with
+overuse spread over the middle of both chain regions rather than at a few hot spots.
+
+| Wire type | Used at iteration 8 | In device | Share |
+|---|---|---|---|
+| V02 | 152,146 | 192,000 | 79% |
+| H02 | 147,066 | 191,008 | 77% |
+| V06 | 65,249 | 96,000 | 68% |
+| H06 | 65,062 | 95,504 | 68% |
+| V01 | 35,453 | 47,500 | 75% |
+| H01 | 39,266 | 68,604 | 57% |
+
+The demand is set by the number of connections (about 299,500 arcs), not by a few long nets.
+Placing for wire length alone cut the placer's wire length from 749,264 to 683,208 (9%), and
+router2's overuse at iteration 6 from 33,449 to 26,423 wires. That was enough for router1. The
+18 lanes carry 60% of the placed wire length (412,911 of 683,208 in half-perimeter terms, 15,700
+to 32,300 a lane, about 11,000 connections each).
+
+Routing attempts of the same netlist, all router1 unless noted, state when this record was
+written:
+
+| Placement | Seed | Placer estimate, solve_clk | Result |
+|---|---|---|---|
+| timing-driven | 3 | 72.6 | 33,468 arcs left after 7,515 s |
+| timing-driven | 3 | 72.6 | router2: overuse 32,565 at iteration 7, rising |
+| timing-driven | 3 | 72.6 | router2 with `--router2-alt-weights`: overuse 26,211 at iteration 26, flat |
+| wire length | 3 | 61.4 | routed in 5,654 s (this record) |
+| wire length | 2 | | 295,894 arcs left after 548 s, at 169 s per 1,000 arcs, stopped |
+| wire length | 4 | 60.1 | 50,871 arcs left after 4,899 s |
+| wire length | 5 | 62.7 | 49,814 arcs left after 4,939 s |
+| wire length | 6 | 63.3 | 48,233 arcs left after 4,268 s |
+| wire length | 7 | 61.4 | 30,661 arcs left after 4,230 s |
+
+So the image routes on one seed of five, in an hour and a half. It needs less wire before
+routing is dependable. A lane's own wiring, and the demand map that tools/pnr_demand.py writes
+for each run, are where the next cut is looked for.
+
+## Unchecked
+
+- The run was made once. A rerun of the same options through `make pnr SEED=3` was started to
+  confirm that the placement and routing repeat; its result is not part of this record.
+- No bitstream was written (the image misses its clocks), and no timing of the edge-clock
+  gearbox paths exists.
+
+Placement picture, chain A green on the left, chain B red on the right, register bus yellow and
+receive links blue and orange near the centre: runs/pnr-2026-12-21-placement-seed3.png.
