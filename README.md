@@ -93,8 +93,11 @@ Figures below come from commit 461a133 unless a row names another commit or run.
    is 80 to 90% of each failing path. The solver clock's worst path is the load handshake between
    the covariance stage and the engine (eight LUT levels across the chain half), the receive
    links sit near the die centre, 50 columns from their pins, with the gearbox outputs feeding
-   logic directly (rx_a) and seven LUT levels into the FIFO's discard enable (rx_b). Only the
-   worst path of each clock is known; the paths behind them are not.
+   logic directly (rx_a) and seven LUT levels into the FIFO's discard enable (rx_b). Behind the
+   load handshake the lanes' block RAM reads are nearly as slow (13.64 ns from a DP16KD without
+   its output register, whose clock-to-output is 4.26 ns, to the operand registers), so cutting
+   the handshake alone will not raise solve_clk. Only these paths are known; nextpnr reports the
+   worst path of each clock and the delays of some connections.
 2. The image routes on one seed of five tried. The length-2 wires are 77 to 79% used across the
    device in router2's congestion maps, and only the placement for wire length alone
    (`--no-tmdriv`) left router1 a problem it finished. That placement gives up timing weight: its

@@ -104,6 +104,16 @@ IDDRX2F outputs feed the pair alignment logic directly, so 4.15 ns of the rx_a p
 from the pin. The rx_b path is seven LUT levels from the frame index through the idle, room and
 open terms to the FIFO's discard enable.
 
+The load handshake is not the only wall. The report's per-connection delays show block RAM reads
+in the lanes that are nearly as slow: a lane's X and P' operand memory is a DP16KD without its
+output register, whose clock-to-output is 4.26 ns, and its outputs reach the operand registers
+up to 9.38 ns later, 13.64 ns in all, with no logic on the way. The report lists the delay of
+only some of the connections, so further paths of this kind may be slower still.
+
+```
+(9.378, 'u_chain_b.u_engine.g_lane[1].u_lane.xp_mem.0.0', 'DOB17', 'u_chain_b.u_engine.g_lane[1].u_lane.one_TRELLIS_FF_Q_51', 'M')
+```
+
 ## Routability
 
 Before this run, no placement of the image had been routed. router2 diverged, and router1 on the
