@@ -386,18 +386,28 @@ revision (commit 5640514) the check finds 1,582 crossing paths in all.
      - sync
      - 3
      - 20.0 ns
-   * - rx_a, tx_a to ctrl
-     - snapshot request, domain in reset
+   * - ctrl to rx_a, solve, tx_a
+     - counter snapshot request, control liveness
      - sync
      - 2 each
+     - one destination period
+   * - rx_a, solve, tx_a to ctrl
+     - counter snapshot acknowledge
+     - sync
+     - 1 each
+     - 20.0 ns
+   * - rx_a, tx_a to ctrl
+     - domain in reset
+     - sync
+     - 1 each
      - 20.0 ns
    * - solve, sdram to ctrl
-     - snapshot request
+     - settings-in-use snapshot request
      - sync
-     - 1 each (2 for solve)
+     - 1 each
      - 20.0 ns
-   * - ctrl to rx_a, solve, tx_a, sdram
-     - snapshot acknowledge
+   * - ctrl to solve, sdram
+     - settings-in-use snapshot acknowledge
      - sync
      - 1 each
      - one destination period
@@ -452,6 +462,13 @@ Both ends of a settings handshake are cleared when either end's domain is reset.
 clears asynchronously and the running end synchronously, once it has seen the reset through a
 synchronizer, so request and acknowledge come back equal and no setting is taken twice. A
 snapshot taken twice does no harm, so the snapshot handshake is only restarted by a reset.
+
+The counters are read in place. The control domain asks each counting domain for a snapshot and,
+once it has arrived, asks again, and the counting domain loads its shadow register only on a
+request. A shadow therefore holds still from its acknowledge until the next request, and the
+register bus reads it without a copy on the control side. The request is withdrawn while the
+counting domain is in reset, and the shadow has no reset, so a read of a domain in reset returns
+its last snapshot.
 
 The control domain's liveness passes two flops on the destination clock and the request three,
 so a destination sees a control reset before the request level that the reset clears, and never

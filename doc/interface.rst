@@ -376,8 +376,8 @@ host_irq is high while the ERROR register is not zero.
      - CAPTURE_CTRL
      - rw
      - 0
-     - bit 0 armed, bit 1 capture carrier A, bit 2 capture carrier B, bits 31:16 record count
-       (0 captures until disarmed)
+     - bit 0 armed, bit 1 capture carrier A, bit 2 capture carrier B, bits 15:3 read as zero,
+       bits 31:16 record count (0 captures until disarmed)
    * - 0x0201
      - CAPTURE_STATUS
      - r

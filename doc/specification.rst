@@ -162,8 +162,8 @@ word.
      - 5,904
      - 65.6 us
    * - Weight product, quantizer and weight frame written into the transmit FIFO
-     - 4,523
-     - 50.3 us
+     - 4,520
+     - 50.2 us
    * - Weight frame of 263 words on the line at 480 Mb/s, after at most one idle word
      -
      - 17.6 us
@@ -278,14 +278,14 @@ reports, and the SDRAM capture controller is planned with 6 more. Against the LF
      - Fill
    * - Logic cells (LUT4)
      - 43,900
-     - 60,086 after packing
+     - 60,617 after packing
      - 83,640
-     - 71.8%
+     - 72.5%
    * - Flip-flops
      -
-     - 59,423 after packing
+     - 56,716 after packing
      - 83,640
-     - 71.0%
+     - 67.8%
    * - DP16KD
      - 112
      - 192 (198 with the capture controller)
@@ -299,11 +299,11 @@ reports, and the SDRAM capture controller is planned with 6 more. Against the LF
 
 The block RAMs exceed the estimate by 80, in the wider store and copy, the lane memories that
 hold the engines' operands, op tables and P' instead of LUT RAM, and the three pilot copies, and
-16 stay free. The logic is taken from the whole-design pack, not derived. It is 37% above the
+16 stay free. The logic is taken from the whole-design pack, not derived. It is 38% above the
 requirements' estimate, mostly in the engines, whose 24-bit store and 48-bit combine are wider
 than the estimate assumed. The flip-flops matter as much as the logic, because nextpnr-ecp5 puts
 the eight flip-flops of a logic tile on one clock and one LSR net: the image's flip-flops need at
-least 7,743 of the 10,455 tiles (74%), and at 88% neither placer finished.
+least 7,410 of the 10,455 tiles (71%), and at 88% neither placer finished.
 
 Number format
 -------------

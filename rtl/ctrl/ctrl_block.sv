@@ -92,6 +92,7 @@ module ctrl_block #(
   logic        req_valid, req_write;
   logic [14:0] req_addr;
   logic [31:0] req_wdata, rsp_data;
+  logic        rsp_load;
 
   ctrl_spi u_spi (
     .clk       (ctrl_clk),
@@ -104,7 +105,8 @@ module ctrl_block #(
     .req_write (req_write),
     .req_addr  (req_addr),
     .req_wdata (req_wdata),
-    .rsp_data  (rsp_data)
+    .rsp_data  (rsp_data),
+    .rsp_load  (rsp_load)
   );
 
   logic [32:0]  chain_a_copy, chain_b_copy, chain_a_used, chain_b_used;
@@ -116,7 +118,7 @@ module ctrl_block #(
   logic [2:0]   delivered;
   logic [2:0]   lock;
   logic [415:0] counters_a, counters_b;
-  logic [12:0]  stale_a, stale_b;
+  logic [12:0]  stale_a, stale_b, stable_a, stable_b;
   logic [31:0]  capture_seen;
 
   ctrl_regs u_regs (
@@ -145,8 +147,11 @@ module ctrl_block #(
     .delivered      (delivered),
     .counters_a     (counters_a),
     .stale_a        (stale_a),
+    .stable_a       (stable_a),
     .counters_b     (counters_b),
     .stale_b        (stale_b),
+    .stable_b       (stable_b),
+    .rsp_load       (rsp_load),
     .capture_status (capture_seen),
     .rb_valid       (rb_valid),
     .rb_word        (rb_word),
@@ -213,6 +218,7 @@ module ctrl_block #(
   logic [95:0] rx_a_counts, rx_b_counts, rx_a_seen, rx_b_seen;
   logic        rx_a_aligned_counts, rx_b_aligned_counts;
   logic        rx_a_lost, rx_b_lost, rx_a_hold, rx_b_hold;
+  logic        rx_a_stable, rx_b_stable;
 
   ctrl_counters #(.COUNT(3)) u_rx_a_counts (
     .clk         (rx_a_clk),
@@ -230,32 +236,31 @@ module ctrl_block #(
     .aligned     (rx_b_aligned_counts)
   );
 
-  // fresh matters only where settings are reloaded from a snapshot
-  /* verilator lint_off PINCONNECTEMPTY */
-  ctrl_snapshot #(.WIDTH(96)) u_snap_rx_a (
+  ctrl_fetch #(.WIDTH(96)) u_snap_rx_a (
     .src_clk      (rx_a_clk),
     .src_rst      (rx_a_rst),
     .values       (rx_a_counts),
     .ready        (rx_a_aligned_counts),
     .ctrl_clk     (ctrl_clk),
     .ctrl_rst     (ctrl_rst),
+    .src_down     (1'b0),
     .snapshot     (rx_a_seen),
     .src_in_reset (in_reset[0]),
-    .fresh        ()
+    .stable       (rx_a_stable)
   );
 
-  ctrl_snapshot #(.WIDTH(96)) u_snap_rx_b (
+  ctrl_fetch #(.WIDTH(96)) u_snap_rx_b (
     .src_clk      (rx_b_clk),
     .src_rst      (rx_b_rst),
     .values       (rx_b_counts),
     .ready        (rx_b_aligned_counts),
     .ctrl_clk     (ctrl_clk),
     .ctrl_rst     (ctrl_rst),
+    .src_down     (1'b0),
     .snapshot     (rx_b_seen),
     .src_in_reset (in_reset[1]),
-    .fresh        ()
+    .stable       (rx_b_stable)
   );
-  /* verilator lint_on PINCONNECTEMPTY */
 
   ctrl_clock_monitor #(
     .LOST_CYCLES   (LOST_CYCLES),
@@ -287,20 +292,16 @@ module ctrl_block #(
     .lost_event (rx_b_lost)
   );
 
-  logic [63:0] clock_losses, losses_ring;
+  logic [63:0] clock_losses;
   logic        losses_aligned;
 
   ctrl_counters #(.COUNT(2)) u_losses (
     .clk         (ctrl_clk),
     .rst         (ctrl_rst),
     .event_pulse ({rx_b_lost, rx_a_lost}),
-    .total       (losses_ring),
+    .total       (clock_losses),
     .aligned     (losses_aligned)
   );
-
-  always_ff @(posedge ctrl_clk or posedge ctrl_rst)
-    if (ctrl_rst)            clock_losses <= '0;
-    else if (losses_aligned) clock_losses <= losses_ring;
 
   // solver domains. the settings in use travel on a snapshot of their own,
   // which never waits for the counters
@@ -308,6 +309,7 @@ module ctrl_block #(
   logic [227:0] solve_a_values, solve_b_values, solve_a_seen, solve_b_seen;
   logic [159:0] solve_a_counts, solve_b_counts;
   logic         solve_a_aligned, solve_b_aligned;
+  logic         solve_a_stable, solve_b_stable;
 
   ctrl_counters #(.COUNT(5)) u_solve_a_counts (
     .clk         (solve_clk),
@@ -353,28 +355,30 @@ module ctrl_block #(
   );
 
   /* verilator lint_off PINCONNECTEMPTY */
-  ctrl_snapshot #(.WIDTH(228)) u_snap_count_a (
+  ctrl_fetch #(.WIDTH(228), .RESET_SYNC(1'b0)) u_snap_count_a (
     .src_clk      (solve_clk),
     .src_rst      (solve_a_rst),
     .values       (solve_a_values),
     .ready        (solve_a_aligned),
     .ctrl_clk     (ctrl_clk),
     .ctrl_rst     (ctrl_rst),
+    .src_down     (in_reset[2]),
     .snapshot     (solve_a_seen),
     .src_in_reset (),
-    .fresh        ()
+    .stable       (solve_a_stable)
   );
 
-  ctrl_snapshot #(.WIDTH(228)) u_snap_count_b (
+  ctrl_fetch #(.WIDTH(228), .RESET_SYNC(1'b0)) u_snap_count_b (
     .src_clk      (solve_clk),
     .src_rst      (solve_b_rst),
     .values       (solve_b_values),
     .ready        (solve_b_aligned),
     .ctrl_clk     (ctrl_clk),
     .ctrl_rst     (ctrl_rst),
+    .src_down     (in_reset[3]),
     .snapshot     (solve_b_seen),
     .src_in_reset (),
-    .fresh        ()
+    .stable       (solve_b_stable)
   );
   /* verilator lint_on PINCONNECTEMPTY */
 
@@ -383,6 +387,7 @@ module ctrl_block #(
   logic [31:0] tx_a_seen, tx_b_seen;
   logic [31:0] tx_a_frames, tx_b_frames;
   logic        tx_a_aligned, tx_b_aligned;
+  logic        tx_a_stable, tx_b_stable;
 
   ctrl_counters #(.COUNT(1)) u_tx_a_counts (
     .clk         (tx_a_clk),
@@ -400,31 +405,31 @@ module ctrl_block #(
     .aligned     (tx_b_aligned)
   );
 
-  /* verilator lint_off PINCONNECTEMPTY */
-  ctrl_snapshot #(.WIDTH(32)) u_snap_tx_a (
+  ctrl_fetch #(.WIDTH(32)) u_snap_tx_a (
     .src_clk      (tx_a_clk),
     .src_rst      (tx_a_rst),
     .values       (tx_a_frames),
     .ready        (tx_a_aligned),
     .ctrl_clk     (ctrl_clk),
     .ctrl_rst     (ctrl_rst),
+    .src_down     (1'b0),
     .snapshot     (tx_a_seen),
     .src_in_reset (in_reset[4]),
-    .fresh        ()
+    .stable       (tx_a_stable)
   );
 
-  ctrl_snapshot #(.WIDTH(32)) u_snap_tx_b (
+  ctrl_fetch #(.WIDTH(32)) u_snap_tx_b (
     .src_clk      (tx_b_clk),
     .src_rst      (tx_b_rst),
     .values       (tx_b_frames),
     .ready        (tx_b_aligned),
     .ctrl_clk     (ctrl_clk),
     .ctrl_rst     (ctrl_rst),
+    .src_down     (1'b0),
     .snapshot     (tx_b_seen),
     .src_in_reset (in_reset[5]),
-    .fresh        ()
+    .stable       (tx_b_stable)
   );
-  /* verilator lint_on PINCONNECTEMPTY */
 
   // capture domain
 
@@ -468,17 +473,20 @@ module ctrl_block #(
             solve_seen[31:0]};              // +0 frames accepted
   endfunction
 
-  function automatic logic [12:0] stale_map(input logic rx_dead, input logic solve_dead, input logic tx_dead);
-    return {solve_dead, solve_dead, solve_dead, solve_dead, 1'b0, solve_dead, tx_dead, solve_dead,
-            solve_dead, rx_dead, rx_dead, rx_dead, solve_dead};
+  // one flag per counter, taken from the domain that keeps it
+  function automatic logic [12:0] domain_map(input logic rx_flag, input logic solve_flag, input logic tx_flag);
+    return {solve_flag, solve_flag, solve_flag, solve_flag, 1'b0, solve_flag, tx_flag, solve_flag,
+            solve_flag, rx_flag, rx_flag, rx_flag, solve_flag};
   endfunction
 
   assign counters_a = counter_map(rx_a_seen, solve_a_seen[195:0], tx_a_seen,
                                   solve_a_seen[227:196], clock_losses[31:0]);
   assign counters_b = counter_map(rx_b_seen, solve_b_seen[195:0], tx_b_seen,
                                   solve_b_seen[227:196], clock_losses[63:32]);
-  assign stale_a    = stale_map(in_reset[0], in_reset[2], in_reset[4]);
-  assign stale_b    = stale_map(in_reset[1], in_reset[3], in_reset[5]);
+  assign stale_a    = domain_map(in_reset[0], in_reset[2], in_reset[4]);
+  assign stale_b    = domain_map(in_reset[1], in_reset[3], in_reset[5]);
+  assign stable_a   = domain_map(rx_a_stable, solve_a_stable, tx_a_stable) | {4'd0, losses_aligned, 8'd0};
+  assign stable_b   = domain_map(rx_b_stable, solve_b_stable, tx_b_stable) | {4'd0, losses_aligned, 8'd0};
 
   // reset holds. a soft reset is stretched so that a slow or stopped
   // destination clock still sees it, since the hold is asynchronous there.

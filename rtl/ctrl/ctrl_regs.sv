@@ -7,6 +7,7 @@ module ctrl_regs (
   input  logic [14:0]  req_addr,
   input  logic [31:0]  req_wdata,
   output logic [31:0]  rsp_data,
+  output logic         rsp_load,
 
   output logic [32:0]  chain_a_copy,
   output logic         chain_a_send,
@@ -28,8 +29,10 @@ module ctrl_regs (
 
   input  logic [415:0] counters_a,
   input  logic [12:0]  stale_a,
+  input  logic [12:0]  stable_a,
   input  logic [415:0] counters_b,
   input  logic [12:0]  stale_b,
+  input  logic [12:0]  stable_b,
   input  logic [31:0]  capture_status,
 
   input  logic         rb_valid,
@@ -53,8 +56,9 @@ module ctrl_regs (
   localparam logic [14:0] A_READ_INDEX     = 15'h0202;
   localparam logic [14:0] A_READ_DATA      = 15'h0203;
 
-  localparam logic [31:0] ID_VALUE  = 32'h5557_0100;
-  localparam logic [31:0] REG_RESET = 32'h0001_0000;
+  localparam logic [31:0] ID_VALUE     = 32'h5557_0100;
+  localparam logic [31:0] REG_RESET    = 32'h0001_0000;
+  localparam logic [31:0] CAPTURE_BITS = 32'hFFFF_0007;
 
   logic [1:0]  control;
   logic [31:0] reg_a, reg_b, capture_ctrl, read_index;
@@ -115,15 +119,73 @@ module ctrl_regs (
   assign carrier       = req_addr[6];
   assign counter_index = req_addr[3:0];
 
-  logic [31:0] picked_a [13];
-  logic [31:0] picked_b [13];
-  logic [31:0] picked_word [6];
+  // a counter is taken from its snapshot in the source domain once that
+  // snapshot holds still, or after a time-out when the source clock has
+  // stopped before its reset, which leaves the snapshot still as well. the
+  // time-out keeps the word ahead of the first data bit on the host port
+  localparam int WAIT_CYCLES = 20;
+
+  logic       count_wait, count_take, count_done, count_stable;
+  logic       read_last, counter_last;
+  logic [4:0] count_timer;
+
+  assign count_stable = carrier ? stable_b[counter_index] : stable_a[counter_index];
+  assign count_take   = count_wait && (count_stable || count_timer == 5'd0);
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      count_wait  <= 1'b0;
+      count_done  <= 1'b0;
+      count_timer <= '0;
+      rsp_load    <= 1'b0;
+    end else begin
+      count_done <= count_take;
+      rsp_load   <= (read_last && !counter_last) || count_done;
+      if (read && counter_hit) begin
+        count_wait  <= 1'b1;
+        count_timer <= 5'(WAIT_CYCLES);
+      end else if (count_take) begin
+        count_wait  <= 1'b0;
+      end else if (count_wait) begin
+        count_timer <= count_timer - 5'd1;
+      end
+    end
 
   always_ff @(posedge clk) begin
-    for (int i = 0; i < 13; i++) begin
-      picked_a[i] <= read && counter_hit && !carrier && counter_index == 4'(i) ? counters_a[32*i+:32] : '0;
-      picked_b[i] <= read && counter_hit && carrier && counter_index == 4'(i) ? counters_b[32*i+:32] : '0;
-    end
+    read_last    <= read;
+    counter_last <= counter_hit;
+  end
+
+  // most counters are multiplexed straight into rsp_data. the rest go
+  // through copies that are zero unless taken, which costs flip-flops
+  // instead of logic, and are cleared again in the cycle after
+  localparam logic [12:0] COPIED = 13'b0_1111_0000_0000;
+
+  logic [12:0][31:0] picked_a, picked_b;
+  logic [5:0][31:0]  picked_word;
+  logic [31:0]       counter_word;
+
+  initial begin
+    picked_a = '0;
+    picked_b = '0;
+  end
+
+  always_ff @(posedge clk)
+    if (count_take || count_done)
+      for (int i = 0; i < 13; i++)
+        if (COPIED[i]) begin
+          picked_a[i] <= count_take && !carrier && counter_index == 4'(i) ? counters_a[32*i+:32] : '0;
+          picked_b[i] <= count_take && carrier && counter_index == 4'(i) ? counters_b[32*i+:32] : '0;
+        end
+
+  always_comb begin
+    counter_word = '0;
+    for (int i = 0; i < 13; i++)
+      if (!COPIED[i] && counter_index == 4'(i))
+        counter_word = counter_word | (carrier ? counters_b[32*i+:32] : counters_a[32*i+:32]);
+  end
+
+  always_ff @(posedge clk) begin
     picked_word[0] <= read && req_addr == A_REG_A ? reg_a : '0;
     picked_word[1] <= read && req_addr == A_REG_B ? reg_b : '0;
     picked_word[2] <= read && req_addr == A_CAPTURE_CTRL ? capture_ctrl : '0;
@@ -137,7 +199,8 @@ module ctrl_regs (
     for (int i = 0; i < 6; i++)
       picked = picked | picked_word[i];
     for (int i = 0; i < 13; i++)
-      picked = picked | picked_a[i] | picked_b[i];
+      if (COPIED[i])
+        picked = picked | picked_a[i] | picked_b[i];
   end
 
   always_comb begin
@@ -208,7 +271,9 @@ module ctrl_regs (
       if (read) begin
         rsp_data <= read_value;
         rb_pop   <= readback_pop;
-      end else begin
+      end else if (count_take) begin
+        rsp_data <= counter_word;
+      end else if (read_last || count_done) begin
         rsp_data <= rsp_data | picked;
       end
 
@@ -275,8 +340,8 @@ module ctrl_regs (
       else if (reload_a)   reg_a <= chain_a_used[31:0];
       if (take_reg_b)      reg_b <= req_wdata;
       else if (reload_b)   reg_b <= chain_b_used[31:0];
-      if (take_capture)      capture_ctrl <= req_wdata;
-      else if (reload_sdram) capture_ctrl <= sdram_used[31:0];
+      if (take_capture)      capture_ctrl <= req_wdata & CAPTURE_BITS;
+      else if (reload_sdram) capture_ctrl <= sdram_used[31:0] & CAPTURE_BITS;
       if (take_index)        read_index <= req_wdata;
       else if (reload_sdram) read_index <= sdram_used[63:32];
     end

@@ -11,15 +11,16 @@ module ctrl_spi (
   output logic        req_write,
   output logic [14:0] req_addr,
   output logic [31:0] req_wdata,
-  input  logic [31:0] rsp_data
+  input  logic [31:0] rsp_data,
+  input  logic        rsp_load
 );
 
   logic       sck, cs_n, mosi, sck_last;
   logic       rise;
   logic [5:0] bits;
-  logic [30:0] shift_in;
+  logic [31:0] shift_in;
   logic [31:0] shift_out;
-  logic       reading, load, load_next;
+  logic       reading;
 
   ctrl_sync #(.WIDTH(3), .INIT(3'b010)) u_pins (
     .clk (clk),
@@ -30,26 +31,25 @@ module ctrl_spi (
 
   assign rise = sck && !sck_last && !cs_n;
 
+  // the write data is taken from the shift register in the cycle after the
+  // last data bit, long before the next rising edge
+  assign req_wdata = shift_in;
+
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       sck_last  <= 1'b0;
       bits      <= '0;
       shift_in  <= '0;
       reading   <= 1'b0;
-      load      <= 1'b0;
-      load_next <= 1'b0;
       req_valid <= 1'b0;
       req_write <= 1'b0;
       req_addr  <= '0;
-      req_wdata <= '0;
       shift_out <= '0;
       spi_miso  <= 1'b0;
     end else begin
       sck_last  <= sck;
       req_valid <= 1'b0;
-      load_next <= req_valid && !req_write;
-      load      <= load_next;
-      if (load)
+      if (rsp_load)
         shift_out <= rsp_data;
 
       if (cs_n) begin
@@ -57,7 +57,7 @@ module ctrl_spi (
         reading  <= 1'b0;
         spi_miso <= 1'b0;
       end else if (rise) begin
-        shift_in <= {shift_in[29:0], mosi};
+        shift_in <= {shift_in[30:0], mosi};
         if (bits != 6'd63)
           bits <= bits + 6'd1;
 
@@ -73,7 +73,6 @@ module ctrl_spi (
         if (bits == 6'd47 && !reading) begin
           req_valid <= 1'b1;
           req_write <= 1'b1;
-          req_wdata <= {shift_in[30:0], mosi};
         end
 
         // the next read bit is driven right after the host has sampled the

@@ -124,29 +124,24 @@ module wprod #(
     odd_qq  <= odd_q;
   end
 
-  // product pipeline control, from the issue to the term accumulators
+  // product pipeline control. Products never pause in COMPUTE, so the count tells which copy
+  // exponent is on the port, and the terms are counted as they finish.
+  logic [5:1]        issued;
+  logic              product_valid, term_last;
+  logic [9:0]        term_count;
+  logic [2:0]        term_bi, term_bj;
+  logic [1:0]        term_r, term_lp;
+  logic signed [7:0] block_exp;
 
-  typedef struct packed {
-    logic       valid;
-    logic [2:0] bi;
-    logic [1:0] r, lp;
-    logic [2:0] bj;
-    logic [1:0] jj;
-  } step_t;
-
-  step_t             step [1:6];
-  step_t             product;
-  logic signed [7:0] step_exp [3:6];
-
-  assign product = step[6];
+  assign product_valid = issued[5];
+  assign {term_bi, term_lp, term_r, term_bj} = term_count;
 
   always_ff @(posedge clk) begin
-    step[1] <= {state == COMPUTE && !rst, issue_bi, issue_r, issue_lp, issue_j};
-    for (int s = 2; s <= 6; s++) begin
-      step[s] <= rst ? '0 : step[s - 1];
-    end
-    step_exp[3] <= signed'(cp_rd_exp);
-    for (int s = 4; s <= 6; s++) step_exp[s] <= step_exp[s - 1];
+    issued <= {issued[4:1], state == COMPUTE} & {5{!rst}};
+    // the exponent of a block read with its last product, held until that product's term ends
+    if (count[1:0] == 2'd1) block_exp <= signed'(cp_rd_exp);
+    if (term_last) term_count <= term_count + 10'd1;
+    if (state == IDLE) term_count <= '0;
   end
 
   // Each 20x16 product is the 18x16 product of the upper bits plus the estimate times the low
@@ -166,8 +161,7 @@ module wprod #(
 
   logic signed [33:0] pp_rr [2], pp_ii [2], pp_ri [2], pp_ir [2];
   logic signed [15:0] gate_rr [2][2], gate_ii [2][2], gate_ri [2][2], gate_ir [2][2];
-  logic signed [34:0] high_re [2], high_im [2], high_re_q [2], high_im_q [2];
-  logic signed [16:0] low_re [2][2], low_im [2][2];
+  logic signed [34:0] high_re [2], high_im [2];
   logic signed [18:0] low_sum_re [2], low_sum_im [2];
   logic signed [36:0] prod [4];
 
@@ -184,77 +178,66 @@ module wprod #(
         gate_ir[lane][b] <= copy_im[b] ? h_re[lane] : '0;
       end
 
-      high_re[lane] <= 35'(pp_rr[lane]) - 35'(pp_ii[lane]);
-      high_im[lane] <= 35'(pp_ri[lane]) + 35'(pp_ir[lane]);
-      for (int b = 0; b < 2; b++) begin
-        low_re[lane][b] <= 17'(gate_rr[lane][b]) - 17'(gate_ii[lane][b]);
-        low_im[lane][b] <= 17'(gate_ri[lane][b]) + 17'(gate_ir[lane][b]);
-      end
+      high_re[lane]    <= 35'(pp_rr[lane]) - 35'(pp_ii[lane]);
+      high_im[lane]    <= 35'(pp_ri[lane]) + 35'(pp_ir[lane]);
+      low_sum_re[lane] <= 19'(gate_rr[lane][0]) + (19'(gate_rr[lane][1]) <<< 1)
+                          - 19'(gate_ii[lane][0]) - (19'(gate_ii[lane][1]) <<< 1);
+      low_sum_im[lane] <= 19'(gate_ri[lane][0]) + (19'(gate_ri[lane][1]) <<< 1)
+                          + 19'(gate_ir[lane][0]) + (19'(gate_ir[lane][1]) <<< 1);
 
-      high_re_q[lane]  <= high_re[lane];
-      high_im_q[lane]  <= high_im[lane];
-      low_sum_re[lane] <= 19'(low_re[lane][0]) + (19'(low_re[lane][1]) <<< 1);
-      low_sum_im[lane] <= 19'(low_im[lane][0]) + (19'(low_im[lane][1]) <<< 1);
-
-      prod[2 * lane]     <= (37'(high_re_q[lane]) <<< 2) + 37'(low_sum_re[lane]);
-      prod[2 * lane + 1] <= (37'(high_im_q[lane]) <<< 2) + 37'(low_sum_im[lane]);
+      prod[2 * lane]     <= (37'(high_re[lane]) <<< 2) + 37'(low_sum_re[lane]);
+      prod[2 * lane + 1] <= (37'(high_im[lane]) <<< 2) + 37'(low_sum_im[lane]);
     end
   end
 
   // Block terms, one per part: 0 and 1 are re and im of the even layer, 2 and 3 of the odd one.
-  // The running sums clear behind the last product and the parts are then shown one per cycle,
-  // each register zero outside its own cycle, so that an OR picks the part.
-  logic               term_last;
-  logic signed [38:0] term_sum [4], term_run [4], term_held [4], term_show [4];
-  logic [3:1]         show_step;
+  // The running sums clear behind the last product. Part 0 goes straight to the alignment and
+  // the other three follow from a shift register, one per cycle.
+  logic signed [38:0] term_sum [4], term_run [4], term_held [1:3];
 
-  assign term_last = product.valid && product.jj == 2'd3;
+  assign term_last = product_valid && count[1:0] == 2'd0;
 
   always_comb
     for (int k = 0; k < 4; k++) term_sum[k] = term_run[k] + 39'(prod[k]);
 
   always_ff @(posedge clk) begin
-    for (int k = 0; k < 4; k++) begin
-      term_run[k] <= term_last || !product.valid ? '0 : term_sum[k];
-      if (term_last) term_held[k] <= term_sum[k];
+    for (int k = 0; k < 4; k++)
+      term_run[k] <= term_last || !product_valid ? '0 : term_sum[k];
+    if (term_last) begin
+      for (int k = 1; k < 4; k++) term_held[k] <= term_sum[k];
+    end else begin
+      term_held[1] <= term_held[2];
+      term_held[2] <= term_held[3];
     end
-    show_step    <= {show_step[2:1], term_last && !rst};
-    term_show[0] <= term_last ? term_sum[0] : '0;
-    for (int k = 1; k < 4; k++) term_show[k] <= show_step[k] ? term_held[k] : '0;
   end
 
-  // term data for the cycles in which its parts are shown, then once more for the alignment
-  logic [5:0] term_shift, align_term_shift;
-  logic       term_live, term_first, term_final;
-  logic       align_live, align_first, align_final;
-  logic [6:0] term_slot, align_slot, add_slot;
-  logic       add_final;
+  // term data, held for the four cycles in which its parts are shown
+  logic [5:0]        term_shift;
+  logic              term_live, term_first, term_final;
+  logic [6:0]        term_slot, add_slot;
+  logic              add_final;
   logic signed [8:0] exp_gap;
 
-  assign exp_gap = 9'(row_max[product.bi]) - 9'(step_exp[6]);
+  assign exp_gap = 9'(row_max[term_bi]) - 9'(block_exp);
 
   always_ff @(posedge clk) begin
     if (term_last) begin
       term_shift <= above_signed(10'(exp_gap), 10'sd45) ? 6'd45 : 6'(exp_gap);
-      term_live  <= step_exp[6] != EZ;
-      term_first <= product.bj == 3'd0;
-      term_final <= product.bj == 3'd7;
-      term_slot  <= {product.bi, product.r, product.lp};
+      term_live  <= block_exp != EZ;
+      term_first <= term_bj == 3'd0;
+      term_final <= term_bj == 3'd7;
+      term_slot  <= {term_bi, term_r, term_lp};
     end
-    align_term_shift <= term_shift;
-    align_live       <= term_live;
-    align_first      <= term_first;
-    align_final      <= term_final;
-    align_slot       <= term_slot;
-    add_final        <= align_final;
-    add_slot         <= align_slot;
+    add_final <= term_final;
+    add_slot  <= term_slot;
   end
 
   // Alignment: a term enters at 2**6 of its own weight, so a block six below the row maximum is
   // unshifted. In a frame the same shifter and adder round the imaginary parts of the weights.
-  logic signed [38:0] quant_in, shown;
-  logic [5:0]         quant_shift, quant_shift_q;
-  logic [3:0]         showing, align_step, add_step;
+  logic signed [38:0] shown;
+  logic [57:0]        weight_q;
+  logic [5:0]         quant_shift;
+  logic [3:0]         align_step, add_step;
   logic signed [48:0] aligned;
   logic signed [48:0] ring [4];
   logic signed [48:0] acc_sum;
@@ -262,12 +245,13 @@ module wprod #(
   logic [1:0]         add_part;
 
   always_ff @(posedge clk) begin
-    shown      <= term_show[0] | term_show[1] | term_show[2] | term_show[3] | quant_in;
-    showing    <= {show_step, term_last} & {4{!rst}};
-    align_step <= showing & {4{!rst}};
+    if (term_last) shown <= term_sum[0];
+    else if (frame_mode) shown <= 39'($signed(weight_q[47:24])) <<< 10;
+    else shown <= term_held[1];
+    align_step <= {align_step[2:0], term_last} & {4{!rst}};
     add_step   <= align_step & {4{!rst}};
-    if (frame_mode || align_live)
-      aligned <= 49'($signed({shown, 6'd0})) >>> (frame_mode ? quant_shift_q : align_term_shift);
+    if (frame_mode || term_live)
+      aligned <= 49'($signed({shown, 6'd0})) >>> (frame_mode ? quant_shift : term_shift);
     else
       aligned <= '0;
   end
@@ -284,7 +268,7 @@ module wprod #(
     ring[1] <= ring[0];
     ring[2] <= ring[1];
     if (frame_mode) ring[3] <= 49'sd1;
-    else if (align_step != '0 && align_first) ring[3] <= '0;
+    else if (align_step != '0 && term_first) ring[3] <= '0;
     else ring[3] <= ring[2];
   end
 
@@ -412,7 +396,6 @@ module wprod #(
 
   // row-block mantissas and their lengths, address {bi, r, l}
   (* no_rw_check *) logic [57:0] weight_store [256];
-  logic [57:0] weight_q;
   logic [7:0]  weight_addr;
 
   // quantizer distance, ready with weight_q
@@ -554,15 +537,14 @@ module wprod #(
   // window of 17 bits that holds the result and its rounding bit. The real part takes the row
   // pass's shifter as {wm, 24 zeros} >> (d + 8) and the imaginary part the alignment shifter as
   // wm << 16 >> d. A part whose length exceeds d saturates.
-  logic [6:0]        word_valid;
-  logic [8:0]        word_index [1:6];
-  logic [5:3]        limit_re, limit_im, zero_re, zero_im;
-  logic [5:2]        negative_re, negative_im;
+  logic [4:0]        word_valid;
+  logic [2:0]        word_kind [1:5];
+  logic [4:3]        limit_re, limit_im, zero_re, zero_im;
+  logic [4:2]        negative_re, negative_im;
   logic [4:0]        length_re, length_im;
   logic signed [9:0] distance_q;
-  logic [16:0]       round_re, round_im;
+  logic [16:0]       round_im;
   logic [15:0]       weight_re, weight_im;
-  logic              is_weight;
 
   // a rounded 2**15 saturates as well
   function automatic logic [15:0] saturate(input logic [16:0] rounded, input logic limit, input logic negative);
@@ -578,17 +560,15 @@ module wprod #(
 
   always_ff @(posedge clk) begin
     word_valid[0] <= frame_issue && frame_word != 9'd256 && frame_word != 9'd257 && !rst;
-    word_index[1] <= frame_word;
-    for (int s = 1; s < 7; s++) word_valid[s] <= word_valid[s - 1] && !rst;
-    for (int s = 2; s <= 6; s++) word_index[s] <= word_index[s - 1];
+    // the kind of word is the step's low bits for the header and CRC steps and zero for a weight
+    word_kind[1]  <= frame_word[8] ? frame_word[2:0] : 3'd0;
+    for (int s = 1; s < 5; s++) word_valid[s] <= word_valid[s - 1] && !rst;
+    for (int s = 2; s <= 5; s++) word_kind[s] <= word_kind[s - 1];
 
     quant_distance <= 10'(layer_exp[0]) - $signed(info_picked[9:0]);
 
     // weight_q and quant_distance are ready here
-    quant_shift   <= quant_distance[9] ? 6'd0 : above(quant_distance, 10'd45) ? 6'd45 : quant_distance[5:0];
-    quant_shift_q <= quant_shift;
-    if (frame_mode && word_valid[0]) quant_in <= 39'($signed(weight_q[47:24])) <<< 10;
-    else quant_in <= '0;
+    quant_shift <= quant_distance[9] ? 6'd0 : above(quant_distance, 10'd45) ? 6'd45 : quant_distance[5:0];
     // the lengths are registered first, because the block RAM output is late
     length_re      <= weight_q[52:48];
     length_im      <= weight_q[57:53];
@@ -599,26 +579,20 @@ module wprod #(
     limit_im[3]    <= over(length_im, distance_q);
     zero_re[3]     <= length_re == '0 && !negative_re[2];
     zero_im[3]     <= length_im == '0 && !negative_im[2];
-    limit_re[5:4]    <= limit_re[4:3];
-    limit_im[5:4]    <= limit_im[4:3];
-    zero_re[5:4]     <= zero_re[4:3];
-    zero_im[5:4]     <= zero_im[4:3];
-    negative_re[5:3] <= negative_re[4:2];
-    negative_im[5:3] <= negative_im[4:2];
+    limit_re[4]    <= limit_re[3];
+    limit_im[4]    <= limit_im[3];
+    zero_re[4]     <= zero_re[3];
+    zero_im[4]     <= zero_im[3];
+    negative_re[4:3] <= negative_re[3:2];
+    negative_im[4:3] <= negative_im[3:2];
 
-    round_re <= r3_value[16:0];
     round_im <= acc_sum[17:1];
 
-    if (is_weight && !zero_re[5]) weight_re <= saturate(round_re, limit_re[5], negative_re[5]);
-    else weight_re <= '0;
-    if (is_weight && !zero_im[5]) weight_im <= saturate(round_im, limit_im[5], negative_im[5]);
-    else weight_im <= '0;
+    weight_re <= word_kind[4] != '0 || zero_re[4] ? '0 : saturate(r3_value[16:0], limit_re[4], negative_re[4]);
+    weight_im <= word_kind[4] != '0 || zero_im[4] ? '0 : saturate(round_im, limit_im[4], negative_im[4]);
   end
 
-  assign is_weight = word_valid[4] && !word_index[5][8];
-
-  // header and CRC words, each zero outside its own cycle
-  logic [31:0] show_h0, show_seq, show_h2, show_h3, show_reg, show_crc;
+  // frame words
   logic [31:0] frame_data;
   logic        frame_data_valid, frame_data_crc;
   logic [31:0] crc;
@@ -631,17 +605,20 @@ module wprod #(
     return c;
   endfunction
 
+  // header and CRC words, each zero outside its own cycle
+  logic [31:0] show_h0, show_seq, show_h2, show_h3, show_reg, show_crc;
+
   always_ff @(posedge clk) begin
-    show_h0  <= word_valid[4] && word_index[5] == 9'd507 ? {8'h02, CARRIER, flags | (overflow ? 16'h0002 : 16'h0000)} : '0;
-    show_seq <= word_valid[4] && word_index[5] == 9'd508 ? seq : '0;
-    show_h2  <= word_valid[4] && word_index[5] == 9'd509 ? {layer_exp[3], layer_exp[2], layer_exp[1], layer_exp[0]} : '0;
-    show_h3  <= word_valid[4] && word_index[5] == 9'd510 ? {layer_exp[7], layer_exp[6], layer_exp[5], layer_exp[4]} : '0;
-    show_reg <= word_valid[4] && word_index[5] == 9'd511 ? regularization : '0;
-    show_crc <= word_valid[4] && word_index[5] == 9'd258 ? ~crc : '0;
+    show_h0  <= word_kind[4] == 3'd3 ? {8'h02, CARRIER, flags | (overflow ? 16'h0002 : 16'h0000)} : '0;
+    show_seq <= word_kind[4] == 3'd4 ? seq : '0;
+    show_h2  <= word_kind[4] == 3'd5 ? {layer_exp[3], layer_exp[2], layer_exp[1], layer_exp[0]} : '0;
+    show_h3  <= word_kind[4] == 3'd6 ? {layer_exp[7], layer_exp[6], layer_exp[5], layer_exp[4]} : '0;
+    show_reg <= word_kind[4] == 3'd7 ? regularization : '0;
+    show_crc <= word_kind[4] == 3'd2 ? ~crc : '0;
 
     frame_data       <= show_h0 | show_seq | show_h2 | show_h3 | show_reg | show_crc | {weight_im, weight_re};
-    frame_data_valid <= word_valid[5] && !rst;
-    frame_data_crc   <= word_index[6] == 9'd258;
+    frame_data_valid <= word_valid[4] && !rst;
+    frame_data_crc   <= word_kind[5] == 3'd2;
 
     if (frame_data_valid && !frame_data_crc) crc <= crc_next(crc, frame_data);
     if (state != FRAME || rst) crc <= 32'hFFFF_FFFF;

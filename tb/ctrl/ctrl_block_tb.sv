@@ -187,6 +187,33 @@ module ctrl_block_tb;
       $display("%t FAIL unknown control output", $time);
     end
 
+  // weight frames of carrier A as the bench sends them, and counter reads
+  // that had to take their snapshot after the time-out
+  integer tx_a_events = 0, timed_out_reads = 0, beat;
+
+  always @(posedge tx_a_clk)
+    if (tx_a_sent) tx_a_events = tx_a_events + 1;
+
+  always @(posedge ctrl_clk)
+    if (dut.u_regs.count_take && !dut.u_regs.count_stable) timed_out_reads = timed_out_reads + 1;
+
+  // a counter read under way must return a value that the counter held
+  // between the start and the end of its transaction
+  task automatic read_running(input [8*48-1:0] what, input [14:0] addr);
+    integer first, last;
+    reg [31:0] value;
+    begin
+      first = tx_a_events;
+      spi_read(addr, value);
+      last = tx_a_events;
+      checks = checks + 1;
+      if (value < first || value > last) begin
+        errors = errors + 1;
+        $display("%t FAIL %0s: got %0d, want %0d to %0d", $time, what, value, first, last);
+      end
+    end
+  endtask
+
   // a request processed in the first control cycle after a domain leaves reset
   integer first_cycle_hits [0:6];
   reg     [6:0] seen_reset_last;
@@ -295,6 +322,23 @@ module ctrl_block_tb;
     #2000;
     read_expect("B alignment losses after 300 more", 15'h0143, 306);
     read_expect("A weight frames after a burst", 15'h0106, 242);
+
+    // reads while the counter keeps running
+    fork
+      begin
+        for (beat = 0; beat < 4000; beat = beat + 1)
+          @(posedge tx_a_clk) tx_a_sent <= beat % 9 == 0;
+        @(posedge tx_a_clk) tx_a_sent <= 1'b0;
+      end
+      begin
+        #200;
+        for (offset = 0; offset < 6; offset = offset + 1)
+          read_running("A weight frames while running", 15'h0106);
+      end
+    join
+    #2000;
+    expect_value("A weight frames counted by the bench", tx_a_events, 687);
+    read_expect("A weight frames after running reads", 15'h0106, 687);
 
     // chain A held in reset: writes refused at once, reads stale, B unaffected
     force_rst[2] = 1'b1;
@@ -408,15 +452,24 @@ module ctrl_block_tb;
     read_expect("CAPTURE_STATUS", 15'h0201, 32'h0003_0021);
     spi_write(15'h0004, 32'h7);
 
-    // forwarded clock of carrier A lost and back; carrier B is served meanwhile
+    // a counter read right as the forwarded clock stops, before the
+    // supervisor holds the receiver, waits only for its time-out
+    pulse(1, 3);
+    #2000;
+    refused = timed_out_reads;
     rx_a_run = 1'b0;
+    read_expect("A CRC errors as the clock stops", 15'h0101, 3);
+    read_expect("ERROR after a read as the clock stops", 15'h0004, 32'h0);
+    expect_value("read taken after the time-out", timed_out_reads, refused + 1);
+
+    // forwarded clock of carrier A lost and back; carrier B is served meanwhile
     #3000;
     read_expect("STATUS with clock A lost", 15'h0003, 32'h0007_1E01);
     read_expect("A clock losses", 15'h0108, 1);
     spi_write(15'h0011, 32'h0CCC_0000);
     read_expect("REG_B during the outage", 15'h0011, 32'h0CCC_0000);
     read_expect("ERROR during the outage", 15'h0004, 32'h0);
-    read_expect("A counter during the outage", 15'h0101, 0);
+    read_expect("A counter during the outage", 15'h0101, 3);
     read_expect("stale flag during the outage", 15'h0004, 32'h2);
     spi_write(15'h0004, 32'h7);
     #20000;

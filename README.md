@@ -79,7 +79,7 @@ Figures below come from commit 461a133 unless a row names another commit or run.
 | Every clock crossing listed and synchronized | met in the netlist | 1,582 crossing paths of the netlist of 5640514 against syn/crossings.txt (`make crossings`, in CI) |
 | Line coverage of 90% | met on the short run | 94.0%; runs/sim-2026-12-20.md |
 | No unknown control output after reset (Icarus) | met | runs/sim-2026-12-20.md |
-| Fits the device | met after packing | 60,086 logic cells (71.8%), 59,423 flip-flops (71.0%), 192 of 208 block RAMs, 112 of 156 multipliers; runs/synth-2026-12-20.md |
+| Fits the device | met after packing | 60,617 logic cells (72.5%), 56,716 flip-flops (67.8%), 192 of 208 block RAMs, 112 of 156 multipliers at the commit that cut the register bus's and the weight product's flip-flops; runs/pnr-2026-12-21.md |
 | Routed image | met on one seed | seed 3 of 461a133 routed in 94 minutes (static placer for wire length, router1), no hold violation reported; seeds 4 to 7 and the timing-driven placement of seed 3 had 30,000 to 51,000 arcs left after 70 to 125 minutes; runs/pnr-2026-12-21.md |
 | Every clock met in place and route, four seeds | open | seed 3 of 461a133: solve_clk 72.9 MHz against 90, rx_a_word_clk 109.7 and rx_b_word_clk 111.4 against 120; tx 148.5 and 149.8, sdram 253.4, ctrl 99.5 MHz met; runs/pnr-2026-12-21.md, known issue 1 |
 | Every clock crossing within its bound after routing | met on one seed | 1,582 paths in 99 groups, seed 3 of 461a133; runs/pnr-2026-12-21.md |
@@ -116,7 +116,7 @@ Figures below come from commit 461a133 unless a row names another commit or run.
    taken from the simulation models and not yet seen on a device.
 7. The Murphi models cover one settings channel with one register and two host writes; the
    shared CONTROL register, the ERROR bits and the sdram channel on its own are not modelled.
-8. The logic is 37% above the requirements' estimate (60,086 logic cells against 43,900 LUTs) and
+8. The logic is 38% above the requirements' estimate (60,617 logic cells against 43,900 LUTs) and
    the block RAMs 71% above it (192 against 112), mostly in the engines, whose 24-bit store and
    48-bit combine are wider than the estimate assumed (see the specification, Resources).
 9. The leaf port's 10-bit P' exponent clamp is not reached by any test: seeded searches of up to
