@@ -156,6 +156,39 @@ So the image routes on one seed of five, in an hour and a half. It needs less wi
 routing is dependable. A lane's own wiring, and the demand map that tools/pnr_demand.py writes
 for each run, are where the next cut is looked for.
 
+## After the flip-flop cut of the register bus and the weight product (6f7f145)
+
+The register bus now reads its counters in place from a shadow that each counting domain loads
+on request, and the weight product forms its gated terms in logic. The image packs to 60,617
+logic cells and 56,716 flip-flops (2,707 fewer). The same options on seed 3 placed it with 13%
+less wire (596,190 against 683,208 in half-perimeter terms) and router1 finished in 4,964 s.
+The netlist of the run was synthesized before the commit, and `make synth` at 6f7f145 gives a
+byte-identical one.
+
+| Clock | Target MHz | 461a133 routed | 6f7f145 placer estimate | 6f7f145 routed | Met |
+|---|---|---|---|---|---|
+| solve_clk | 90 | 72.9 | 71.2 | 79.1 | no |
+| rx_a_word_clk | 120 | 109.7 | | 100.1 | no |
+| rx_b_word_clk | 120 | 111.4 | | 100.3 | no |
+| tx_a_word_clk | 120 | 148.5 | | 135.0 | yes |
+| tx_b_word_clk | 120 | 149.8 | | 158.7 | yes |
+| tx_b_seq_clk | 90 | 387.7 | | 417.9 | yes |
+| sdram_core_clk | 100 | 253.4 | | 289.3 | yes |
+| ctrl_clk | 50 | 99.5 | | 105.6 | yes |
+
+nextpnr reported no hold violation, and the crossing check found the 1,560 crossing paths of the
+103 groups of the new list within their bounds. The worst paths are the same kinds as before:
+the load handshake for solve_clk (12.64 ns, eight LUT levels, 10.52 ns of routing), a receive
+gearbox output at column 126 feeding the pair alignment of rx_b at column 80 (4.36 ns of wire),
+and for rx_a the CRC term of the receive link, ten LUT levels. Placement picture:
+runs/pnr-2026-12-21-placement-seed3-6f7f145.png.
+
+```
+Info: Router1 time 4964.06s
+Warning: Max frequency for clock      '$glbnet$solve_clk': 79.11 MHz (FAIL at 90.00 MHz)
+  route 4.36 rx_b_d[0]$tr_io$IOL -> u_rx_b.u_link.u_align0.offset... [126, 38]->[80, 3]
+```
+
 ## Unchecked
 
 - The run was made once. A rerun of the same options through `make pnr SEED=3` was started to
