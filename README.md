@@ -80,7 +80,7 @@ Figures below come from commit 461a133 unless a row names another commit or run.
 | Line coverage of 90% | met on the short run | 94.0%; runs/sim-2026-12-20.md |
 | No unknown control output after reset (Icarus) | met | runs/sim-2026-12-20.md |
 | Fits the device | met after packing | 60,617 logic cells (72.5%), 56,716 flip-flops (67.8%), 192 of 208 block RAMs, 112 of 156 multipliers at the commit that cut the register bus's and the weight product's flip-flops; runs/pnr-2026-12-21.md |
-| Routed image | met on one seed | seed 3 routed with the static placer for wire length and router1: 461a133 in 94 minutes, 6f7f145 in 83 minutes, no hold violation reported; seeds 4 to 7 and the timing-driven placement of seed 3 of 461a133 had 12,000 to 51,000 arcs left after 70 to 145 minutes; runs/pnr-2026-12-21.md |
+| Routed image | met on seeds 3 and 7 of 461a133, seed 3 of 6f7f145 | seed 3 routed with the static placer for wire length and router1: 461a133 in 94 minutes (seed 7 in 98 minutes, solve_clk 62.0 MHz), 6f7f145 in 83 minutes, no hold violation reported; seeds 4 to 6 and the timing-driven placement of seed 3 of 461a133 had 23,000 to 51,000 arcs left after 70 to 155 minutes; runs/pnr-2026-12-21.md |
 | Every clock met in place and route, four seeds | open | seed 3 of 6f7f145: solve_clk 79.1 MHz against 90, rx_a_word_clk 100.1 and rx_b_word_clk 100.3 against 120; tx 135.0 and 158.7, sdram 289.3, ctrl 105.6 MHz met (461a133: 72.9, 109.7, 111.4); runs/pnr-2026-12-21.md, known issue 1 |
 | Every clock crossing within its bound after routing | met on one seed | 1,582 paths in 99 groups (461a133) and 1,560 in 103 groups (6f7f145), seed 3; runs/pnr-2026-12-21.md |
 | SDRAM capture controller | open | not built; known issue 3 |
@@ -99,7 +99,7 @@ Figures below come from commit 461a133 unless a row names another commit or run.
    is 4.26 ns, to the operand registers), so cutting the handshake alone will not raise
    solve_clk. Only these paths are known, because nextpnr reports the worst path of each clock
    and the delays of only some connections.
-2. The image of 461a133 routes on one seed of five tried, that of 6f7f145 on the one seed tried.
+2. The image of 461a133 routes on two seeds of five tried, that of 6f7f145 on the one seed tried.
    The length-2 wires are 77 to 79% used across the device in router2's congestion maps, and only
    the placement for wire length alone (`--no-tmdriv`) left router1 a problem it finished. That
    placement gives up timing weight: its estimate for solve_clk was 61.4 MHz against 72.6 for

@@ -1,7 +1,7 @@
 # Whole image routed, 2026-12-21
 
 The image of commit 461a133 was placed and routed to completion on LFE5U-85F, CABGA554,
-speed 8, seed 3. The static placer ran without timing weighting (`--no-tmdriv`), with the two
+speed 8, seed 3 (and later seed 7). The static placer ran without timing weighting (`--no-tmdriv`), with the two
 chain halves of syn/floorplan.py, and router1 routed every arc in 94 minutes. Three clocks miss
 their targets: solve_clk (72.9 MHz against 90), rx_a_word_clk (109.7 against 120) and
 rx_b_word_clk (111.4 against 120). The others are met, nextpnr reported no hold violation, and
@@ -142,17 +142,17 @@ written:
 
 | Placement | Seed | Placer estimate, solve_clk | Result |
 |---|---|---|---|
-| timing-driven | 3 | 72.6 | 33,468 arcs left after 7,515 s |
+| timing-driven | 3 | 72.6 | 23,590 arcs left after 9,262 s, at 202 s per 1,000 arcs, stopped |
 | timing-driven | 3 | 72.6 | router2: overuse 32,565 at iteration 7, rising |
 | timing-driven | 3 | 72.6 | router2 with `--router2-alt-weights`: overuse 26,211 at iteration 26, flat |
 | wire length | 3 | 61.4 | routed in 5,654 s (this record) |
 | wire length | 2 | | 295,894 arcs left after 548 s, at 169 s per 1,000 arcs, stopped |
-| wire length | 4 | 60.1 | 50,871 arcs left after 4,899 s |
-| wire length | 5 | 62.7 | 49,814 arcs left after 4,939 s |
-| wire length | 6 | 63.3 | 48,233 arcs left after 4,268 s |
-| wire length | 7 | 61.4 | 30,661 arcs left after 4,230 s |
+| wire length | 4 | 60.1 | 50,871 arcs left after 4,899 s, stopped |
+| wire length | 5 | 62.7 | 49,814 arcs left after 4,939 s, stopped |
+| wire length | 6 | 63.3 | 48,233 arcs left after 4,268 s, stopped |
+| wire length | 7 | 61.4 | routed in 5,862 s: solve_clk 62.0, rx_a 102.6, rx_b 107.7 MHz, the others met; worst solve_clk path the load handshake again |
 
-So the image routes on one seed of five, in an hour and a half. It needs less wire before
+So the image routes on two seeds of five, in about an hour and a half. It needs less wire before
 routing is dependable. A lane's own wiring, and the demand map that tools/pnr_demand.py writes
 for each run, are where the next cut is looked for.
 
