@@ -456,7 +456,10 @@ which costs 6 LUT4 in the whole image.
 A paired FIFO reset works as follows. The side whose own domain is in reset is reset
 asynchronously. The other side receives the request through a synchronizer and clears
 synchronously. Both ports report full and empty until both sides have been released, and a
-partial frame or record is discarded.
+partial frame or record is discarded. The write side registers the request once more after its
+synchronizer and takes its full flag from the registered fill level, so it reports full two
+words early. The receive link writes only with four words free and the transmit side starts a
+frame only with room for all of it, so neither reaches that margin.
 
 Both ends of a settings handshake are cleared when either end's domain is reset. The end in reset
 clears asynchronously and the running end synchronously, once it has seen the reset through a

@@ -153,7 +153,7 @@ word.
      - Time
    * - CRC verdict on the idle word after the CRC word, receive FIFO crossing
      -
-     - 0.1 us
+     - 0.2 us
    * - Covariance: 4,224 cycles of accumulation, then the pipeline and the loading of the last
        block into the engine
      - 4,260

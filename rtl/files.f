@@ -25,7 +25,6 @@ rtl/engine/engine_copy.sv
 rtl/engine/engine_lane.sv
 rtl/leaf/leaf.sv
 rtl/link/async_fifo.sv
-rtl/link/crc32_word.sv
 rtl/link/rx_channel.sv
 rtl/link/rx_ddr.sv
 rtl/link/rx_fifo.sv

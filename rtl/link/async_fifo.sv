@@ -28,12 +28,19 @@ module async_fifo #(
     return value ^ (value >> 1);
   endfunction
 
-  function automatic pointer_t from_gray(pointer_t value);
-    pointer_t binary;
-    binary[ADDR_BITS] = value[ADDR_BITS];
-    for (int i = ADDR_BITS - 1; i >= 0; i--)
-      binary[i] = binary[i+1] ^ value[i];
-    return binary;
+  // the write side converts the read pointer in two steps, upper bits first
+  localparam int UPPER = (ADDR_BITS + 1) / 2;
+
+  function automatic pointer_t upper_binary(pointer_t value);
+    for (int i = ADDR_BITS - 1; i > ADDR_BITS - UPPER; i--)
+      value[i] = value[i+1] ^ value[i];
+    return value;
+  endfunction
+
+  function automatic pointer_t lower_binary(pointer_t value);
+    for (int i = ADDR_BITS - UPPER; i >= 0; i--)
+      value[i] = value[i+1] ^ value[i];
+    return value;
   endfunction
 
   function automatic epoch_t next_epoch(epoch_t value);
@@ -63,19 +70,21 @@ module async_fifo #(
   // which takes longer than two stages, so the free stages hold zero by then
 
   pointer_t w_pointer;
-  pointer_t w_pointer_gray;
   pointer_t w_gray;
   pointer_t w_read_meta;
   pointer_t w_read_delay;
   pointer_t w_read_sync;
+  pointer_t w_read_split;
   pointer_t w_read_binary;
   pointer_t w_used;
   logic     w_full;
   logic     w_hold;
+  logic     w_hold_next;
   logic     w_fresh;
   logic     w_bump;
   logic [1:0] w_peer_hold;
   logic     w_clearing;
+  logic     w_clearing_next;
   logic     w_released;
   logic     w_open;
   logic     w_discard;
@@ -102,25 +111,37 @@ module async_fifo #(
   epoch_t r_epoch = '0;
   epoch_t r_echo  = '0;
   epoch_t [2:0] w_peer_epoch = '0;
-  epoch_t [2:0] w_peer_echo  = '0;
+  epoch_t [1:0] w_peer_echo  = '0;
   epoch_t [2:0] r_peer_epoch = '0;
   epoch_t [2:0] r_peer_echo  = '0;
+  logic   w_returned = 1'b1;
+  logic   w_renewed  = 1'b0;
   /* verilator lint_on PROCASSINIT */
 
   // write side
-  assign w_clearing = w_peer_hold[1] || w_peer_epoch[2] != w_echo;
-  assign w_released = !w_hold && !w_clearing;
+  // the writer's handshake starts at flops. the echo takes its third stage
+  // as a compare with the epoch, and released is registered from the next
+  // values of its terms. clearing is taken a cycle after the synchronizers,
+  // which delays the hold and the epoch alike
+  always_ff @(posedge wclk) begin
+    w_returned <= w_peer_echo[1] == (w_bump ? next_epoch(w_epoch) : w_epoch);
+    w_renewed  <= w_peer_epoch[1] != (w_clearing ? w_peer_epoch[2] : w_echo);
+  end
 
-  // full is exact, in gray code. the level is registered and may miss the
-  // write of the cycle before, so users keep one word in hand
-  assign w_full   = w_pointer_gray == {~w_read_sync[ADDR_BITS -: 2], w_read_sync[ADDR_BITS-2:0]};
+  assign w_clearing_next = w_peer_hold[1] || w_renewed;
+  assign w_hold_next     = w_hold && !(!w_fresh && !w_bump && w_returned);
+
+  // the level may miss the write of the cycle before, so users keep one
+  // word in hand, and reads reach it late, which only overstates it. full is
+  // taken from the level two words early, which covers the writes of the two
+  // cycles that it misses
   assign w_used   = w_pointer - w_read_binary;
   assign w_ready  = w_released && (w_discard || !w_full);
   assign w_accept = w_valid && w_ready && !w_discard;
 
   always_ff @(posedge wclk) begin
     w_peer_epoch <= {w_peer_epoch[1:0], r_epoch};
-    w_peer_echo  <= {w_peer_echo[1:0], r_echo};
+    w_peer_echo  <= {w_peer_echo[0], r_echo};
     if (w_clearing)
       w_echo <= w_peer_epoch[2];
     if (w_bump)
@@ -133,37 +154,42 @@ module async_fifo #(
       w_fresh       <= 1'b1;
       w_bump        <= 1'b0;
       w_peer_hold   <= '1;
+      w_clearing    <= 1'b1;
+      w_released    <= 1'b0;
       w_read_meta   <= '0;
       w_read_delay  <= '0;
       w_read_sync   <= '0;
+      w_read_split  <= '0;
       w_read_binary <= '0;
       w_level       <= pointer_t'(DEPTH);
+      w_full        <= 1'b1;
     end else begin
       w_fresh       <= 1'b0;
       w_bump        <= w_fresh;
+      w_hold        <= w_hold_next;
       w_peer_hold   <= {w_peer_hold[0], r_hold};
+      w_clearing    <= w_clearing_next;
+      w_released    <= !w_hold_next && !w_clearing_next;
       w_read_meta   <= r_gray;
       w_read_delay  <= w_read_meta;
       w_read_sync   <= w_released ? w_read_delay : '0;
-      w_read_binary <= w_released ? from_gray(w_read_sync) : '0;
+      w_read_split  <= w_released ? upper_binary(w_read_sync) : '0;
+      w_read_binary <= w_released ? lower_binary(w_read_split) : '0;
       w_level       <= w_released ? w_used : pointer_t'(DEPTH);
-      if (w_hold && !w_fresh && !w_bump && w_peer_echo[2] == w_epoch)
-        w_hold <= 1'b0;
+      w_full        <= w_level >= pointer_t'(DEPTH - 2);
     end
 
   always_ff @(posedge wclk or posedge wrst)
     if (wrst) begin
-      w_pointer      <= '0;
-      w_pointer_gray <= '0;
-      w_gray         <= '0;
-      w_open         <= 1'b0;
-      w_discard      <= 1'b0;
+      w_pointer <= '0;
+      w_gray    <= '0;
+      w_open    <= 1'b0;
+      w_discard <= 1'b0;
     end else if (w_clearing) begin
       // the tail of a frame cut by the other side's reset is swallowed
-      w_pointer      <= '0;
-      w_pointer_gray <= '0;
-      w_gray         <= '0;
-      w_open         <= 1'b0;
+      w_pointer <= '0;
+      w_gray    <= '0;
+      w_open    <= 1'b0;
       if (w_open)
         w_discard <= 1'b1;
     end else begin
@@ -171,9 +197,8 @@ module async_fifo #(
         w_discard <= 1'b0;
 
       if (w_accept) begin
-        w_pointer      <= w_pointer + 1'b1;
-        w_pointer_gray <= to_gray(w_pointer + 1'b1);
-        w_open         <= !w_last;
+        w_pointer <= w_pointer + 1'b1;
+        w_open    <= !w_last;
         if (!COMMIT || w_last)
           w_gray <= to_gray(w_pointer + 1'b1);
       end

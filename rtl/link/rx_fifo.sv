@@ -37,8 +37,9 @@ module rx_fifo #(
     .r_valid(fifo_valid), .r_data(fifo_data), .r_ready(fifo_ready), .r_flush(flush)
   );
 
-  // a data word needs two free entries, so its closing marker always fits.
-  // level and room are both registered and may each miss one write
+  // a data word needs four free entries, so its closing marker always fits
+  // under the two words that the fifo keeps in hand. level and room are both
+  // registered and may each miss one write
   always_ff @(posedge rx_clk or posedge rx_rst)
     if (rx_rst) w_room <= 1'b0;
     else        w_room <= level <= (ADDR_BITS+1)'((1 << ADDR_BITS) - 4);

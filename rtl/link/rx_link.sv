@@ -29,8 +29,6 @@ module rx_link #(
 
   localparam int LAST_INDEX = FRAME_WORDS - 2;
 
-  typedef enum logic [1:0] {HUNT, FRAME, VERDICT, LONG} state_t;
-
   localparam logic [1:0] TAG_NEXT = 2'b00;
   localparam logic [1:0] TAG_HEAD = 2'b01;
   localparam logic [1:0] TAG_GOOD = 2'b10;
@@ -64,15 +62,8 @@ module rx_link #(
   // word with the other pair's half from this cycle or from its hold register
   logic signed [3:0] skew;
   logic        later;
-  logic        crc_step;
-  logic        crc_clear;
   logic        word_valid;
   logic [31:0] word;
-  logic [31:0] assembled;
-  logic [31:0] data_term;
-  logic [31:0] data_term_next;
-  logic        is_idle;
-  logic        is_start;
   logic [15:0] other;
 
   always_ff @(posedge clk) begin
@@ -89,102 +80,240 @@ module rx_link #(
   assign other = later ? (strobe[0] ? half[0] : held[0])
                        : (strobe[1] ? half[1] : held[1]);
 
-  assign assembled = later ? {half[1], other} : {other, half[0]};
-
+  // a word stays in place until the next one, four cycles later
   always_ff @(posedge clk) begin
     word_valid <= locked[0] && locked[1] && strobe[later] && !relock && !rst;
-    word       <= assembled;
-    is_idle    <= assembled == IDLE;
-    is_start   <= assembled == START;
+    if (strobe[later])
+      word <= later ? {half[1], other} : {other, half[0]};
   end
 
-  // framing
-  state_t      state;
-  logic [9:0]  index;
-  logic [10:0] timeout;
-  logic [$clog2(LOSS_WORDS+1)-1:0] bad_run;
+  // word class, compared a byte per cycle. current keeps the word for the
+  // framing, which steps three cycles after it
+  logic        classified;
+  logic        decoded;
+  logic        step;
+  logic [31:0] current;
+  logic [3:0]  idle_byte;
+  logic [3:0]  start_byte;
+  logic [3:0]  count_byte;
+  logic        is_idle;
+  logic        is_start;
+  logic        is_count;
+  logic        ends;
   logic        last_idle;
-  logic        open;
-  logic        overrun;
-  logic        length_bad;
-  logic        crc_ok;
-  logic [31:0] crc;
-  logic [31:0] crc_next;
-  logic [31:0] crc_shifted;
-  logic [31:0] crc_word;
-
-  crc32_word u_crc (.crc_in(crc), .data(32'd0), .crc_out(crc_shifted));
-
-  // the crc is linear, so the word's share is taken a cycle after the word and
-  // the register steps one cycle behind the framing
-  crc32_word u_data_term (.crc_in(32'd0), .data(word), .crc_out(data_term_next));
-
-  assign crc_next = crc_shifted ^ data_term;
 
   always_ff @(posedge clk) begin
-    data_term <= data_term_next;
-    if (crc_clear)
-      crc <= 32'hFFFF_FFFF;
-    else if (crc_step)
-      crc <= crc_next;
+    for (int b = 0; b < 4; b++) begin
+      idle_byte[b]  <= word[8*b +: 8] == IDLE[8*b +: 8];
+      start_byte[b] <= word[8*b +: 8] == START[8*b +: 8];
+      count_byte[b] <= word[8*b +: 8] == 8'(PAYLOAD_WORDS >> (8*b));
+    end
+    if (word_valid)
+      current <= word;
+
+    is_idle  <= &idle_byte;
+    is_start <= &start_byte;
+    is_count <= &count_byte;
+
+    // an idle word followed by an idle or start word cuts a frame short
+    ends     <= last_idle && (&idle_byte || &start_byte);
   end
 
-  // both pairs locked, registered before it leaves the receive domain
-  logic both_locked;
-
-  assign both_locked = locked[0] && locked[1];
-
   always_ff @(posedge clk)
-    aligned <= both_locked && !rst;
+    if (rst) begin
+      classified <= 1'b0;
+      decoded    <= 1'b0;
+      step       <= 1'b0;
+    end else begin
+      classified <= word_valid;
+      decoded    <= classified;
+      step       <= decoded;
+    end
 
-  // fifo write and verdict
-  logic       write;
-  logic [1:0] write_tag;
-  logic       write_last;
-  logic [31:0] write_data;
-  logic       finish;
-  logic [4:0] reasons;
+  // framing state, one flop per state, and the terms it reads, all settled
+  // before the next step
+  logic        hunt;
+  logic        in_frame;
+  logic        verdict;
+  logic        long_frame;
+  logic [9:0]  index;
+  logic        at_head;
+  logic        at_count;
+  logic        at_last;
+  logic [10:0] timeout;
+  logic        timeout_end;
+  logic [$clog2(LOSS_WORDS+1)-1:0] bad_run;
+  logic        both_locked;
+  logic        open;
+  logic        overrun;
+  logic        placed;
+  logic        length_bad;
+  logic        compare;
+  logic        check;
+  logic [3:0]  crc_byte;
+  logic        crc_ok;
+  logic        crc_clear;
+  logic        crc_step;
+  logic [31:0] crc;
+  logic [31:0] crc_word;
 
-  always_comb begin
-    write      = 1'b0;
-    write_tag  = TAG_NEXT;
-    write_last = 1'b0;
-    write_data = word;
-    finish     = 1'b0;
-    reasons    = '0;
+  always_ff @(posedge clk) begin
+    at_head     <= index == 0;
+    at_count    <= index == 2;
+    at_last     <= index == LAST_INDEX[9:0];
+    timeout_end <= timeout == $bits(timeout)'(LONG_TIMEOUT - 1);
+  end
 
-    if (word_valid)
-      case (state)
-        FRAME:
-          if (last_idle && (is_idle || is_start)) begin
-            finish     = 1'b1;
-            reasons[1] = 1'b1;
-          end else if (index != LAST_INDEX[9:0]) begin
-            write     = 1'b1;
-            write_tag = index == 0 ? TAG_HEAD : TAG_NEXT;
-          end
-        VERDICT: begin
-          finish     = 1'b1;
-          reasons[0] = !crc_ok;
-          reasons[1] = length_bad || !is_idle;
-        end
-        default: ;
-      endcase
+  // both pairs locked. a lock ends only on a relock, which the framing raises
+  // on a step itself, so this flop is low again before the next step
+  always_ff @(posedge clk) begin
+    both_locked <= locked[0] && locked[1] && !rst;
+    aligned     <= both_locked && !rst;
+  end
 
-    if (finish) begin
-      reasons[4] = overrun;
-      write      = open;
-      write_last = 1'b1;
-      write_tag  = reasons == 0 ? TAG_GOOD : TAG_BAD;
-      write_data = reasons == 0 ? crc_word : {27'd0, reasons};
+  // crc over four cycles: the word is folded into the register, each group
+  // of four fold bits is advanced by 32 bits on its own, which the crc's
+  // linearity allows, and the groups are summed in two steps. the next word
+  // is folded in the cycle after the result
+  localparam logic [1023:0] COLUMNS = columns();
+
+  // column j holds the crc of a register with only bit j set, advanced by a
+  // word of zeros
+  function automatic logic [1023:0] columns();
+    logic [31:0] value;
+    for (int j = 0; j < 32; j++) begin
+      value = 32'd1 << j;
+      for (int i = 0; i < 32; i++)
+        value = {1'b0, value[31:1]} ^ ({32{value[0]}} & 32'hEDB8_8320);
+      columns[32*j +: 32] = value;
+    end
+  endfunction
+
+  logic [31:0] fold;
+  logic [31:0] group_next [8];
+  logic [31:0] group [8];
+  logic [31:0] sum [2];
+  logic        fold_step;
+  logic        group_step;
+  logic        sum_step;
+
+  for (genvar g = 0; g < 8; g++) begin : g_group
+    for (genvar i = 0; i < 32; i++) begin : g_bit
+      localparam logic [3:0] TAPS = {COLUMNS[32*(4*g+3) + i], COLUMNS[32*(4*g+2) + i],
+                                     COLUMNS[32*(4*g+1) + i], COLUMNS[32*(4*g) + i]};
+      assign group_next[g][i] = ^(fold[4*g +: 4] & TAPS);
     end
   end
 
-  // data words need room for the closing marker behind them
-  assign fifo_valid = write && (write_last || (fifo_room && !overrun));
-  assign fifo_tag   = write_tag;
-  assign fifo_data  = write_data;
-  assign fifo_last  = write_last;
+  always_ff @(posedge clk) begin
+    if (crc_step)
+      fold <= crc ^ current;
+
+    for (int g = 0; g < 8; g++)
+      group[g] <= group_next[g];
+
+    for (int h = 0; h < 2; h++)
+      sum[h] <= group[4*h] ^ group[4*h+1] ^ group[4*h+2] ^ group[4*h+3];
+
+    if (rst) begin
+      fold_step  <= 1'b0;
+      group_step <= 1'b0;
+      sum_step   <= 1'b0;
+    end else begin
+      fold_step  <= crc_step;
+      group_step <= fold_step;
+      sum_step   <= group_step;
+    end
+
+    if (crc_clear)
+      crc <= 32'hFFFF_FFFF;
+    else if (sum_step)
+      crc <= sum[0] ^ sum[1];
+  end
+
+  // the crc word is compared a byte per cycle once the last estimate word is
+  // in, and the result is there for the plan of the word after it
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < 4; b++)
+      crc_byte[b] <= current[8*b +: 8] == ~crc[8*b +: 8];
+    if (rst)
+      crc_ok <= 1'b0;
+    else if (check)
+      crc_ok <= &crc_byte;
+  end
+
+  // plan of the step, taken a cycle ahead from the word class and the state,
+  // which moves only on a step
+  logic        plan_finish;
+  logic        plan_write;
+  logic        plan_marker;
+  logic        plan_last;
+  logic        plan_length;
+  logic        plan_restart;
+  logic        plan_good;
+  logic [4:0]  plan_reasons;
+  logic [1:0]  plan_tag;
+  logic        plan_loss;
+  logic        plan_hunt;
+  logic        plan_frame;
+  logic        plan_verdict;
+  logic        plan_long;
+  logic [$bits(bad_run)-1:0] plan_bad_run;
+
+  logic        passed;
+
+  assign passed = crc_ok && !length_bad && !overrun && is_idle;
+
+  always_ff @(posedge clk) begin
+    plan_finish  <= verdict || (in_frame && ends);
+    plan_write   <= in_frame && !ends && !at_last;
+    plan_marker  <= (verdict || (in_frame && ends)) && open;
+    plan_last    <= in_frame && !ends && at_last;
+    plan_length  <= in_frame && !ends && at_count;
+    plan_restart <= !in_frame || ends;
+    plan_good    <= verdict && passed;
+
+    plan_reasons    <= '0;
+    plan_reasons[0] <= verdict && !crc_ok;
+    plan_reasons[1] <= in_frame || length_bad || !is_idle;
+    plan_reasons[4] <= overrun;
+
+    if (verdict)
+      plan_tag <= passed ? TAG_GOOD : TAG_BAD;
+    else if (in_frame && ends)
+      plan_tag <= TAG_BAD;
+    else
+      plan_tag <= at_head ? TAG_HEAD : TAG_NEXT;
+
+    // next state
+    plan_hunt    <= (!is_start && (hunt || (in_frame && ends) || ((verdict || long_frame) && is_idle)))
+                 || (long_frame && timeout_end);
+    plan_frame   <= ((hunt || verdict) && is_start) || (in_frame && (ends ? is_start : !at_last))
+                 || (long_frame && is_start && !timeout_end);
+    plan_verdict <= in_frame && !ends && at_last;
+    plan_long    <= (verdict || (long_frame && !timeout_end)) && !is_start && !is_idle;
+
+    // alignment loss, on garbage between frames or on a long frame that
+    // never returns to idle
+    plan_loss <= (hunt && !is_start && !is_idle && bad_run == $bits(bad_run)'(LOSS_WORDS - 1))
+              || (long_frame && timeout_end);
+    if (!hunt || is_start || is_idle || bad_run == $bits(bad_run)'(LOSS_WORDS - 1))
+      plan_bad_run <= hunt ? '0 : bad_run;
+    else
+      plan_bad_run <= bad_run + 1'b1;
+  end
+
+  // the write leaves a cycle after the step, and its acceptance is taken
+  // back a cycle later. data words need room for the closing marker
+  logic [31:0] verdict_data;
+
+  assign verdict_data = plan_tag == TAG_GOOD ? crc_word : {27'd0, plan_reasons};
+
+  always_ff @(posedge clk) begin
+    fifo_tag  <= plan_tag;
+    fifo_data <= plan_finish ? verdict_data : current;
+    fifo_last <= plan_finish;
+  end
 
   always_ff @(posedge clk) begin
     relock          <= 1'b0;
@@ -195,108 +324,84 @@ module rx_link #(
     ev_overrun      <= 1'b0;
 
     if (rst) begin
-      state      <= HUNT;
+      hunt       <= 1'b1;
+      in_frame   <= 1'b0;
+      verdict    <= 1'b0;
+      long_frame <= 1'b0;
       index      <= '0;
       bad_run    <= '0;
       last_idle  <= 1'b0;
       open       <= 1'b0;
       overrun    <= 1'b0;
+      placed     <= 1'b0;
+      fifo_valid <= 1'b0;
       length_bad <= 1'b0;
-      crc_ok     <= 1'b0;
+      compare    <= 1'b0;
+      check      <= 1'b0;
       crc_clear  <= 1'b0;
       crc_step   <= 1'b0;
       timeout    <= '0;
     end else begin
-      if (write && !write_last) begin
+      fifo_valid <= step && (plan_marker || (plan_write && fifo_room && !overrun));
+      placed     <= step && plan_write;
+
+      if (placed) begin
         if (fifo_valid && fifo_ready)
           open <= 1'b1;
         else
           overrun <= 1'b1;
       end
 
-      if (finish) begin
+      if (step && plan_finish) begin
         open            <= 1'b0;
         overrun         <= 1'b0;
-        ev_frame_good   <= reasons == 0;
-        ev_crc_error    <= reasons[0];
-        ev_length_error <= reasons[1];
-        ev_overrun      <= reasons[4];
+        ev_frame_good   <= plan_good;
+        ev_crc_error    <= plan_reasons[0];
+        ev_length_error <= plan_reasons[1];
+        ev_overrun      <= plan_reasons[4];
       end
 
       if (!both_locked) begin
-        state   <= HUNT;
-        bad_run <= '0;
-      end else if (word_valid) begin
-        last_idle <= is_idle;
-
-        case (state)
-          HUNT:
-            if (is_start) begin
-              state   <= FRAME;
-              bad_run <= '0;
-            end else if (is_idle) begin
-              bad_run <= '0;
-            end else if (bad_run == $bits(bad_run)'(LOSS_WORDS - 1)) begin
-              relock        <= 1'b1;
-              ev_align_loss <= 1'b1;
-              bad_run       <= '0;
-            end else begin
-              bad_run <= bad_run + 1'b1;
-            end
-
-          FRAME:
-            if (finish && !is_start)
-              state <= HUNT;
-            else if (!finish && index == LAST_INDEX[9:0])
-              state <= VERDICT;
-
-          VERDICT:
-            if (is_start)
-              state <= FRAME;
-            else if (is_idle)
-              state <= HUNT;
-            else
-              state <= LONG;
-
-          LONG:
-            if (is_start)
-              state <= FRAME;
-            else if (is_idle)
-              state <= HUNT;
-
-          default: ;
-        endcase
+        hunt       <= 1'b1;
+        in_frame   <= 1'b0;
+        verdict    <= 1'b0;
+        long_frame <= 1'b0;
+        bad_run    <= '0;
+      end else if (step) begin
+        hunt          <= plan_hunt;
+        in_frame      <= plan_frame;
+        verdict       <= plan_verdict;
+        long_frame    <= plan_long;
+        bad_run       <= plan_bad_run;
+        last_idle     <= is_idle;
+        relock        <= plan_loss;
+        ev_align_loss <= plan_loss;
       end
+
+      if (!long_frame)
+        timeout <= '0;
+      else if (step)
+        timeout <= timeout + 1'b1;
 
       // frame bookkeeping
       crc_clear <= 1'b0;
       crc_step  <= 1'b0;
-      if (word_valid && both_locked) begin
-        if (state != FRAME || finish) begin
+      compare   <= 1'b0;
+      check     <= compare;
+      if (step && both_locked) begin
+        if (plan_restart) begin
           index      <= '0;
           crc_clear  <= 1'b1;
           length_bad <= 1'b0;
         end else begin
           index    <= index + 1'b1;
-          crc_step <= index != LAST_INDEX[9:0];
-          if (index == 2)
-            length_bad <= word != PAYLOAD_WORDS;
-          if (index == LAST_INDEX[9:0]) begin
-            crc_word <= word;
-            crc_ok   <= word == ~crc;
+          crc_step <= !plan_last;
+          if (plan_length)
+            length_bad <= !is_count;
+          if (plan_last) begin
+            crc_word <= current;
+            compare  <= 1'b1;
           end
-        end
-      end
-
-      // a long frame that never returns to idle means alignment is gone
-      if (state != LONG) begin
-        timeout <= '0;
-      end else if (word_valid) begin
-        timeout <= timeout + 1'b1;
-        if (timeout == $bits(timeout)'(LONG_TIMEOUT - 1)) begin
-          state         <= HUNT;
-          relock        <= 1'b1;
-          ev_align_loss <= 1'b1;
         end
       end
     end

@@ -16,30 +16,58 @@ module rx_pair_align #(
   typedef enum logic [1:0] {SEARCH, CONFIRM, LOCKED} state_t;
 
   state_t       state;
-  logic [14:0]  history;
-  logic [18:0]  stream;
+  logic [3:0]   recent;
+  logic [26:0]  stream;
   logic [15:0]  window [4];
+  logic [15:0]  window_seen [4];
+  logic [3:0]   low_match;
+  logic [3:0]   high_match;
   logic [3:0]   match;
+  logic [2:0]   seen;
+  logic         seen_any;
+  logic [1:0]   cycle_compared;
+  logic [1:0]   cycle_seen;
   logic [1:0]   offset;
   logic [1:0]   phase;
   logic [$clog2(LOCK_COUNT+1)-1:0] count;
-  logic [15:0]  current;
   logic         due;
+  logic         hit;
 
-  // bits[0] arrived first, and halves are sent msb first
-  assign stream = {history, bits[0], bits[1], bits[2], bits[3]};
+  // landing flops for the long wire from the pins. bits[0] arrived first, and
+  // halves are sent msb first. the stream holds two cycles more than a
+  // window, for the halves that the search has just seen
+  always_ff @(posedge clk) begin
+    recent <= bits;
+    stream <= {stream[22:0], recent[0], recent[1], recent[2], recent[3]};
+  end
 
   always_comb
     for (int j = 0; j < 4; j++) begin
-      window[j] = stream[18-j -: 16];
-      match[j]  = window[j] == IDLE_HALF;
+      window[j]      = stream[18-j -: 16];
+      window_seen[j] = stream[26-j -: 16];
+      match[j]       = low_match[j] && high_match[j];
     end
 
-  assign current = window[offset];
-  assign due     = state != SEARCH && cycle == phase;
+  // idle search at every bit position, a byte per cycle
+  always_ff @(posedge clk) begin
+    for (int j = 0; j < 4; j++) begin
+      low_match[j]  <= window[j][7:0] == IDLE_HALF[7:0];
+      high_match[j] <= window[j][15:8] == IDLE_HALF[15:8];
+    end
+    cycle_compared <= cycle;
 
-  always_ff @(posedge clk)
-    history <= stream[14:0];
+    seen       <= match[2:0];
+    seen_any   <= |match;
+    cycle_seen <= cycle_compared;
+  end
+
+  // due and hit are registered a cycle ahead. the cycle counts up by one
+  // every clock, and hit lags a new offset by one cycle, which is never a
+  // due cycle
+  always_ff @(posedge clk) begin
+    due <= state != SEARCH && cycle_compared == phase && !rst && !relock;
+    hit <= match[offset];
+  end
 
   always_ff @(posedge clk)
     if (rst || relock) begin
@@ -50,15 +78,15 @@ module rx_pair_align #(
     end else begin
       case (state)
         SEARCH:
-          if (|match) begin
-            state <= CONFIRM;
-            count <= 1;
-            phase <= cycle;
-            offset <= match[0] ? 2'd0 : match[1] ? 2'd1 : match[2] ? 2'd2 : 2'd3;
+          if (seen_any) begin
+            state  <= CONFIRM;
+            count  <= 1;
+            phase  <= cycle_seen;
+            offset <= seen[0] ? 2'd0 : seen[1] ? 2'd1 : seen[2] ? 2'd2 : 2'd3;
           end
         CONFIRM:
           if (due) begin
-            if (current != IDLE_HALF)
+            if (!hit)
               state <= SEARCH;
             else if (count == $bits(count)'(LOCK_COUNT - 1))
               state <= LOCKED;
@@ -72,7 +100,7 @@ module rx_pair_align #(
   always_ff @(posedge clk) begin
     strobe <= due && !rst && !relock;
     if (due)
-      half <= current;
+      half <= window_seen[offset];
   end
 
   assign locked   = state == LOCKED;

@@ -75,6 +75,63 @@ module async_fifo_tb;
     end
   end
 
+  // write-side flops against the plain expressions they stand for. clearing
+  // lags its expression by one cycle, the read pointer's binary form lags the
+  // third stage by two, and the ready flag never admits a write into a full
+  // fifo
+  typedef logic [ADDR_BITS:0] pointer_t;
+
+  function automatic pointer_t binary(pointer_t gray);
+    binary = gray;
+    for (int i = ADDR_BITS - 1; i >= 0; i--)
+      binary[i] = binary[i+1] ^ gray[i];
+  endfunction
+
+  logic       clearing_term = 1'b1;
+  logic [2:0] echo_stage = '0;
+  pointer_t   sync_1 = '0, sync_2 = '0;
+  logic [2:0] released_seen = '0;
+  int         write_checks = 0;
+
+  always @(posedge wclk) begin
+    if (!wrst) begin
+      write_checks++;
+      if (dut.w_clearing !== clearing_term) begin
+        $display("%0t error: clearing %b, term a cycle before %b", $time, dut.w_clearing,
+                 clearing_term);
+        errors++;
+      end
+      if (dut.w_released !== (!dut.w_hold && !dut.w_clearing)) begin
+        $display("%0t error: released %b with hold %b clearing %b", $time, dut.w_released,
+                 dut.w_hold, dut.w_clearing);
+        errors++;
+      end
+      if (dut.w_renewed !== (dut.w_peer_epoch[2] != dut.w_echo)) begin
+        $display("%0t error: renewed %b", $time, dut.w_renewed);
+        errors++;
+      end
+      if (dut.w_returned !== (echo_stage == dut.w_epoch)) begin
+        $display("%0t error: returned %b", $time, dut.w_returned);
+        errors++;
+      end
+      if (&released_seen && dut.w_read_binary !== binary(sync_2)) begin
+        $display("%0t error: read pointer %h, from %h", $time, dut.w_read_binary, sync_2);
+        errors++;
+      end
+      if (w_ready && !dut.w_discard && dut.w_released
+          && (dut.w_pointer ^ (dut.w_pointer >> 1))
+             == {~dut.w_read_sync[ADDR_BITS -: 2], dut.w_read_sync[ADDR_BITS-2:0]}) begin
+        $display("%0t error: ready with the fifo full", $time);
+        errors++;
+      end
+    end
+    clearing_term = dut.w_peer_hold[1] || dut.w_peer_epoch[2] != dut.w_echo;
+    echo_stage    = dut.w_peer_echo[1];
+    sync_2        = sync_1;
+    sync_1        = dut.w_read_sync;
+    released_seen = wrst ? '0 : {released_seen[1:0], dut.w_released};
+  end
+
   // reader: every frame whole, in order, never twice
   int          expect_index = 0;
   int          current = -1;
@@ -172,6 +229,7 @@ module async_fifo_tb;
     end
     $display("async_fifo_tb COMMIT=%0d: %0d frames, %0d words, %0d write resets, %0d read resets",
              COMMIT, frames_seen, words_seen, resets_w, resets_r);
+    $display("async_fifo_tb: write side checked in %0d cycles", write_checks);
     if (errors != 0)
       $fatal(1, "async_fifo_tb: %0d errors", errors);
     $display("async_fifo_tb: no errors");

@@ -93,8 +93,8 @@ module rx_channel_tb;
     .aligned, .ev_frame_good, .ev_crc_error, .ev_length_error, .ev_align_loss, .ev_overrun
   );
 
-  // the crc in the link steps one cycle behind the framing, which needs the
-  // words at least four cycles apart
+  // the link keeps each word for four cycles and takes four to fold it into
+  // the crc, which needs the words at least four cycles apart
   int since_word = 4;
 
   always @(posedge rx_clk) begin
@@ -138,6 +138,7 @@ module rx_channel_tb;
   logic [31:0] expected_reasons [$];
   bit          expected_optional [$];
   int          verdicts = 0;
+  int          good_verdicts = 0, crc_verdicts = 0, length_verdicts = 0;
 
   function automatic void expect_frame(int seq, logic [31:0] reasons, bit optional = 1'b0);
     expected_seq.push_back(seq);
@@ -165,6 +166,9 @@ module rx_channel_tb;
       pop_expected();
     end else begin
       $display("%0t verdict seq %0d reasons %h", $time, seq, reasons);
+      good_verdicts   += reasons == 0;
+      crc_verdicts    += reasons[0];
+      length_verdicts += reasons[1];
       pop_expected();
     end
   endfunction
@@ -394,6 +398,14 @@ module rx_channel_tb;
       end
     $display("rx events: good %0d, crc %0d, length %0d, alignment %0d, overrun %0d",
              good_events, crc_events, length_events, align_events, overrun_events);
+    // every judged frame is counted once for each rule that it fails
+    if (good_events != good_verdicts || crc_events != crc_verdicts
+        || length_events != length_verdicts) begin
+      $display("error: events good %0d, crc %0d, length %0d against verdicts %0d, %0d, %0d",
+               good_events, crc_events, length_events, good_verdicts, crc_verdicts,
+               length_verdicts);
+      errors++;
+    end
     if (errors != 0)
       $fatal(1, "rx_channel_tb: %0d errors", errors);
     $display("rx_channel_tb: %0d frames judged, no errors", verdicts);
