@@ -85,6 +85,14 @@ A group passes through the chain in this order:
    whole weight frame into the transmit FIFO.
 5. The transmit link sends the frame once it is complete in the FIFO.
 
+The engine loads the next problem while it runs the current one. A loaded block element passes
+a two-word load stage, whose ready flag is a register, and is written into its bank through the
+bank's port when the bank's lane is not writing back. A bank promises its port a cycle ahead: a
+write-back begins and ends only after phase 1 of a tick, so outside that cycle the next cycle's
+write-back is known. A write-back held by a freeze keeps its bank closed to loads until the
+engine runs again. The slot of the running problem is closed to loads, and a new problem starts
+only when both registers of the load stage are empty.
+
 Rates
 -----
 

@@ -99,7 +99,22 @@ module engine #(
   logic        pivot_ready;
   logic        halt_pivot, halt_copy, halt_end;
 
-  assign pivot_ready = delivered != broadcast;
+  // The two counters are compared on their next values into a register, which keeps the compare
+  // off the path into run.
+  logic [3:0]  delivered_next, broadcast_next;
+  logic        broadcast_end;
+
+  assign delivered_next = rst || init ? 4'd0 : delivered + 4'(inv_valid && inv_last);
+  assign broadcast_next = rst || init ? 4'd0 : broadcast + 4'(broadcast_end);
+
+  always_ff @(posedge clk)
+    pivot_ready <= delivered_next != broadcast_next;
+
+`ifndef SYNTHESIS
+  always @(posedge clk)
+    if (!rst && pivot_ready != (delivered != broadcast))
+      $fatal(1, "engine: the registered pivot ready differs from the counters");
+`endif
 
   // Only phase 15 of a running tick looks ahead, so the three flags of the next word are taken
   // from the ROM at phase 14, which keeps the slow ROM output off the path into run.
@@ -214,38 +229,146 @@ module engine #(
   logic [7:0]       wb_exp [9];
   logic [5:0]       wb_block [9];
   logic [3:0]       wb_version [9];
-  logic             ld_open;
 
   // load stage
-  // A load word's bank and local index are decoded as the stage takes it, so the banks' write
-  // enables and addresses start from registers. A bank takes the word only in a cycle without
-  // a write-back of its own, which it checks itself. A problem starts only once the stage is
-  // empty, because it may hold the problem's last word.
-  logic        stage_valid, stage_slot, stage_taken;
-  logic [8:0]  stage_bank;
+  // The stage is a register and a spare behind it, so ld_ready comes from the spare alone. A
+  // word's bank and local index are decoded on the way in. Each bank promises a cycle ahead
+  // that its port is free of write-backs, so the stage's enables start from registers, and the
+  // offer to a bank does not wait for its ready. The running problem's slot takes no load words,
+  // and a problem starts only once both registers are empty, because they may hold its last word.
+  logic        stage_valid, stage_slot, stage_open, stage_taken, stage_load, engaged;
+  logic [8:0]  stage_bank, bank_offer;
   logic [2:0]  stage_local;
   logic [3:0]  stage_elem;
   logic [47:0] stage_data;
   logic [7:0]  stage_exp;
 
-  assign ld_open = !rst && !(state != IDLE && stage_slot == slot);
-  assign stage_taken = stage_valid && ld_open && |(stage_bank & bank_ld_ready);
-  assign ld_ready = !rst && (!stage_valid || stage_taken);
-  assign stage_empty = !stage_valid;
+  logic        spare_free, spare_slot;
+  logic [8:0]  spare_bank;
+  logic [2:0]  spare_local;
+  logic [3:0]  spare_elem;
+  logic [47:0] spare_data;
+  logic [7:0]  spare_exp;
 
-  always_ff @(posedge clk)
-    if (rst) stage_valid <= 1'b0;
-    else if (ld_ready) stage_valid <= ld_valid;
+  // bank and local index of the incoming block
+  // The bank is formed from the steps between column and row, in the low two bits and in the top
+  // bit apart, and the local index bit by bit, without an adder, so that the decode and the
+  // stage's input select stay within three LUTs. The kept nets hold that split through mapping.
+  (* keep *) logic [6:0]      low_step;
+  (* keep *) logic [8:0]      bank_down, bank_up;
+  (* keep *) logic            low_below, even_local;
+  logic [2:0] high_step;
+  logic [8:0] ld_bank;
+  logic [2:0] ld_local;
 
-  always_ff @(posedge clk)
-    if (ld_ready && ld_valid) begin
-      stage_slot <= ld_slot;
-      stage_bank <= 9'b1 << bank_of(ld_block[5:3], ld_block[2:0]);
-      stage_local <= local_of(ld_block[5:3], ld_block[2:0]);
-      stage_elem <= ld_elem;
-      stage_data <= {ld_im, ld_re};
-      stage_exp <= ld_exp;
+  always_comb begin
+    logic [2:0] row, column;
+    {row, column} = ld_block;
+
+    low_step = '0;
+    for (int c = 0; c < 4; c++)
+      for (int r = 0; r < 4; r++)
+        if (column[1:0] == 2'(c) && row[1:0] == 2'(r)) low_step[c - r + 3] = 1'b1;
+    high_step = {column[2] && !row[2], column[2] == row[2], !column[2] && row[2]};
+
+    bank_down = '0;
+    bank_up = '0;
+    for (int l = 0; l < 7; l++) begin
+      if (high_step[0] && low_step[l]) bank_down[(l + 2) % 9] = 1'b1;
+      if (high_step[1] && low_step[l]) bank_down[(l + 6) % 9] = 1'b1;
+      if (high_step[2] && low_step[l]) bank_up[(l + 10) % 9] = 1'b1;
     end
+    ld_bank = bank_down | bank_up;
+
+    low_below = column[1:0] < row[1:0];
+    ld_local[0] = row[0] ^ (high_step[0] || high_step[1] && low_below);
+    even_local = row[1] ^ (high_step[0] || high_step[1] && row[1] && !column[1]);
+    ld_local[1] = row[0] ? row[1] : even_local;
+    ld_local[2] = row[2] && !(row[1:0] == 2'd0 && !column[2]);
+  end
+
+`ifndef SYNTHESIS
+  always @(posedge clk)
+    if (!rst && ld_valid && {ld_bank, ld_local} != {9'b1 << bank_of(ld_block[5:3], ld_block[2:0]),
+                                                    local_of(ld_block[5:3], ld_block[2:0])})
+      $fatal(1, "engine: block %0d decoded to bank %b local %0d", ld_block, ld_bank, ld_local);
+`endif
+
+  assign ld_ready = !rst && spare_free;
+  assign stage_empty = !stage_valid && spare_free;
+  assign stage_open = stage_valid && !(engaged && stage_slot == slot);
+  assign bank_offer = stage_open ? stage_bank : 9'd0;
+
+  // take, in two kept halves
+  // Every enable of the stage and the spare is one LUT after the halves, so three after the
+  // registers.
+  (* keep *) logic [4:0] pair_ready;
+  (* keep *) logic [1:0] take_part;
+
+  for (genvar k = 0; k < 4; k++) begin : g_pair
+    assign pair_ready[k] = |(stage_bank[2 * k +: 2] & bank_ld_ready[2 * k +: 2]);
+  end
+  assign pair_ready[4] = stage_bank[8] && bank_ld_ready[8];
+  assign take_part[0] = stage_open && |pair_ready[2:0];
+  assign take_part[1] = stage_open && |pair_ready[4:3];
+  assign stage_taken = |take_part;
+  assign stage_load = !stage_valid || stage_taken;
+
+  // The spare takes a word when the stage holds one it cannot pass on. Its flag is kept free
+  // rather than valid, so that the stage's load enable is its input unchanged.
+  (* keep *) logic incoming;
+
+  assign incoming = !spare_free || ld_valid;
+
+  always_ff @(posedge clk)
+    if (rst) begin
+      stage_valid <= 1'b0;
+      spare_free <= 1'b1;
+    end else begin
+      if (stage_load) stage_valid <= incoming;
+      if (incoming) spare_free <= stage_load;
+    end
+
+  always_ff @(posedge clk)
+    if (spare_free) begin
+      spare_slot <= ld_slot;
+      spare_bank <= ld_bank;
+      spare_local <= ld_local;
+      spare_elem <= ld_elem;
+      spare_data <= {ld_im, ld_re};
+      spare_exp <= ld_exp;
+    end
+
+  always_ff @(posedge clk)
+    if (stage_load) begin
+      if (!spare_free) begin
+        stage_slot <= spare_slot;
+        stage_bank <= spare_bank;
+        stage_local <= spare_local;
+        stage_elem <= spare_elem;
+        stage_data <= spare_data;
+        stage_exp <= spare_exp;
+      end else begin
+        stage_slot <= ld_slot;
+        stage_bank <= ld_bank;
+        stage_local <= ld_local;
+        stage_elem <= ld_elem;
+        stage_data <= {ld_im, ld_re};
+        stage_exp <= ld_exp;
+      end
+    end
+
+  // state != IDLE, held as its own register for the offer
+  always_ff @(posedge clk)
+    if (rst) engaged <= 1'b0;
+    else if (state == IDLE) engaged <= ld_done_valid && stage_empty;
+    else if (state == DONE && inv_done_ready) engaged <= 1'b0;
+
+`ifndef SYNTHESIS
+  always @(posedge clk)
+    if (!rst && engaged != (state != IDLE))
+      $fatal(1, "engine: the load stage's copy of the state differs from the state");
+`endif
 
   // Bank 0's read field is {valid, local, version} and the others' {valid, local}, at 4 (m + 1)
   // above the version. Only the tag on bus 0 is read, so every bank is given bank 0's version.
@@ -266,7 +389,7 @@ module engine #(
       .read_version(word[FIELD_READ +: 4]),
       .wb_valid(wb_valid[m]), .wb_elem(wb_elem[m]), .wb_data(wb_data[m]), .wb_exp(wb_exp[m]),
       .wb_block(wb_block[m]), .wb_version(wb_version[m]),
-      .ld_valid(stage_valid && stage_bank[m] && ld_open), .ld_ready(bank_ld_ready[m]),
+      .ld_valid(bank_offer[m]), .ld_ready(bank_ld_ready[m]),
       .ld_slot(stage_slot), .ld_local(stage_local), .ld_elem(stage_elem), .ld_data(stage_data),
       .ld_exp(stage_exp),
       .bus(bus[m])
@@ -398,6 +521,7 @@ module engine #(
   logic [4:0]  entry;
 
   assign pivot_read = rst || init ? 5'd0 : run && casting ? entry + 5'd1 : entry;
+  assign broadcast_end = run && casting && entry == 5'd31;
 
   always_ff @(posedge clk)
     if (rst || init) begin

@@ -31,7 +31,31 @@ module engine_bank #(
 
   logic lane_write;
   assign lane_write = run && wb_valid;
-  assign ld_ready = !lane_write;
+
+  // load port, promised a cycle ahead
+  // A write-back begins and ends only after phase 1 of a running tick, so in every other cycle
+  // the next cycle's write-back valid is the present one. A load word is written only where that
+  // rule leaves the port free, and the lane still has the port first. Note that a write-back
+  // held by a freeze keeps the port closed until the engine runs again.
+  always_ff @(posedge clk)
+    if (rst) ld_ready <= 1'b0;
+    else ld_ready <= !wb_valid && phase != 4'd1;
+
+`ifndef SYNTHESIS
+  logic       rst_before, run_before, wb_before;
+  logic [3:0] phase_before;
+
+  always @(posedge clk) begin
+    if (!rst && !rst_before && wb_valid != wb_before && !(run_before && phase_before == 4'd1))
+      $fatal(1, "bank %0d: a write-back begins or ends off the tick", BANK);
+    if (!rst && ld_valid && ld_ready && lane_write)
+      $fatal(1, "bank %0d: a load word meets a write-back", BANK);
+    rst_before <= rst;
+    run_before <= run;
+    wb_before <= wb_valid;
+    phase_before <= phase;
+  end
+`endif
 
   // block global index of every local position
   function automatic logic [5:0] block_at(input logic [2:0] position);
@@ -63,7 +87,7 @@ module engine_bank #(
       write_addr = {slot, 1'b0, local_at(wb_block[5:3]), wb_elem};
       write_data = {wb_exp, wb_data};
     end else begin
-      write_en = ld_valid;
+      write_en = ld_valid && ld_ready;
       write_addr = {ld_slot, 1'b0, ld_local, ld_elem};
       write_data = {ld_exp, ld_data};
     end

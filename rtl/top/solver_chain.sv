@@ -81,9 +81,9 @@ module solver_chain #(
   );
 
   // load register slice
-  // The engine's load ready depends on the block a word addresses, and the covariance stage's
-  // pipeline enable depends on that ready, so the two meet only through registers. The problem
-  // is handed over only when the slice is empty, because its last word may still be inside.
+  // The covariance stage's pipeline enable and the engine's load stage lie apart in the chain, so
+  // the handshake passes a register here in both directions. The problem is handed over only
+  // when the slice is empty, because its last word may still be inside.
   logic        eng_ld_valid, eng_ld_ready, eng_ld_slot, load_empty;
   logic [5:0]  eng_ld_block;
   logic [3:0]  eng_ld_elem;
