@@ -120,6 +120,9 @@ PLACER_TIMING ?= --no-tmdriv
 PNR_OPTIONS = --placer static --router $(ROUTER) $(if $(filter router2,$(ROUTER)),--threads $(THREADS)) \
               $(PLACER_TIMING) $(FLOORPLAN) $(PNR_FLAGS)
 
+# the stamps are kept, so that a finished seed is not placed and routed again
+.PRECIOUS: $(B)/pnr/seed%/inputs.stamp
+
 $(B)/pnr/seed%/inputs.stamp: $(B)/synth/uws_top.json FORCE
 	mkdir -p $(@D)
 	echo '$(PNR_OPTIONS)' > $(@D)/options.txt
@@ -131,7 +134,7 @@ $(B)/pnr/seed%/report.json: $(B)/pnr/seed%/inputs.stamp
 	  --report $@ --detailed-timing-report --textcfg $(@D)/uws_top.config --write $(@D)/routed.json --log $(@D)/nextpnr.log
 
 pnr: $(B)/pnr/seed$(SEED)/report.json
-	$(PY) tools/pnr_report.py $< $(LPF) --log $(B)/pnr/seed$(SEED)/nextpnr.log
+	$(PY) tools/pnr_report.py $< $(LPF) --log $(B)/pnr/seed$(SEED)/nextpnr.log --netlist $(B)/pnr/seed$(SEED)/routed.json
 	$(PY) tools/placement_png.py $(B)/pnr/seed$(SEED)/routed.json $(B)/pnr/seed$(SEED)/placement.png
 
 pnr-seeds: $(foreach s,$(SEEDS),$(B)/pnr/seed$(s)/report.json)

@@ -2,7 +2,10 @@
 """Summarize a nextpnr-ecp5 report against the clock targets of the LPF.
 
 Every FREQUENCY constraint of the LPF must appear in the report; a missing clock, a missing report
-section or an unparsed constraint line is an error, never a pass.
+section or an unparsed constraint line is an error, never a pass. The one exception is a clock
+that the routed netlist (--netlist) shows clocking no register of the fabric, such as a PLL
+reference or a forwarded clock into an edge-clock buffer: nextpnr reports no frequency for it,
+and it is listed as not timed.
 """
 import argparse
 import json
@@ -35,6 +38,30 @@ def find_clock(fmax, net):
     return fmax[hits[0]] if len(hits) == 1 else None
 
 
+# clock inputs of the fabric's registers and memories
+CLOCK_PINS = {"TRELLIS_FF": ("CLK",), "TRELLIS_COMB": ("WCK",), "DP16KD": ("CLKA", "CLKB"),
+              "MULT18X18D": ("CLK0", "CLK1", "CLK2", "CLK3"), "IOLOGIC": ("CLK", "SCLK"),
+              "SIOLOGIC": ("CLK", "SCLK")}
+
+
+def fabric_clock_bits(path):
+    module = next(iter(json.load(open(path))["modules"].values()))
+    bits = set()
+    for cell in module["cells"].values():
+        for pin in CLOCK_PINS.get(cell["type"], ()):
+            bits.update(bit for bit in cell["connections"].get(pin, []) if isinstance(bit, int))
+    return module["netnames"], bits
+
+
+def clocks_registers(netnames, bits, net):
+    # the LPF names the net before its input buffer or global buffer
+    names = [name for name in netnames if name == net or name.startswith(net + "$")
+             or name == "$glbnet$" + net]
+    if not names:
+        sys.exit(f"pnr_report: clock net {net} not found in the netlist")
+    return any(bit in bits for name in names for bit in netnames[name]["bits"])
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("report")
@@ -42,6 +69,7 @@ def main():
     parser.add_argument("--paths", type=int, default=3)
     parser.add_argument("--log", help="nextpnr log, read for routing completion and hold violations")
     parser.add_argument("--require-met", action="store_true")
+    parser.add_argument("--netlist", help="routed nextpnr JSON, to tell clocks that clock no register")
     args = parser.parse_args()
 
     report = json.load(open(args.report))
@@ -63,8 +91,12 @@ def main():
     print("| clock | target MHz | achieved MHz | slack ns | met |")
     print("|---|---|---|---|---|")
     failed = missing = 0
+    netnames, bits = fabric_clock_bits(args.netlist) if args.netlist else ({}, set())
     for net, target in sorted(targets.items()):
         clock = find_clock(report["fmax"], net)
+        if clock is None and args.netlist and not clocks_registers(netnames, bits, net):
+            print(f"| {net} | {target:.1f} | clocks no fabric register, not timed | - | - |")
+            continue
         if clock is None:
             print(f"| {net} | {target:.1f} | not in report | - | no |")
             missing += 1

@@ -72,3 +72,38 @@ def test_met_clock_needs_hold_check(tmp_path):
     path, lpf = report(tmp_path, {"$glbnet$solve_clk": 95.0, "$glbnet$ctrl_clk": 80.0})
     status, output = run(path, lpf, "--require-met")
     assert status != 0 and "needs --log" in output
+
+
+def netlist(tmp_path, clock_sink):
+    cells = {"pll": {"type": "EHXPLLL", "connections": {"CLKI": [5]}},
+             "flop": {"type": "TRELLIS_FF", "connections": {"CLK": [6 if not clock_sink else 5]}}}
+    data = {"modules": {"top": {"cells": cells,
+                                "netnames": {"ref_clk$TRELLIS_IO_IN": {"bits": [5]},
+                                             "$glbnet$solve_clk": {"bits": [6]}}}}}
+    path = tmp_path / "routed.json"
+    path.write_text(json.dumps(data))
+    return path
+
+
+def test_clock_without_registers_is_not_timed(tmp_path):
+    path, lpf = report(tmp_path, {"$glbnet$solve_clk": 95.0, "$glbnet$ctrl_clk": 80.0})
+    lpf.write_text(LPF + 'FREQUENCY PORT "ref_clk" 25 MHZ;\n')
+    status, output = run(path, lpf)
+    assert status != 0 and "missing" in output
+    status, output = run(path, lpf, "--netlist", netlist(tmp_path, clock_sink=False))
+    assert status == 0, output
+    assert "clocks no fabric register" in output
+
+
+def test_clock_with_registers_missing_from_report_fails(tmp_path):
+    path, lpf = report(tmp_path, {"$glbnet$solve_clk": 95.0, "$glbnet$ctrl_clk": 80.0})
+    lpf.write_text(LPF + 'FREQUENCY PORT "ref_clk" 25 MHZ;\n')
+    status, output = run(path, lpf, "--netlist", netlist(tmp_path, clock_sink=True))
+    assert status != 0 and "missing" in output
+
+
+def test_clock_absent_from_netlist_fails(tmp_path):
+    path, lpf = report(tmp_path, {"$glbnet$solve_clk": 95.0, "$glbnet$ctrl_clk": 80.0})
+    lpf.write_text(LPF + 'FREQUENCY PORT "other_clk" 25 MHZ;\n')
+    status, output = run(path, lpf, "--netlist", netlist(tmp_path, clock_sink=False))
+    assert status != 0 and "not found in the netlist" in output
