@@ -67,43 +67,43 @@ Figures below come from commit 461a133 unless a row names another commit or run.
 | Item | Status | Figure and run |
 |---|---|---|
 | Accuracy bar, 99% within 0.3 dB, whole set and condition 1,000 to 10,000 | met | 99.99% and 99.97% (seed 1), 100.00% and 100.00% (seed 2) over 10,000 solves each; runs/accuracy-2026-12-20-f2.md |
-| Bit-exact weights, RTL against the model | met | 14 of 14 smoke frames, 132 of 132 long-run frames; runs/sim-2026-12-20.md |
+| Bit-exact weights, RTL against the model | met | 14 of 14 smoke frames, 132 of 132 long-run frames, at 461a133 and again at 6f7f145, 661a024 and 189073a; runs/sim-2026-12-20.md, runs/sim-2026-12-21.md |
 | Bit-exact weights, synthesized netlist against the model | met on the short run | 14 of 14 smoke frames on the netlist of 5640514 (`make smoke`) |
-| 12,000 groups a second per carrier, no drop | met in simulation | 12,041 and 12,037 frames a second over 66 groups; runs/sim-2026-12-20.md |
-| Latency at most 300 us | met in simulation | 220.9 us at most; runs/sim-2026-12-20.md |
+| 12,000 groups a second per carrier, no drop | met in simulation | 12,041 and 12,037 frames a second over 66 groups (also at 189073a); runs/sim-2026-12-20.md |
+| Latency at most 300 us | met in simulation | 220.9 us at most (220.88 us at 189073a); runs/sim-2026-12-20.md, runs/sim-2026-12-21.md |
 | Inversion within 7,168 cycles (lanes half busy) | met | 5,905 cycles, lane-busy fraction 0.761 |
 | Inversion target of 6,000 cycles | met | 5,904 cycles in the schedule, 5,905 by the engine's counter |
 | Clock loss and return within 64 groups, other carrier undisturbed | met in simulation | carrier A resumed 150.4 us after its clock returned |
-| Each domain reset alone, other carrier undisturbed | met in simulation | 741 passed, 0 failed in the resets run; runs/sim-2026-12-20.md |
+| Each domain reset alone, other carrier undisturbed | met in simulation | 741 passed, 0 failed in the resets run (also at 189073a); runs/sim-2026-12-20.md |
 | Settings channel ordering and replay under resets | met in the model | runs/murphi-2026-12-20.md |
 | Every clock crossing listed and synchronized | met in the netlist | 1,582 crossing paths of the netlist of 5640514 against syn/crossings.txt (`make crossings`, in CI) |
 | Line coverage of 90% | met on the short run | 94.0%; runs/sim-2026-12-20.md |
 | No unknown control output after reset (Icarus) | met | runs/sim-2026-12-20.md |
 | Fits the device | met after packing | 60,617 logic cells (72.5%), 56,716 flip-flops (67.8%), 192 of 208 block RAMs, 112 of 156 multipliers at the commit that cut the register bus's and the weight product's flip-flops; runs/pnr-2026-12-21.md |
-| Routed image | met on seeds 3 and 7 of 461a133, seed 3 of 6f7f145 | seed 3 routed with the static placer for wire length and router1: 461a133 in 94 minutes (seed 7 in 98 minutes, solve_clk 62.0 MHz), 6f7f145 in 83 minutes, no hold violation reported; seeds 4 to 6 and the timing-driven placement of seed 3 of 461a133 had 23,000 to 51,000 arcs left after 70 to 155 minutes; runs/pnr-2026-12-21.md |
-| Every clock met in place and route, four seeds | open | seed 3 of 6f7f145: solve_clk 79.1 MHz against 90, rx_a_word_clk 100.1 and rx_b_word_clk 100.3 against 120; tx 135.0 and 158.7, sdram 289.3, ctrl 105.6 MHz met (461a133: 72.9, 109.7, 111.4); runs/pnr-2026-12-21.md, known issue 1 |
-| Every clock crossing within its bound after routing | met on one seed | 1,582 paths in 99 groups (461a133) and 1,560 in 103 groups (6f7f145), seed 3; runs/pnr-2026-12-21.md |
+| Routed image | met on seed 3 of 461a133, 6f7f145 and 661a024, and seed 7 of 461a133 | static placer for wire length, router1: 94, 83 and 41 minutes of routing, no hold violation reported; of the other seeds tried, 461a133 seeds 4 to 6 and 6f7f145 seeds 1, 2 and 4 were stopped with 23,000 to 201,000 arcs left; runs/pnr-2026-12-21.md |
+| Every clock met in place and route, four seeds | open | seed 3 of 661a024: every clock met but solve_clk, at 65.9 MHz against 90 (rx_a 183.0, rx_b 171.9, tx 154.9 and 150.2, sdram 307.4, ctrl 101.5 MHz); best solve_clk so far 79.1 MHz (6f7f145); runs/pnr-2026-12-21.md, known issue 1 |
+| Every clock crossing within its bound after routing | met on the routed seeds | 1,582 paths in 99 groups (461a133), 1,560 in 103 groups (6f7f145, 661a024), seed 3; runs/pnr-2026-12-21.md |
 | SDRAM capture controller | open | not built; known issue 3 |
 | Bitstream | open | not packed; known issue 4 |
 
 ## Known issues
 
-1. Three clocks miss their targets in the routed runs (seed 3): solve_clk at 79.1 MHz against
-   90, rx_a_word_clk at 100.1 and rx_b_word_clk at 100.3 against 120 at 6f7f145 (72.9, 109.7 and
-   111.4 at 461a133). Routing is 80 to 90% of each failing path. The solver clock's worst path is
-   the load handshake between the covariance stage and the engine, eight LUT levels across the
-   chain half. The receive links sit 40 to 50 columns from their pins with the gearbox outputs
-   feeding logic directly, and the receive link has seven LUT levels into the FIFO's discard
-   enable and ten in its CRC term. Behind the load handshake the lanes' block RAM reads are nearly
-   as slow (13.64 ns at 461a133 from a DP16KD without its output register, whose clock-to-output
-   is 4.26 ns, to the operand registers), so cutting the handshake alone will not raise
-   solve_clk. Only these paths are known, because nextpnr reports the worst path of each clock
-   and the delays of only some connections.
-2. The image of 461a133 routes on two seeds of five tried, that of 6f7f145 on the one seed tried.
-   The length-2 wires are 77 to 79% used across the device in router2's congestion maps, and only
-   the placement for wire length alone (`--no-tmdriv`) left router1 a problem it finished. That
-   placement gives up timing weight: its estimate for solve_clk was 61.4 MHz against 72.6 for
-   the timing-driven one at 461a133. The 18 lanes carry 60% of the placed wire length.
+1. solve_clk misses its 90 MHz target in every routed run: 72.9 MHz at 461a133, 79.1 at 6f7f145
+   and 65.9 at 661a024 (seed 3). Routing is 80 to 90% of each failing path. The worst path of
+   each run is the load handshake between the covariance stage and the engine, eight LUT levels
+   across the chain half, which 189073a replaces with a load stage of at most three LUT levels
+   and a registered ready; that commit is not yet routed. Behind the handshake the lanes' block
+   RAM reads are nearly as slow (13.64 ns at 461a133 from a DP16KD without its output register,
+   whose clock-to-output is 4.26 ns, to the operand registers), so the handshake cut alone will
+   not reach 90 MHz. Only these paths are known, because nextpnr reports the worst path of each
+   clock and the delays of only some connections. The receive clocks, 100 to 111 MHz before
+   661a024, now pass at 183.0 and 171.9 MHz.
+2. Routing is not dependable. The image of 461a133 routes on two seeds of five, those of
+   6f7f145 and 661a024 on seed 3 (seeds 1, 2 and 4 of 6f7f145 stalled). The length-2 wires are 77
+   to 79% used across the device in router2's congestion maps of 461a133, and only the placement
+   for wire length alone (`--no-tmdriv`) left router1 a problem it finished. That placement
+   gives up timing weight: its estimate for solve_clk was 61.4 MHz against 72.6 for the
+   timing-driven one at 461a133. The 18 lanes carry 60% of the placed wire length.
    runs/pnr-2026-12-21.md holds the attempts.
 3. The SDRAM capture controller is not built. The SDRAM pins are held at their inactive levels
    (clock low, CKE low, deselected, masked, data bus released), the covariance stage has no

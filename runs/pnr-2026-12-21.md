@@ -183,16 +183,56 @@ gearbox output at column 126 feeding the pair alignment of rx_b at column 80 (4.
 and for rx_a the CRC term of the receive link, ten LUT levels. Placement picture:
 runs/pnr-2026-12-21-placement-seed3-6f7f145.png.
 
+Seeds 1, 2 and 4 of 6f7f145 (`make pnr-seeds`, same options) did not route. Seeds 1 and 2
+slowed to more than 200 s per 1,000 arcs early (201,501 and 102,894 arcs left after 1,421 and
+1,580 s) and seed 4 to 674 s per 1,000 arcs with 43,734 left after 5,517 s. All three were
+stopped.
+
 ```
 Info: Router1 time 4964.06s
 Warning: Max frequency for clock      '$glbnet$solve_clk': 79.11 MHz (FAIL at 90.00 MHz)
   route 4.36 rx_b_d[0]$tr_io$IOL -> u_rx_b.u_link.u_align0.offset... [126, 38]->[80, 3]
 ```
 
+## After the receive link pipeline (661a024)
+
+The receive links now register the gearbox outputs in flip-flops that syn/floorplan.py boxes
+beside the pins, and the pair alignment, framing and CRC have at most four LUT levels between
+registers. `make pnr-seeds SEEDS='3 7' PNR_FLAGS=--timing-allow-fail` at 661a024 placed seed 3
+with 594,798 of wire over 329,131 connections and router1 finished it in 2,444 s. Both receive
+clocks are now met with margin, and every clock but solve_clk is met.
+
+| Clock | Target MHz | 6f7f145 routed | 661a024 routed | Met |
+|---|---|---|---|---|
+| solve_clk | 90 | 79.1 | 65.9 | no |
+| rx_a_word_clk | 120 | 100.1 | 183.0 | yes |
+| rx_b_word_clk | 120 | 100.3 | 171.9 | yes |
+| tx_a_word_clk | 120 | 135.0 | 154.9 | yes |
+| tx_b_word_clk | 120 | 158.7 | 150.2 | yes |
+| tx_b_seq_clk | 90 | 417.9 | 459.3 | yes |
+| sdram_core_clk | 100 | 289.3 | 307.4 | yes |
+| ctrl_clk | 50 | 105.6 | 101.5 | yes |
+
+No hold violation was reported, and the 1,560 crossing paths are within their bounds. The solver
+clock's worst path is still the load handshake, which 661a024 does not change, here 15.18 ns
+with 13.35 ns of routing from a lane at column 112 to the engine's load stage at 85 and back to
+the covariance slice at 100. The load stage of 189073a removes that path. Placement picture:
+runs/pnr-2026-12-21-placement-seed3-661a024.png.
+
+```
+Info: Router1 time 2444.04s
+Warning: Max frequency for clock      '$glbnet$solve_clk': 65.86 MHz (FAIL at 90.00 MHz)
+Info: Max frequency for clock  '$glbnet$rx_b_word_clk': 171.94 MHz (PASS at 120.00 MHz)
+Info: Max frequency for clock  '$glbnet$rx_a_word_clk': 183.05 MHz (PASS at 120.00 MHz)
+```
+
 ## Unchecked
 
-- The run was made once. A rerun of the same options through `make pnr SEED=3` was started to
-  confirm that the placement and routing repeat; its result is not part of this record.
+- `make pnr SEED=3 PNR_FLAGS=--timing-allow-fail` at 3a03db3 repeated the run of 461a133 from a
+  clean clone: the router's last progress line and every frequency and worst path are the same.
+  That make run then stopped in tools/pnr_report.py, which counted the reference and forwarded
+  clocks as missing from the report; the tool now lists a clock that clocks no register of the
+  fabric as not timed (79c8ad7).
 - No bitstream was written (the image misses its clocks), and no timing of the edge-clock
   gearbox paths exists.
 

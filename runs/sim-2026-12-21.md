@@ -28,3 +28,23 @@ carrier A inversion: 5905 to 5905 cycles (limit 7168), lane-busy fraction at lea
 `make ci` passed on the same tree, with the register-bus bench, the weight-product unit bench
 (121 passed, 0 failed) and the planted faults (6 caught). The coverage and four-state runs were
 not repeated on 6f7f145.
+
+## Receive link pipeline (661a024) and engine load stage (189073a)
+
+The receive links now register the gearbox outputs and pipeline the pair alignment, framing and
+CRC, and the engine's load stage has a registered ready. Both runs below were made on trees whose
+RTL is that of the named commit, and `make ci` passed on both.
+
+| Run | 661a024 | 189073a |
+|---|---|---|
+| Short | 174 passed, 0 failed | 174 passed, 0 failed |
+| Long | 752 passed, 0 failed | 752 passed, 0 failed |
+| Resets | 741 passed, 0 failed | 741 passed, 0 failed |
+| Clocks | 719 passed, 0 failed | 719 passed, 0 failed |
+| Four-state (`make four-state`) | not run | 2 passed, 0 failed |
+| Latency, long run, A | 180.99 to 220.88 us | 180.99 to 220.88 us |
+| Cycles per inversion, lane-busy fraction | 5,905, 0.761 | 5,905, 0.761 |
+
+The receive latency grows by nine receive clock cycles (75 ns), five in the capture and
+alignment and four in the framing. The engine's load stage changes no cycle count: the long
+run's log of 189073a matches that of 661a024 line for line in frames, latencies and counters.
