@@ -337,3 +337,26 @@ marked planned is not yet in the repository.
      - runs/pnr-2026-12-21.md: seed 3 routes in 94 minutes, seeds 4 to 7 did not finish. Three
        clocks miss (solve_clk 72.9 MHz, the receive clocks 109.7 and 111.4 MHz); open, known
        issues 1 and 2 of the README.
+   * - 32
+     - The receive links and the engine's load handshake missed their clocks after routing
+     - The gearbox outputs fed the pair alignment directly, 50 columns from the pins, the framing
+       had seven LUT levels into the FIFO's discard enable and the CRC ten, and the load
+       handshake between the covariance stage and the engine had eight LUT levels across the
+       chain half. Routing was 80 to 90% of each path.
+     - serious
+     - The gearbox outputs are registered in flip-flops boxed beside the pins, and the alignment,
+       framing and CRC are pipelined to four LUT levels, 75 ns more receive latency. The engine
+       takes loads through a two-word stage with a registered ready, and each bank promises its
+       port a cycle ahead.
+     - Link benches and the top-level runs unchanged in every count (runs/sim-2026-12-21.md).
+       Routed at 661a024: rx_a 183.0 and rx_b 171.9 MHz against 120 (runs/pnr-2026-12-21.md).
+       The load stage passes the engine bench's assertions on its promise and decode.
+   * - 33
+     - Lane block RAM reads leave too little of the solver clock for routing
+     - The lanes' operand and op-table memories are DP16KD without their output register, whose
+       clock-to-output is 4.26 ns, and their outputs fan out to operand registers up to 9.4 ns
+       away in the routed image of 461a133, 13.64 ns against the period of 11.11 ns.
+     - serious
+     - Open. The reads need a register close to the memory, either the DP16KD output register
+       or a fabric register with the read address taken a cycle earlier.
+     - Open, known issue 1 of the README.
