@@ -349,8 +349,9 @@ marked planned is not yet in the repository.
        takes loads through a two-word stage with a registered ready, and each bank promises its
        port a cycle ahead.
      - Link benches and the top-level runs unchanged in every count (runs/sim-2026-12-21.md).
-       Routed at 661a024: rx_a 183.0 and rx_b 171.9 MHz against 120 (runs/pnr-2026-12-21.md).
-       The load stage passes the engine bench's assertions on its promise and decode.
+       Routed at 661a024: rx_a 183.0 and rx_b 171.9 MHz against 120. Routed at 189073a: the load
+       handshake is no longer the solver clock's worst path (runs/pnr-2026-12-21.md). The load
+       stage passes the engine bench's assertions on its promise and decode.
    * - 33
      - Lane block RAM reads leave too little of the solver clock for routing
      - The lanes' operand and op-table memories are DP16KD without their output register, whose
@@ -359,4 +360,13 @@ marked planned is not yet in the repository.
      - serious
      - Open. The reads need a register close to the memory, either the DP16KD output register
        or a fabric register with the read address taken a cycle earlier.
+     - Open, known issue 1 of the README.
+   * - 34
+     - Multipliers without registers can be placed far from their registers
+     - The weight product's multipliers have neither input nor output register. With the placer
+       weighting wire length alone, one was placed 50 rows from the registers around it, and the
+       path through it took 13.50 ns (3.07 ns in the MULT18X18D) in the routed image of 189073a.
+     - serious
+     - Open. The multiplier's own registers, or a floorplan box keeping each unit beside its
+       multipliers.
      - Open, known issue 1 of the README.

@@ -80,26 +80,26 @@ Figures below come from commit 461a133 unless a row names another commit or run.
 | Line coverage of 90% | met on the short run | 94.0%; runs/sim-2026-12-20.md |
 | No unknown control output after reset (Icarus) | met | runs/sim-2026-12-20.md |
 | Fits the device | met after packing | 60,617 logic cells (72.5%), 56,716 flip-flops (67.8%), 192 of 208 block RAMs, 112 of 156 multipliers at the commit that cut the register bus's and the weight product's flip-flops; runs/pnr-2026-12-21.md |
-| Routed image | met on seed 3 of 461a133, 6f7f145 and 661a024, and seed 7 of 461a133 | static placer for wire length, router1: 94, 83 and 41 minutes of routing, no hold violation reported; of the other seeds tried, 461a133 seeds 4 to 6 and 6f7f145 seeds 1, 2 and 4 were stopped with 23,000 to 201,000 arcs left; runs/pnr-2026-12-21.md |
-| Every clock met in place and route, four seeds | open | seed 3 of 661a024: every clock met but solve_clk, at 65.9 MHz against 90 (rx_a 183.0, rx_b 171.9, tx 154.9 and 150.2, sdram 307.4, ctrl 101.5 MHz); best solve_clk so far 79.1 MHz (6f7f145); runs/pnr-2026-12-21.md, known issue 1 |
-| Every clock crossing within its bound after routing | met on the routed seeds | 1,582 paths in 99 groups (461a133), 1,560 in 103 groups (6f7f145, 661a024), seed 3; runs/pnr-2026-12-21.md |
+| Routed image | met on seed 3 of 461a133, 6f7f145, 661a024 and 189073a, and seed 7 of 461a133 | static placer for wire length, router1: 94, 83, 41 and 44 minutes of routing, no hold violation reported; of the other seeds tried, 461a133 seeds 4 to 6 and 6f7f145 seeds 1, 2 and 4 were stopped with 23,000 to 201,000 arcs left; runs/pnr-2026-12-21.md |
+| Every clock met in place and route, four seeds | open | seed 3 of 189073a: every clock met but solve_clk, at 74.1 MHz against 90 (rx_a 187.3, rx_b 152.0, tx 155.0 and 150.0, sdram 294.6, ctrl 107.0 MHz); best solve_clk so far 79.1 MHz (6f7f145); runs/pnr-2026-12-21.md, known issue 1 |
+| Every clock crossing within its bound after routing | met on the routed seeds | 1,582 paths in 99 groups (461a133), 1,560 in 103 groups (6f7f145, 661a024, 189073a), seed 3; runs/pnr-2026-12-21.md |
 | SDRAM capture controller | open | not built; known issue 3 |
 | Bitstream | open | not packed; known issue 4 |
 
 ## Known issues
 
-1. solve_clk misses its 90 MHz target in every routed run: 72.9 MHz at 461a133, 79.1 at 6f7f145
-   and 65.9 at 661a024 (seed 3). Routing is 80 to 90% of each failing path. The worst path of
-   each run is the load handshake between the covariance stage and the engine, eight LUT levels
-   across the chain half, which 189073a replaces with a load stage of at most three LUT levels
-   and a registered ready; that commit is not yet routed. Behind the handshake the lanes' block
-   RAM reads are nearly as slow (13.64 ns at 461a133 from a DP16KD without its output register,
-   whose clock-to-output is 4.26 ns, to the operand registers), so the handshake cut alone will
-   not reach 90 MHz. Only these paths are known, because nextpnr reports the worst path of each
-   clock and the delays of only some connections. The receive clocks, 100 to 111 MHz before
-   661a024, now pass at 183.0 and 171.9 MHz.
+1. solve_clk misses its 90 MHz target in every routed run: 72.9 MHz at 461a133, 79.1 at 6f7f145,
+   65.9 at 661a024 and 74.1 at 189073a (seed 3). Routing is 74 to 90% of each failing path. Up
+   to 661a024 the worst path was the load handshake between the covariance stage and the
+   engine, which 189073a replaced with a load stage of at most three LUT levels. At 189073a the
+   worst path runs through a weight-product multiplier without input or output register, placed
+   50 rows from the registers around it (13.50 ns). The lanes' block RAM reads are nearly as
+   slow (13.64 ns at 461a133 from a DP16KD without its output register, whose clock-to-output is
+   4.26 ns, to the operand registers). Only these paths are known, because nextpnr reports the
+   worst path of each clock and the delays of only some connections. The receive clocks, 100 to
+   111 MHz before 661a024, now pass at 152 to 187 MHz.
 2. Routing is not dependable. The image of 461a133 routes on two seeds of five, those of
-   6f7f145 and 661a024 on seed 3 (seeds 1, 2 and 4 of 6f7f145 stalled). The length-2 wires are 77
+   6f7f145, 661a024 and 189073a on seed 3 (seeds 1, 2 and 4 of 6f7f145 stalled). The length-2 wires are 77
    to 79% used across the device in router2's congestion maps of 461a133, and only the placement
    for wire length alone (`--no-tmdriv`) left router1 a problem it finished. That placement
    gives up timing weight: its estimate for solve_clk was 61.4 MHz against 72.6 for the

@@ -226,6 +226,32 @@ Info: Max frequency for clock  '$glbnet$rx_b_word_clk': 171.94 MHz (PASS at 120.
 Info: Max frequency for clock  '$glbnet$rx_a_word_clk': 183.05 MHz (PASS at 120.00 MHz)
 ```
 
+## After the engine load stage (189073a)
+
+The engine now takes loads through a two-word stage with a registered ready. `make pnr-seeds
+SEEDS='3 7' PNR_FLAGS=--timing-allow-fail` at 189073a routed seed 3 in 2,639 s (600,753 of wire
+over 330,110 connections). solve_clk rose from 65.9 to 74.1 MHz and the load handshake is no
+longer its worst path. Every other clock is met: rx_a 187.3, rx_b 152.0, tx_a 155.0, tx_b 150.0,
+tx_b_seq 422.7, sdram 294.6 and ctrl 107.0 MHz. No hold violation was reported and the 1,560
+crossing paths are within their bounds. Placement picture:
+runs/pnr-2026-12-21-placement-seed3-189073a.png.
+
+The new worst path runs through a weight-product multiplier that the placer put 50 rows away
+from the registers around it. The multiplier has no input or output register, so both wires and
+its 3.07 ns fall in one cycle.
+
+```
+Info: Router1 time 2638.92s
+  clk-to-q  0.40 u_chain_a.u_wprod.odd_qq_TRELLIS_FF_Q_8.Q
+  route     5.32 -> u_chain_a.u_wprod.pp_ir[0]_TRELLIS_FF_Q_DI_MULT18X18D_P9.B8 [52, 83]->[18, 34]
+  logic     3.07 MULT18X18D B8 -> P9
+  route     4.72 -> u_chain_a.u_wprod.pp_ir[0]_TRELLIS_FF_Q_1.M [18, 34]->[23, 78]
+  total    13.50 ns, 3.07 logic, 10.04 routing
+```
+
+Seed 7 of 189073a was still routing when this record was written (19,715 arcs left after
+2,917 s).
+
 ## Unchecked
 
 - `make pnr SEED=3 PNR_FLAGS=--timing-allow-fail` at 3a03db3 repeated the run of 461a133 from a
