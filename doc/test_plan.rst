@@ -152,8 +152,9 @@ Planned
   read-back refused during an armed capture.
 * An RTL bench at the row panel's exponent extremes.
 * Hold and the routed crossing bounds on four seeds, the I/O timing report, and the bitstream.
-  One seed has been routed, with no hold violation reported and every crossing within its bound
-  (runs/pnr-2026-12-21.md). Its three missed clocks keep the release from writing a bitstream.
+  Seed 3 of four commits and seed 7 of one have been routed, with no hold violation reported and
+  every crossing within its bound (runs/pnr-2026-12-21.md). The missed solver clock keeps the
+  release from writing a bitstream.
 * A leaf case whose P' exponent reaches the 10-bit clamp of the leaf port. Seeded searches of
   30,000 to 100,000 blocks reached 332 at most, and the model does not clamp, so the unit bench,
   which compares 10 bits, would need a change for such a case.
