@@ -80,8 +80,8 @@ Figures below come from commit 461a133 unless a row names another commit or run.
 | Line coverage of 90% | met on the short run | 94.0%; runs/sim-2026-12-20.md |
 | No unknown control output after reset (Icarus) | met | runs/sim-2026-12-20.md |
 | Fits the device | met after packing | 60,617 logic cells (72.5%), 56,716 flip-flops (67.8%), 192 of 208 block RAMs, 112 of 156 multipliers at the commit that cut the register bus's and the weight product's flip-flops; runs/pnr-2026-12-21.md |
-| Routed image | met on seed 3 of 461a133, 6f7f145, 661a024 and 189073a, and seed 7 of 461a133 | static placer for wire length, router1: 94, 83, 41 and 44 minutes of routing, no hold violation reported; of the other seeds tried, 461a133 seeds 4 to 6 and 6f7f145 seeds 1, 2 and 4 were stopped with 23,000 to 201,000 arcs left; runs/pnr-2026-12-21.md |
-| Every clock met in place and route, four seeds | open | seed 3 of 189073a: every clock met but solve_clk, at 74.1 MHz against 90 (rx_a 187.3, rx_b 152.0, tx 155.0 and 150.0, sdram 294.6, ctrl 107.0 MHz); best solve_clk so far 79.1 MHz (6f7f145); runs/pnr-2026-12-21.md, known issue 1 |
+| Routed image | met on seed 3 of 461a133, 6f7f145, 661a024 and 189073a, and seed 7 of 461a133 and 189073a | static placer for wire length, router1: 94, 83, 41 and 44 minutes of routing on seed 3, no hold violation reported; of the other seeds tried, 461a133 seeds 4 to 6 and 6f7f145 seeds 1, 2 and 4 were stopped with 23,000 to 201,000 arcs left; runs/pnr-2026-12-21.md |
+| Every clock met in place and route, four seeds | open | seed 3 of 189073a: every clock met but solve_clk, at 74.1 MHz against 90 (rx_a 187.3, rx_b 152.0, tx 155.0 and 150.0, sdram 294.6, ctrl 107.0 MHz); seed 7 the same with solve_clk at 75.7 MHz; best solve_clk so far 79.1 MHz (6f7f145); runs/pnr-2026-12-21.md, known issue 1 |
 | Every clock crossing within its bound after routing | met on the routed seeds | 1,582 paths in 99 groups (461a133), 1,560 in 103 groups (6f7f145, 661a024, 189073a), seed 3; runs/pnr-2026-12-21.md |
 | SDRAM capture controller | open | not built; known issue 3 |
 | Bitstream | open | not packed; known issue 4 |
@@ -93,8 +93,8 @@ Figures below come from commit 461a133 unless a row names another commit or run.
    to 661a024 the worst path was the load handshake between the covariance stage and the
    engine, which 189073a replaced with a load stage of at most three LUT levels. At 189073a the
    worst path runs through a weight-product multiplier without input or output register, placed
-   50 rows from the registers around it (13.50 ns). The lanes' block RAM reads are nearly as
-   slow (13.64 ns at 461a133 from a DP16KD without its output register, whose clock-to-output is
+   50 rows from the registers around it (13.50 ns), and on seed 7 a read of the leaf's block
+   RAM (13.20 ns). The lanes' block RAM reads are nearly as slow (13.64 ns at 461a133 from a DP16KD without its output register, whose clock-to-output is
    4.26 ns, to the operand registers). Only these paths are known, because nextpnr reports the
    worst path of each clock and the delays of only some connections. The receive clocks, 100 to
    111 MHz before 661a024, now pass at 152 to 187 MHz.

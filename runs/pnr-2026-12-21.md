@@ -249,8 +249,15 @@ Info: Router1 time 2638.92s
   total    13.50 ns, 3.07 logic, 10.04 routing
 ```
 
-Seed 7 of 189073a was still routing when this record was written (19,715 arcs left after
-2,917 s).
+Seed 7 of 189073a routed in 3,710 s: solve_clk 75.7 MHz, every other clock met (rx_a 191.2,
+rx_b 204.8, tx_a 143.8, tx_b 164.3, tx_b_seq 445.4, sdram 303.0, ctrl 99.6 MHz), no hold
+violation, crossings within their bounds. Its solver-clock worst path is a block RAM read, as
+expected behind the handshake: the leaf's store, a DP16KD without output register, to the
+leaf's operand register, 13.20 ns with 0.54 ns of LUT logic and 8.56 ns of routing.
+
+```
+total 13.20 logic 0.54 routing 8.56 u_chain_b.u_leaf.store.0.0 -> u_chain_b.u_leaf.m0_a_TRELLIS_FF_Q_6
+```
 
 ## Unchecked
 
