@@ -255,6 +255,9 @@ violation, crossings within their bounds. Its solver-clock worst path is a block
 expected behind the handshake: the leaf's store, a DP16KD without output register, to the
 leaf's operand register, 13.20 ns with 0.54 ns of LUT logic and 8.56 ns of routing.
 
+Placement pictures of the two seed-7 runs: runs/pnr-2026-12-21-placement-seed7-461a133.png and
+runs/pnr-2026-12-21-placement-seed7-189073a.png.
+
 ```
 total 13.20 logic 0.54 routing 8.56 u_chain_b.u_leaf.store.0.0 -> u_chain_b.u_leaf.m0_a_TRELLIS_FF_Q_6
 ```
