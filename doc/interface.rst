@@ -382,12 +382,13 @@ host_irq is high while the ERROR register is not zero.
      - CAPTURE_STATUS
      - r
      - 0
-     - bits 15:0 records written, bits 31:16 records dropped, since the capture was armed
+     - bits 15:0 records completed, bits 31:16 records dropped or left incomplete, since the
+       capture was armed (see Capture)
    * - 0x0202
      - READ_INDEX
      - rw
      - 0
-     - record to read back, 0 to 10,631. A write restarts the word pointer.
+     - record to read back, 0 to 10,630. A write restarts the word pointer.
    * - 0x0203
      - READ_DATA
      - r
@@ -551,15 +552,20 @@ capture is armed it returns zero, leaves the pointer where it is and sets ERROR 
 word is ready, or the sdram domain is in reset, it returns zero and sets ERROR bit 1. A read of
 CAPTURE_STATUS while the sdram domain is in reset returns the last snapshot and sets ERROR bit 1.
 
+Words are fetched only while the capture is disarmed and no record is still open (see Capture),
+so READ_DATA also returns zero with ERROR bit 1 in the time after a disarm in which open records
+are completed. Every fetched word carries the generation of its READ_INDEX write, and a word of
+an earlier generation is never returned.
+
 Capture
 -------
 
 While capture is armed, every solved group of a selected carrier produces one record of 789
-words in the SDRAM. Records are packed back to back in a ring of 10,632 records, the capacity of
-the 8M words of the 256-Mbit SDRAM, starting at record 0 when the capture is armed and
-overwriting the oldest when the ring wraps. When the record count is reached, no further record
-is written. Bit 0 of CAPTURE_CTRL stays set until the host clears it, and read-back stays refused
-until then.
+words in the SDRAM. Records are packed back to back in a ring of 10,631 records, the number of
+whole records in the 8,388,608 words of the 256-Mbit SDRAM (10,631 x 789 = 8,387,859, and the
+last 749 words are not used). Record k starts at word address 789k. The capture starts at
+record 0 when the sdram domain sees bit 0 of CAPTURE_CTRL rise, and overwrites the oldest record
+when the ring wraps.
 
 .. list-table::
    :header-rows: 1
@@ -570,7 +576,8 @@ until then.
      - Contents
    * - 0
      - C0
-     - bits 31:24 ``0xCA``, bits 23:16 carrier (``0x0A`` or ``0x0B``), bits 15:0 status flags as in H0
+     - bits 31:24 ``0xCA``, bits 23:16 carrier (``0x0A`` or ``0x0B``), bits 14:0 status flags as in
+       H0, bit 15 set while the record is incomplete
    * - 1
      - C1
      - sequence number
@@ -590,10 +597,57 @@ until then.
 The covariance words are the exact 37-bit values, regularization included, normalized over the
 whole matrix as ``normalize(R, 0, 16)``, and ``ec`` is the exponent of that normalization.
 
-To read a record back, the host disarms the capture, writes the record's index to READ_INDEX,
-waits 2 us and then reads READ_DATA repeatedly. Each read returns the next word. After word 788
-the pointer moves on to word 0 of the next record, and after record 10,631 to record 0. Records
-not written since the capture was armed read back undefined contents.
+A group's covariance is complete about 200 us before its weights, while later groups of the
+chain are in flight, so a record is written in two parts. The covariance part opens the record:
+it claims the next index in the ring and writes C0 with bit 15 set, C1, C2 and the covariance.
+The weight part closes it later with C3, C4 and the weights, and writes the final C0 last. A
+record whose C0 has bit 15 clear is therefore complete and holds one group. Record indices
+follow the order in which covariance parts are written, and the records of one carrier follow
+its sequence of groups.
+
+A record count other than zero limits the records opened after arming, and the records already
+open are still closed. Bit 0 of CAPTURE_CTRL stays set until the host clears it, and read-back
+stays refused until then. Both fields of CAPTURE_STATUS stop at 65,535.
+
+A record is dropped whole, without an index, when its chain has no free covariance slot or no
+credit for another open record as the group's covariance starts. Neither happens at 12,000
+groups per second and carrier, since the controller takes a part within 15 us. A record stays
+incomplete when its weight part is lost for lack of a weight slot, or when its carrier's solve
+domain or the sdram domain is reset while it is open. Both kinds are counted in CAPTURE_STATUS
+bits 31:16, and bits 15:0 count the records closed complete.
+
+When the capture is disarmed, no record is opened after the sdram domain has seen it, and the
+open records are closed as their weights arrive, within 300 us. Arming again discards the open
+records of the previous capture, which then stay incomplete or are overwritten. A disarm and an
+arm that follow each other before STATUS bit 18 is set again can reach the sdram domain as one
+setting, so the host waits for that bit between them. The SDRAM is initialized for about 103 us
+after the sdram domain leaves reset, and no record is opened before that.
+
+To read a record back, the host disarms the capture, waits 300 us for the open records, writes
+the record's index to READ_INDEX, waits 2 us and then reads READ_DATA repeatedly. Each read
+returns the next word. After word 788 the pointer moves on to word 0 of the next record, and
+after record 10,630 to record 0. Records not written since the capture was armed read back
+undefined contents.
+
+Model check of the capture path
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The capture protocol was checked with a Murphi model of its messages, which ``make model`` runs
+in seven configurations. It checks that a record with C0 bit 15 clear holds the covariance and
+weights of one group, that neither end of a crossing writes a slot that the other is reading,
+that record indices follow the order of writing from record 0 after every arming and reset, that
+a carrier's records follow its groups, that read-back never returns a word of another index, that
+no message arrives that its receiver does not expect, and that the capture comes to rest once the
+chains and the host stop. The model leaves out the following:
+
+* Each configuration has either two chains with one group each or one chain with up to four
+  groups, and a ring of three to seven records.
+* At most one reset of each kind, three CAPTURE_CTRL writes and one READ_INDEX write per run, and
+  the capture is armed with both carriers selected.
+* A part is written in two steps, a weight part is placed in its slot in one step, and a chain
+  has one covariance and one weight slot.
+* Refreshes fall due only while a part is written, and the SDRAM commands, the word pipeline and
+  the counters of CAPTURE_STATUS are not modelled.
 
 Resets
 ------
@@ -633,7 +687,8 @@ transfers again from the first cycle after its domain leaves reset.
        them. The next frame written whole into the FIFO is sent, and no frame is sent twice.
    * - sdram
      - Capture records are dropped and the SDRAM is not refreshed, so its contents are lost.
-       Writes to CAPTURE_CTRL and READ_INDEX are refused.
+       Writes to CAPTURE_CTRL and READ_INDEX are refused. The chains take no capture part, and
+       their groups are neither captured nor counted.
      - The SDRAM is initialized again, the capture settings are sent again and an armed capture
        continues from record 0.
    * - ctrl
@@ -694,17 +749,34 @@ Where requests meet
      - The weight product waits. Frames leave in the order they were solved.
    * - The engine's last level and the weight product both needing the inverse copy
      - The engine waits until the weight product has read the copy, so no copy mixes two groups.
-   * - Capture records of both carriers at the SDRAM
-     - Each record is written whole. Their order is free, and record indices follow the order of
-       writing.
-   * - A capture record and a full capture FIFO
-     - The record is dropped whole and counted in CAPTURE_STATUS.
-   * - A capture disarmed while a record is being written
-     - The record is completed, and no further record starts.
+   * - Capture parts of both carriers at the SDRAM
+     - Each part is written whole, one at a time. Their order is free, and record indices follow
+       the order in which covariance parts are written.
+   * - A group's covariance and no free covariance slot or open-record credit in its chain
+     - The record is dropped whole, without an index, and counted in CAPTURE_STATUS bits 31:16.
+   * - A weight part and no free weight slot in its chain
+     - The part is lost, its record stays incomplete (C0 bit 15) and is counted as dropped.
+   * - A capture disarmed while records are open
+     - The open records are closed as their weights arrive, and no further record is opened.
+   * - An arming while records of the previous capture are open
+     - Those records are discarded and stay incomplete. The capture starts at record 0.
+   * - The record count reached while records are open
+     - The open records are closed, and no further record is opened.
+   * - A reset of a solve domain while records of its carrier are open or a part is being written
+     - The part stops, and the carrier's open records stay incomplete. The other carrier's parts
+       go on.
+   * - A reset of the sdram domain while a record is being written
+     - The record and the SDRAM contents are lost. The capture restarts at record 0 after the
+       SDRAM is initialized again.
+   * - A refresh falling due while a part is being written
+     - The part is interrupted at the next word and goes on after the refresh.
    * - A read of READ_DATA while capture is armed
      - Refused: zero is returned, the pointer stays, and ERROR bit 2 is set.
-   * - A read of READ_DATA with no word ready
+   * - A read of READ_DATA with no word ready, or while records are still open after a disarm
      - Zero is returned and ERROR bit 1 is set.
+   * - A READ_INDEX write while words of the previous index are being fetched
+     - The words already fetched are discarded, and the next read returns word 0 of the new
+       record.
    * - A loss of the forwarded clock in mid-frame
      - The partial frame is discarded. Earlier complete groups are still solved and sent, and the
        next weight frame carries the discard flag.

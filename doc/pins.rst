@@ -171,6 +171,28 @@ assumed for the part and must be confirmed against the part that is fitted.
    * - tIS, tIH
      - 1.5 ns, 0.8 ns
      - assumed
+   * - tRAS
+     - 42 ns to 100 us
+     - assumed
+   * - tRRD
+     - 12 ns
+     - assumed
+   * - tWR
+     - 2 clocks and at least 15 ns
+     - assumed
+   * - tMRD
+     - 2 clocks
+     - assumed
+   * - Clock period at CAS latency 2, 3
+     - at least 10 ns, 7 ns
+     - assumed
+   * - tLZ, tHZ
+     - 1.0 ns, 5.4 ns
+     - assumed
+   * - Power-up
+     - 100 us of clock with CKE high and NOP, then PRECHARGE ALL, two AUTO REFRESH and LOAD MODE
+       REGISTER
+     - assumed
 
 A geometry of 4 x 8,192 x 512 words of 32 bits would hold 512 Mbit, twice the requirements'
 256 Mbit, so the rows are 4,096 and the row address is 12 bits. The requirements' 57 pins include

@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
-# model check of the settings channel; every run must end as listed, a failing
-# design run included, so a run that passes where a failure is expected fails too.
+# model checks of the settings channel and the capture path; every run must end
+# as listed, a failing design run included, so a run that passes where a failure
+# is expected fails too.
 # an argument keeps only the runs whose names match it
 set -euo pipefail
 cd "$(dirname "$0")/../.."
@@ -66,7 +67,7 @@ check() {
   fi
   [ "$verdict" = ok ] || failed=$((failed + 1))
 
-  printf '%-20s %-7s %9s states %4d s  %s (expected: %s)\n' \
+  printf '%-24s %-7s %9s states %4d s  %s (expected: %s)\n' \
     "$name" "$verdict" "${states:-?}" "$seconds" "$outcome" "$expected" | tee -a "$results"
 }
 
@@ -98,6 +99,33 @@ check rtl-swallowed       settings_rtl.m "chain uses the control copy at rest" D
 check rtl-first-snapshot  settings_rtl.m "chain uses the control copy at rest" RELOAD_AFTER=1
 check rtl-dst-rst-3       settings_rtl.m "settings taken from send_data still settling" DST_RST_MIN=3
 check rtl-ctrl-rst-2      settings_rtl.m "chain uses the control copy at rest" CTRL_RST_MIN=2
+
+# capture path, message model. two chains with one group each, or one chain
+# with its covariance of the next group overtaking the weights of the last
+TWO="GROUPS=1 INFLIGHT=1 PEND=2 RING=3 COUNT=1 INDEX_WRITES=0"
+ONE="NCAR=1 INFLIGHT=2 PEND=3 RING=4"
+check capture-msg          capture_msg.m pass $TWO HOST_WRITES=2 SDRAM_RESETS=0
+check capture-sdram-reset  capture_msg.m pass $TWO HOST_WRITES=2 SOLVE_RESETS=0
+check capture-resets       capture_msg.m pass $TWO HOST_WRITES=1
+check capture-chain        capture_msg.m pass $ONE GROUPS=3 COUNT=3 HOST_WRITES=1 INDEX_WRITES=0
+check capture-wrap         capture_msg.m pass NCAR=1 GROUPS=4 INFLIGHT=1 PEND=2 RING=3 COUNT=0 HOST_WRITES=1 INDEX_WRITES=0
+check capture-rearm        capture_msg.m pass $ONE GROUPS=2 COUNT=2 HOST_WRITES=3 INDEX_WRITES=0
+check capture-readback     capture_msg.m pass $ONE GROUPS=2 COUNT=2 HOST_WRITES=2 INDEX_WRITES=1
+
+# planted faults, one per property class
+check capture-fault-1      capture_msg.m "slot written while the controller reads it|reads only a slot" $TWO HOST_WRITES=2 SDRAM_RESETS=0 FAULT=1
+check capture-fault-2      capture_msg.m "does not follow the order of writing" $ONE GROUPS=2 COUNT=2 HOST_WRITES=3 INDEX_WRITES=0 FAULT=2
+check capture-fault-3      capture_msg.m "complete record holds one group" $ONE GROUPS=3 COUNT=3 HOST_WRITES=1 INDEX_WRITES=0 FAULT=3
+check capture-fault-4      capture_msg.m "deadlock|weights (without an open record|for another record)" $TWO HOST_WRITES=2 SDRAM_RESETS=0 FAULT=4
+check capture-fault-5      capture_msg.m "violated|deadlock" $TWO HOST_WRITES=2 SDRAM_RESETS=0 FAULT=5
+
+# decisions of the design, each undone alone
+check capture-c0-first     capture_msg.m "complete record holds one group" $ONE GROUPS=2 COUNT=2 HOST_WRITES=3 INDEX_WRITES=0 C0_FIRST=false
+check capture-c0-last      capture_msg.m "complete record holds one group" $TWO HOST_WRITES=2 SDRAM_RESETS=0 C0_LAST=false
+check capture-keep-on-arm  capture_msg.m "complete record holds one group|opened over an open record" $ONE GROUPS=2 COUNT=2 HOST_WRITES=3 INDEX_WRITES=0 DISCARD_ON_ARM=false
+check capture-no-lost      capture_msg.m "violated|deadlock" $ONE GROUPS=3 COUNT=3 HOST_WRITES=1 INDEX_WRITES=0 LOST_REPORT=false
+check capture-read-untagged capture_msg.m "read-back word of another record" $ONE GROUPS=2 COUNT=2 HOST_WRITES=2 INDEX_WRITES=1 READ_TAGS=false
+check capture-no-credit    capture_msg.m "open record list overflow" NCAR=1 GROUPS=4 INFLIGHT=1 PEND=2 RING=3 COUNT=0 HOST_WRITES=1 INDEX_WRITES=0 CREDIT=false
 
 runs=$(wc -l < "$results")
 echo "murphi: $failed of $runs runs not as expected, figures in $results"
