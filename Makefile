@@ -7,6 +7,7 @@ export PYTHONPATH := $(CURDIR)/model
 export TMPDIR := /tmp
 
 B := build
+export B
 DEVICE := --85k --package CABGA554 --speed 8
 SEED ?= 1
 SEEDS ?= 1 2 3 4
@@ -19,7 +20,7 @@ PRIMS := $(wildcard tb/prims/*.sv)
 LPF := syn/uws_top.lpf
 
 .PHONY: ci test mutants model benches pins model-test schedule vectors vectors-check accuracy accuracy-short \
-        tools-test crossings crossings-routed smoke lint unit sim sim-long sim-resets sim-clocks four-state coverage synth pack pnr pnr-seeds release clean
+        tools-test crossings crossings-routed smoke lint unit sim sim-long sim-resets sim-clocks sim-locks sim-capture four-state coverage synth pack pnr pnr-seeds ooc clean
 
 ci: pins model-test tools-test schedule vectors-check accuracy-short lint unit benches sim synth pack crossings mutants
 test: ci
@@ -45,6 +46,7 @@ vectors:
 
 vectors-check:
 	$(PY) -m uws.vectors --out tests/cases --check
+	$(PY) tb/leaf/leaf_directed.py --check
 
 accuracy-short:
 	mkdir -p $(B)/accuracy
@@ -64,11 +66,14 @@ lint:
 unit:
 	$(MAKE) -f tb/unit/unit.mk all
 
-# development benches of the links, covariance stage and register bus (Icarus)
+# development benches of the primitive models, links, covariance stage, register bus, capture path and SDRAM model
 benches:
-	bash tb/link/run_benches.sh
-	sh tb/cov/run.sh
-	sh tb/ctrl/run.sh
+	sh tb/prims/bench/run.sh $(B)/prims
+	bash tb/link/run_benches.sh $(B)/links/benches
+	sh tb/cov/run.sh $(B)/cov/bench
+	sh tb/ctrl/run.sh $(B)/ctrl/bench
+	$(PY) tb/capture/run.py --out $(B)/capture
+	$(PY) tb/sdram/run.py --out $(B)/sdram
 
 sim:
 	$(PY) tb/top/run.py --short --out $(B)/sim-short
@@ -81,6 +86,12 @@ sim-resets:
 
 sim-clocks:
 	$(PY) tb/top/run.py --clocks --out $(B)/sim-clocks
+
+sim-locks:
+	$(PY) tb/top/run.py --locks --out $(B)/sim-locks
+
+sim-capture:
+	$(PY) tb/top/run.py --capture --out $(B)/sim-capture
 
 four-state:
 	$(PY) tb/top/run.py --four-state --out $(B)/four-state
@@ -109,6 +120,13 @@ pack: $(B)/synth/uws_top.json
 	mkdir -p $(B)/pack
 	nextpnr-ecp5 $(DEVICE) --json $< --lpf $(LPF) --pack-only --log $(B)/pack/nextpnr.log -q
 	$(PY) tools/check_util.py $(B)/pack/nextpnr.log --lpf $(LPF) --edge-clocks syn/edge_clocks.txt
+
+# one unit out of context at 120 MHz, UNIT=engine, engine_lane, leaf, wprod, cov_stage or solver_chain
+OOC_SEEDS ?= $(SEED)
+
+ooc:
+	$(if $(UNIT),,$(error make ooc needs UNIT))
+	bash tools/ooc.sh $(UNIT) $(B)/ooc/$(UNIT) $(OOC_SEEDS)
 
 # a seed's run is redone when the netlist, floorplan, constraints or options change in content
 # The placer minimizes wire length alone (--no-tmdriv): the routing fabric, not the logic, is the

@@ -22,8 +22,8 @@ three PLLs.
    * - solve_a, solve_b
      - 90 MHz
      - PLL_UL CLKOS2, one clock shared by two reset domains
-     - covariance, engine, leaf, weight product of chain A or B, transmit start sequencer of
-       carrier A
+     - covariance, engine, leaf, weight product of chain A or B, capture tap of the chain,
+       transmit start sequencer of carrier A
    * - tx_a
      - 120 MHz
      - PLL_UL CLKOP at 240 MHz, divided by CLKDIVF
@@ -35,11 +35,13 @@ three PLLs.
    * - sdram
      - 100 MHz
      - PLL_LL CLKOP, with the SDRAM pin clock from CLKOS
-     - SDRAM capture controller
+     - SDRAM capture controller, read side of the capture crossings, write side of the
+       read-back FIFO
    * - ctrl
      - 50 MHz
      - PLL_LL CLKOS2
-     - register bus, host port, clock and link supervisor, receive restart sequencers
+     - register bus, host port, clock and link supervisor, receive restart sequencers, read side
+       of the read-back FIFO
 
 PLL settings
 ------------
@@ -294,8 +296,9 @@ synchronizer has no bound.
 
 The table below gives the crossings of carrier A and those shared by both carriers. Carrier B
 has the same crossings on its own clocks, and its transmit start sequencer runs on tx_b_seq_clk.
-Bits count the capturing flops of a group, and a block RAM counts as one. In the netlist of this
-revision (commit 5640514) the check finds 1,582 crossing paths in all.
+Bits count the capturing flops of a group, and a block RAM counts as one. With the capture path
+in the image the check finds 3,712 crossing paths in all, against 1,582 before it. Most of the
+new ones run from the capture descriptors in LUT RAM into the controller's logic.
 
 .. list-table::
    :header-rows: 1
@@ -379,7 +382,7 @@ revision (commit 5640514) the check finds 1,582 crossing paths in all.
    * - ctrl to sdram
      - capture settings
      - handshake
-     - 64
+     - 41
      - 10.0 ns
    * - sdram to ctrl
      - settings acknowledge, settings delivered, domain in reset
@@ -413,10 +416,75 @@ revision (commit 5640514) the check finds 1,582 crossing paths in all.
      - one destination period
    * - rx_a, solve, tx_a, sdram to ctrl
      - snapshots of counters and settings in use (solve: counters of the chain 228, settings in
-       use 33)
+       use 33; sdram: settings in use 41, CAPTURE_STATUS 32)
      - handshake
-     - 96, 228 and 33, 32, 64
+     - 96, 228 and 33, 32, 73
      - 8.33, 11.11, 8.33, 10.0 ns
+   * - solve to sdram
+     - capture slot write pointers and dropped-record count
+     - gray
+     - 8
+     - 10.0 ns
+   * - sdram to solve
+     - capture slot read pointers and closed-record count
+     - gray
+     - 8
+     - 10.0 ns
+   * - sdram to solve
+     - capture enable
+     - sync
+     - 1
+     - 11.11 ns
+   * - solve to sdram, sdram to solve
+     - capture crossing reset hold
+     - sync
+     - 1 each way
+     - 10.0 ns into sdram, 11.11 ns into solve
+   * - solve to sdram, sdram to solve
+     - capture crossing reset epoch and echo
+     - gray
+     - 6 each way
+     - 10.0 ns
+   * - solve to sdram
+     - covariance and weight slots
+     - memory
+     - 3 RAMs
+     - none
+   * - solve to sdram
+     - block shifts and slot descriptors, LUT RAM read by the controller
+     - memory
+     - 310
+     - none
+   * - sdram to ctrl
+     - read-back FIFO write pointer
+     - gray
+     - 5
+     - 10.0 ns
+   * - ctrl to sdram
+     - read-back FIFO read pointer
+     - gray
+     - 5
+     - 10.0 ns
+   * - sdram to ctrl, ctrl to sdram
+     - read-back FIFO reset hold
+     - sync
+     - 1 each way
+     - 20.0 ns into ctrl, 10.0 ns into sdram
+   * - sdram to ctrl, ctrl to sdram
+     - read-back FIFO reset epoch and echo
+     - gray
+     - 6 each way
+     - 10.0 ns
+   * - sdram to ctrl
+     - read-back FIFO memory
+     - memory
+     - 40
+     - none
+   * - pins to sdram
+     - sdram_dq into its input flip-flops
+     - sync
+     - 32
+     - none
    * - rx_a to ctrl
      - clock activity toggle, link aligned
      - sync
@@ -444,8 +512,22 @@ revision (commit 5640514) the check finds 1,582 crossing paths in all.
      - none
 
 The two synchronizers of a solver or SDRAM domain's reset state, one in its settings channel and
-one in its snapshot, are identical and are merged by synthesis, so they share one entry. The SDRAM
-capture FIFOs and the read-back FIFO are not in the image yet, so the list has no entry for them.
+one in its snapshot, are identical and are merged by synthesis, so they share one entry.
+
+The capture crossing of a chain is a pair of two-slot FIFOs in block RAM, with the slot
+descriptors and block shifts in LUT RAM beside them. The controller reads a slot and its
+descriptor only while the slot is committed, that is, between the write pointer's arrival and its
+own read pointer's advance, so the LUT RAM outputs feed its logic like a FIFO memory read. The
+pointers and the two counts leave their domain Gray-coded from flip-flops and pass three stages,
+whose last is cleared while the crossing is not released. Both ends are reset in pairs by the
+chain's solve domain and the sdram domain, as a FIFO is. The capture enable passes the same
+stages as a level. The read-back FIFO is an asynchronous FIFO of the link kind between sdram and
+ctrl.
+
+sdram_dq is not a clock crossing but a synchronous input, timed by the SDRAM pin budget (pin
+and bank plan, section SDRAM). The checker sees the pads as sources without a clock, so the input
+flip-flops are listed as synchronizers. Each drives one register in the fabric and nothing else,
+which is the structure of that kind.
 
 The list names registers by their RTL names. The LUT mapping of yosys drops the name of a
 flip-flop output that feeds only logic, and the flip-flop is then named after a neighbouring

@@ -7,8 +7,15 @@ crossings, resources or pins, and the plan was corrected for every one of them. 
 from the first review and rows 14 to 17 from a review of the corrected plan. Row 18 was found by
 the accuracy study of the bit-exact model, and rows 19 to 24 by a review of the number format
 that row 18 introduced, worked from the requirements, the plan and the changed format alone. Rows
-25 to 27 were found by model checking the settings channel of the register bus as built. A cover
-marked planned is not yet in the repository.
+25 to 27 were found by model checking the settings channel of the register bus as built. Rows 35
+to 38 come from a review of the registered engine and leaf pipeline for 90 MHz, made before its
+RTL from the requirements, the plan, the changed Engine, Leaf inverter, Latency and Resources
+sections, the schedule model with its report and the notes on the change. Rows 39 to 43 come
+from a review of the SDRAM capture controller and capture path, made before its RTL from the
+requirements, the plan, the changed Capture, Read-back, Registers and Resets sections of the
+interface specification, the controller's internal design, its Murphi model with the run record,
+the pin and bank plan and the clock and reset plan. A cover marked planned is not yet in the
+repository.
 
 .. list-table::
    :header-rows: 1
@@ -370,3 +377,147 @@ marked planned is not yet in the repository.
      - Open. The multiplier's own registers, or a floorplan box keeping each unit beside its
        multipliers.
      - Open, known issue 1 of the README.
+   * - 35
+     - The schedule checker does not check the P' buffer latency against the lanes
+     - The checker puts P' entry q on the pivot bus at 16p + 3 + q from the bank read latency and
+       uses the P' buffer latency only to date the buffer reads. With that latency raised from 3
+       to 4 and entry q still addressed in phase q, as the engine addresses it, P' reaches every
+       lane a cycle later and its writes meet 27 X captures at the shared X and P' port, the first
+       in lane 0 at cycle 439 (X of schur(1,1) at level 0). The checker passes that case with no
+       violation.
+     - moderate
+     - The checker puts P' entry q on the pivot bus at 16p + q plus the P' buffer latency and dates
+       the buffer reads at 16p + q, where the engine addresses them.
+     - Model test with a buffer latency one cycle longer; the engine testbench counts the buffer
+       latency at every broadcast entry.
+   * - 36
+     - The fallback for a leaf slower than 379 cycles corrupts the broadcast
+     - With P' taken from its ninth element, entry q can be addressed at A - 12 + q, where A is
+       the cycle of the leaf's last write. The leaf still writes elements 9 to 15 at A - 12,
+       A - 10 and so on up to A, and the buffer read is disabled in every cycle the leaf writes,
+       so the reads of entries 2, 4, 6, 8, 10 and 12 are dropped. Every lane then receives the
+       high words of elements 1, 3, 5, 7, 9 and 11 in their place. The checker's rule per element
+       cannot see a dropped read.
+     - moderate
+     - The buffer read is disabled only when the leaf writes the word it addresses, and the checker
+       faults a broadcast that addresses a word as it is written. The early start itself is not
+       built, since the leaf delivers P' in 354 cycles.
+     - Model test of a broadcast two ticks early; engine testbench at leaf latencies 379, 380 and
+       700, where the block RAM model stops on any read meeting a write of the same word.
+   * - 37
+     - The X, P' and S reads are dated a cycle early
+     - Op cycle 0 of an operation starting at tick t is cycle 16t, because its start flag is read
+       in phase 0 of tick t - 2 and the lead count ends 32 cycles later. The read addresses are
+       loaded from the op cycle's control at the end of op cycle c, so each block takes its
+       address in op cycle c + 1, which is what delivers the operand to the multipliers on time.
+       The specification and the model give 0 (and 1 for the present RTL, whose reads come at
+       c + 2). The D reads are dated right. The generated schedule also passes with 1, with two
+       cycles of margin on the S and D captures instead of one.
+     - minor
+     - The figure is 1 in the specification and the model; the tick sequence is unchanged.
+     - The engine testbench counts the cycles from every start to each X, P', S and D address;
+       model test of reads three cycles early.
+   * - 38
+     - Figures of the specification disagree with the schedule model
+     - The Rates section still generates the schedule for a 370-cycle leaf that meets 360, while
+       the Leaf inverter section and the model use 379. The Resources table gives the P' buffer as
+       32 x 36 bits and the Engine section as 16 words of 72 bits. The checker accepts X and P'
+       captures up to 12 cycles later, where the specification says 8 (the first failure at 13 is
+       diag(0,0) at level 0 reading P'[16] as it is written), and D addresses from 4e - 10 to at
+       least 4e + 23, where it says 4e to 4e + 9.
+     - minor
+     - The Rates section gives 379, the Resources table the P' buffer as 16 x 72 bits, and the
+       margins are those the checker measures with the read offsets applied (S and D +2, X and P'
+       +13, operands -2 to +10, D 4e - 10 to 4e + 23).
+     - Schedule report in CI and the checker's sweeps of each latency.
+   * - 39
+     - The capture tap's groups in flight are not cleared by an sdram reset
+     - The controller design pairs the tap's bit per group in flight with its chain between two
+       resets of the solve domain and does not say what an sdram reset does to it. Chain A's
+       group g has its covariance part written into record r when the sdram domain is reset,
+       and its weight frame follows about 200 us later. The tap still holds g as taken and
+       commits the weight part, the controller's list for chain A is empty, and the part waits
+       for a covariance part that never comes. Chain A's weight slots then stay full, every later
+       weight part of A is lost, no record of A is closed, and after a disarm read-back never
+       starts. The message model with the bits kept over that reset ends in this deadlock
+       (415,580 states), and with the part being written kept as well, in a free of a slot that
+       the chain does not hold (149,885 states). The unchanged model passes the same
+       configuration. Emptying the bits instead pairs the next weight frame with a later group.
+     - moderate
+     - Once the tap's end of the crossing sees the sdram reset, the tap drops the part it is
+       writing, marks every group in flight as not taken while keeping their count, forgets a lost
+       weight part and clears its credit and drop count.
+     - Capture bench case sdram_reset (later records complete from record 0) and the top-level
+       capture run's sdram reset in mid-record. The Murphi variant is not run as an expected
+       failure.
+   * - 40
+     - A chain held at its transmit FIFO keeps read-back refused
+     - PLL_UR loses lock while the capture is armed for both carriers. tx_b stays in reset, the
+       transmit FIFO of chain B reports full, and chain B's weight product waits with a group
+       whose record opened about 120 us earlier. The host disarms, waits 300 us and writes
+       READ_INDEX. Words are fetched only while no record is open, so READ_DATA returns zero with
+       ERROR bit 1 for as long as PLL_UR is unlocked, for carrier A's complete records as well.
+       The Capture section promises that open records close within 300 us. The message model
+       cannot show this, because its chains always deliver their weight frames.
+     - moderate
+     - 30,000 sdram_clk cycles (300 us) after a disarm, records still open become discards counted
+       as incomplete, and read-back waits only for entries that can still write.
+     - Capture bench case stall: the record reads back incomplete, status 1 completed and 1
+       incomplete.
+   * - 41
+     - The dropped-record count crosses without the protection of the slot pointers
+     - The tap's Gray count of dropped records crosses through two flops, as the crossing's hold
+       does, and a solve reset clears it asynchronously. CAPTURE_STATUS counts drops since arming
+       in the sdram domain, so that side must add the steps of the tap's count, which restarts at
+       every solve reset. At a count of 2 (Gray 11), if the cleared bits are caught one sdram
+       edge before the hold flag, the step to 0 is added as 2 more drops (modulo 4), and a torn
+       value of 3 as one more, before the hold stops the count. Showing the count as it is would
+       instead lose both drops at the reset. The slot pointers avoid this with three stages
+       against the two of the hold, and the closed-record count returned to the tap needs the
+       same.
+     - minor
+     - The dropped and closed-record counts cross as the slot pointers do, in three stages with the
+       last cleared while the crossing is not released, and drop steps are added only while it is
+       released.
+     - Capture bench case drops: one drop counted once, and a solve reset adds exactly the 8 open
+       records. The race at the edge itself is not exercised.
+   * - 42
+     - Two figures of the capture controller are wrong
+     - A refresh that falls due in the cycle of an ACTIVE cannot be issued within the stated 6
+       cycles. tRAS of 42 ns allows PRECHARGE ALL 5 cycles after the ACTIVE and tRP puts AUTO
+       REFRESH at cycle 7, so the interval reaches 757 cycles (7.57 us). This is still inside
+       7.81 us, but a testbench assertion of 6 cycles fails. The controller design counts 192
+       block RAMs before capture and 198 after, while the Resources section gives 194 and 200 of
+       208, which leaves 8 free.
+     - minor
+     - The controller section gives 7 cycles and 757, and 200 of 208 block RAMs.
+     - The capture bench checks every refresh interval at the pins against 757 cycles (753
+       measured) besides the SDRAM model's own check; the top-level capture run measured 748 to
+       753.
+   * - 43
+     - Read-back outcomes are not stated for an index out of range or an sdram reset
+     - READ_INDEX keeps all 32 bits written. A write of 20,000 gives 789 x 20,000 = 15,780,000,
+       which a 23-bit address takes as word 40 of record 9,368, and 10,631 points into the 749
+       unused words. An sdram reset while the host reads record 5 at word 4, with words 4 to 15
+       in the read-back FIFO, resends the same index and generation and restarts the fetch at word
+       0 after the initialization. Whether the next read returns word 4, word 0 or nothing is not
+       stated, and neither is the reset of the read-back FIFO.
+     - minor
+     - An index above 10,630 fetches nothing, the read-back FIFO is reset in pairs with the sdram
+       domain, and after an sdram reset words come only after a new READ_INDEX write.
+     - Capture bench case index. A READ_INDEX above 14 bits is not refused with ERROR bit 0 yet
+       (README known issues).
+   * - 44
+     - A receive FIFO swallows the first whole frame after a long loss of its solver clock
+     - PLL_UL loses lock while carrier A's frame is on the line, and stays unlocked past the
+       frame's last word. The solver side of the receive FIFO is held, so the write side clears
+       and marks the open frame for discard, but the link drops every word that is not taken,
+       and the frame's last word goes by while the FIFO is still clearing. The discard then stays
+       set and takes the next complete frame, which began 10 to 14 us after solve_a left reset,
+       with no count and no flag. The top-level lock-loss run showed it in each of 3 PLL_UL
+       events.
+     - serious
+     - A FIFO whose writer drops refused words (the receive FIFO) follows the words it is offered
+       while it clears: a last word ends the discard and any other word starts one. The transmit
+       FIFO, whose writer holds its words, is unchanged.
+     - Top-level lock-loss run (run.py --locks), which fails with the old FIFO; link benches.

@@ -388,7 +388,8 @@ host_irq is high while the ERROR register is not zero.
      - READ_INDEX
      - rw
      - 0
-     - record to read back, 0 to 10,630. A write restarts the word pointer.
+     - record to read back, 0 to 10,630. A write restarts the word pointer. A write above
+       10,630 is refused and sets ERROR bit 0.
    * - 0x0203
      - READ_DATA
      - r

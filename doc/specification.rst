@@ -135,8 +135,8 @@ The engine also runs the pivot store A(k,k) = P' as a two-pass lane operation ag
 identity operand, so a level holds 79 lane operations and the lane-busy counter of an engine,
 which counts lane cycles of every pass, reads 8 x 79 x 64 = 40,448 per inversion. The half-busy
 bar is judged on the useful work, so a run passes when every inversion takes at most 7,168
-cycles. The schedule is generated for a leaf that delivers P' within 370 cycles of the last
-pivot element, a bound the leaf meets with 360 at most. It takes 672 cycles for levels 0 to 6 and
+cycles. The schedule is generated for a leaf that delivers P' within 379 cycles of the last
+pivot element (see Leaf inverter). It takes 672 cycles for levels 0 to 6 and
 800 for level 7, whose write-back the inverse copy paces, so an inversion takes 5,904 cycles,
 inside the 6,000-cycle target (schedule report of the model, and the engine's cycle counter,
 which reads 5,905 in the top-level runs). A slower leaf stalls the engine but never changes
@@ -170,7 +170,7 @@ word.
      - 5,904
      - 65.6 us
    * - Weight product, quantizer and weight frame written into the transmit FIFO
-     - 4,520
+     - 4,522
      - 50.2 us
    * - Weight frame of 263 words on the line at 480 Mb/s, after at most one idle word
      -
@@ -219,7 +219,16 @@ MULT18X18D, so the covariance and the weight product take 8 each and the nine la
 leaf inverter has 4. The 24-bit store needs no more, because every operand that reaches a
 multiplier is at most 18 bits wide. The 18x20 Schur product and the 20x16 weight product put the
 upper 18 bits of the 20-bit operand on the multiplier and add the product of its two low bits by
-shift and add. A chain therefore uses 56 MULT18X18D and the image 112 of 156.
+shift and add. A chain therefore uses 56 MULT18X18D and the image 112 of 156. Every multiplier
+holds its operands and its product in its own input and output registers, so the flip-flops that
+held them in the logic are no longer needed, apart from a copy of each lane's X operand for the
+low-part adders.
+
+Every block RAM of the solver units and every multiplier is instantiated through two wrappers,
+because yosys infers neither the DP16KD output register nor the MULT18X18D registers. A block RAM
+read takes two cycles from address to data, through the output register, and a multiply takes
+two cycles, with operands and product registered in the block. Each memory keeps the block count
+that inference gave it, except the inverse copy (see below).
 
 A DP16KD block RAM holds 18 Kbit and is at most 36 bits wide at 512 words, so a store word of
 48 mantissa and 8 exponent bits takes two of them side by side. The block RAMs of a chain:
@@ -254,11 +263,11 @@ A DP16KD block RAM holds 18 Kbit and is at most 36 bits wide at 512 words, so a 
      - one 107-bit word per tick of 16 cycles, the lanes' capture strobes among its fields
      - 3
    * - P' buffer
-     - 32 x 36 bits, P' as the words broadcast into the lanes
+     - 16 x 72 bits, one word per element of P'
      - 2
    * - Inverse copy
-     - 1,024 x 48 bits with its exponents, two ports, written two elements a cycle
-     - 3
+     - 2 halves x 512 x 40 bits, written two elements a cycle, exponents in a register file
+     - 4
    * - Leaf inverter
      - reciprocal seed table, working matrix, Schur panel operands
      - 6
@@ -270,10 +279,12 @@ A DP16KD block RAM holds 18 Kbit and is at most 36 bits wide at 512 words, so a 
      - 2
    * - Chain
      -
-     - 96
+     - 97
 
-The register bus has none, so the image takes 192, as the whole-design pack of commit 461a133
-reports, and the SDRAM capture controller is planned with 6 more. Against the LFE5U-85F:
+The register bus has none, so the image takes 194, and the SDRAM capture controller is planned
+with 6 more. The whole-design pack of commit 461a133 reports 192, with the inverse copy in three
+block RAMs of two read and write ports, which the registered reads cannot keep because their
+memories have one write port. Against the LFE5U-85F:
 
 .. list-table::
    :header-rows: 1
@@ -296,18 +307,18 @@ reports, and the SDRAM capture controller is planned with 6 more. Against the LF
      - 67.8%
    * - DP16KD
      - 112
-     - 192 (198 with the capture controller)
+     - 194 (200 with the capture controller)
      - 208
-     - 92% (95%)
+     - 93% (96%)
    * - MULT18X18D
      - 112
      - 112
      - 156
      - 72%
 
-The block RAMs exceed the estimate by 80, in the wider store and copy, the lane memories that
+The block RAMs exceed the estimate by 82, in the wider store and copy, the lane memories that
 hold the engines' operands, op tables and P' instead of LUT RAM, and the three pilot copies, and
-16 stay free. The logic is taken from the whole-design pack, not derived. It is 38% above the
+14 stay free. The logic is taken from the whole-design pack, not derived. It is 38% above the
 requirements' estimate, mostly in the engines, whose 24-bit store and 48-bit combine are wider
 than the estimate assumed. The flip-flops matter as much as the logic, because nextpnr-ecp5 puts
 the eight flip-flops of a logic tile on one clock and one LSR net: the image's flip-flops need at
@@ -503,6 +514,80 @@ level starts writing it, the whole engine stops for that cycle, so the order of 
 holds at any leaf speed. The pivot store A(k,k) = P' runs as a two-pass lane operation against an
 identity operand.
 
+Every block RAM of the engine is read through the output register of its DP16KD, so a read takes
+two cycles from the address entering the block to the data leaving its register, and every
+multiplier holds its operands and its product in the input and output registers of its
+MULT18X18D. A register that fed or took a hard block before now lies inside it, so the lane's
+arithmetic from operand to write-back keeps its length and the tick ROM is unchanged. The
+crossbar is registered at the bank (the bank bus), on each of the three group buses and at the
+lane, and the own bus of each lane and the pivot broadcast carry one more register each so that
+every capture path has the same length. The schedule relies on the figures below, in solver
+cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 58 12 30
+
+   * - From, to
+     - Cycles
+     - Set by
+   * - Bank read address, element on the bank bus
+     - 3
+     - store output register, bus register
+   * - Op end, bank write of element 0
+     - 18
+     - lane pipeline
+   * - Bank write, the same element on the bank bus
+     - 1
+     - bus register
+   * - Element on a bus, written into the X and P' memory
+     - 5
+     - group bus, lane capture, narrowing adder
+   * - Element on a bus, written into the S or D memory
+     - 3
+     - group bus or own bus register, lane capture
+   * - Op cycle, X, P' or S read address into its block
+     - 1
+     - read address register beside the block
+   * - Schur op, address of D element e into its block
+     - 4e + 5
+     - D output register held a second cycle
+   * - Element on bank 0's bus, pivot port of the leaf
+     - 1
+     - piv registers
+   * - P' buffer address, word on the pivot bus
+     - 3
+     - buffer output register, pivot bus register
+   * - Last P' element from the leaf, earliest broadcast tick
+     - 2
+     - pivot ready register
+
+The engine testbench counts every figure of the table in the RTL. Op cycle 0 of an operation
+that starts at tick t is cycle 16t. Its read addresses are formed
+from the op cycle's control and registered beside the blocks, so the address of op cycle c enters
+its block in cycle 16t + c + 1. A capture for an operation is taken off the bus from three cycles
+after the start of the operation before it up to three cycles after its own start, in bus time.
+A word of a lane memory, of a bank or of the P' buffer is never read and written in one cycle.
+Against the generated schedule the checker accepts S and D captures up to two cycles later and X
+and P' captures up to 13 cycles later than the figures above, X, P' and S addresses from two
+cycles earlier to ten later, and D addresses from 4e - 10 to 4e + 23. The first failures beyond
+these are reads that find a wrong version of their operand or meet its write.
+
+The P' buffer holds element i of P' as one 72-bit word, the high halves read for broadcast entry
+i and the low halves for entry 16 + i. Entry n is addressed in cycle 16p + n of a broadcast that
+starts at tick p and is on the pivot bus three cycles later, and entry 0 is addressed in every
+cycle outside a broadcast. The leaf writes element i 2 (15 - i) cycles before its last element,
+and that word must not be written before the broadcast of the level before has read it for the
+last time. The buffer read is disabled only in a cycle in which the leaf writes the word it
+addresses, so a broadcast must never address a word as the leaf writes it. The schedule checker
+confirms both rules for every element.
+
+The inverse copy is split into one memory per half, each written by its own bus pick and read at
+the same place by the weight product, which takes the half it needs after the output registers.
+The block exponents of the copy are held apart in two 32-word memories of logic, one per half,
+written with element 0 of every block, so the exponent read does not need a second block RAM
+port. Both reads keep the weight product's latency of two cycles.
+
 Leaf inverter
 -------------
 
@@ -566,8 +651,59 @@ every result depends only on its inputs. A zero or negative pivot is replaced by
 sets the pivot-clamp flag. The output P' has the common exponent ``ep``, the largest element
 exponent over the non-zero elements, and mantissas ``round_shift(a, ep - e)`` (and likewise
 ``b``), 35-bit signed with a result above ``2**34 - 1`` set to ``2**34 - 1``. An all-zero P' is
-the zero block, which cannot occur after the clamp. The leaf streams P' to the engine element by
-element in row-major order and must deliver the next P' within about 400 solver cycles.
+the zero block, which cannot occur after the clamp. The port carries ``ep`` in 10 signed bits,
+and a value outside -512 to 511 is limited to that range with the mantissas unchanged and no flag
+raised. Pivot blocks narrowed from the engine's store do not come near it (searches of 65,854
+blocks reached 332), so only the leaf's unit bench reaches the limit. The leaf streams P' to the engine element by
+element in row-major order and must deliver the next P' within 379 solver cycles of the last
+pivot element.
+
+The working matrix, the Schur panel operands and the seed table are block RAMs read through their
+output registers, so a read shows its word two cycles after its address. The four multipliers of
+the 35x35 product keep their operands and products in the input and output registers of their
+blocks. An operation is issued two cycles ahead of the multipliers, while a row or column
+operation reads its element from the working matrix and a Schur operation its two panel parts.
+The stored term of a Schur update or of an output element is addressed while the last part of the
+product is in the first multiplier stage, so it meets the product at the combine. The read port of
+the working matrix is enabled only for a read whose data is used, because an operation that waits
+for its element would otherwise read the word in the cycle its result is written. A reciprocal
+step takes the multipliers directly, so no operation is issued two cycles before a step, which the
+pivot state machine sees coming from the product in the third multiplier stage. The seed table is
+addressed with the normalized pivot as it leaves the normalizer, and its contents are computed at
+elaboration as ``(2**28 + d) // (2 d)`` with ``d = 1025 + 2 i``, which equals ``T[i]``.
+
+Two choices shorten the chain from one pivot to the next. The pivot of a level is taken into a
+register of its own as its element is loaded or written, and enters the normalizer from there
+rather than through a read of the working matrix. A level starts while its last Newton step is in
+the first multiplier stage, because its first row operation reaches the multipliers in the cycle
+after the step ends, and r is then written into the working matrix at an address held from the
+start of the reciprocal. The simulation model of the leaf stops when two reads of the working
+matrix meet, when two entries meet at the normalizer, or when a reciprocal step meets an
+operation at the multipliers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Last pivot element to last element of P'
+     - Cycles
+     - Measured by
+   * - Leaf with unregistered reads and multipliers
+     - 360
+     - leaf unit testbench
+   * - Leaf as described here, every block
+     - 354
+     - leaf unit testbench
+
+The engine schedule is generated for 379 cycles, the last leaf latency that keeps every broadcast
+on its tick. Each cycle above it stalls the engine for one cycle at each of the eight broadcasts,
+so 390 cycles give an inversion of 5,992 cycles and 400 give 6,072, and a schedule generated for
+380 moves every broadcast a tick later and takes 6,016. A slower leaf could hide up to 14 cycles
+if the engine took P' for broadcast from its ninth element on, since the leaf writes an element
+every two cycles and the broadcast reads one a cycle. That would need the P' buffer read to be
+disabled only when the leaf writes the word being read, rather than in every cycle the leaf
+writes, and a schedule check that faults a leaf write in a cycle in which the broadcast reads
+that word, besides a change of the pivot ready count. The leaf does not need it at 354 cycles.
 
 Weight product and quantizer
 ----------------------------
@@ -599,6 +735,291 @@ takes 9 signed bits (-153 to 148). The quantizer then works per layer:
 ``nb`` is taken over re and im. A limited exponent sets the overflow flag, and ``q`` is formed
 with the limited ``el``. A layer whose mantissas are all zero has ``el = -128`` and ``q = 0``.
 The weight is ``w[i][l] = q[i][l] * 2**el``, with 16-bit I and Q.
+
+SDRAM capture controller
+------------------------
+
+The capture path has a tap in each chain on solve_clk and one controller on sdram_core_clk at
+100 MHz. A tap takes the covariance part of a group from the covariance stage and, about 200 us
+later, the weight part from the weight product's frame words, and places each part in a slot of
+its own crossing. The controller writes each committed part into the record that it belongs to,
+one part at a time, and fetches words for read-back while the capture is disarmed. A tap never
+holds back its chain: it only reads signals that the chain drives anyway, and a part for which
+it has no room is dropped or lost, never waited for.
+
+Covariance part
+^^^^^^^^^^^^^^^
+
+The record's covariance is ``normalize(R, 0, 16)`` over the whole upper triangle, so its
+exponent is known only after the last block (7, 7) is complete, and the 528 exact entries of
+36 bits cannot be held for two groups in the budget. The tap therefore stores each entry
+truncated to 17 bits against the largest bit length seen so far in the group, and the controller
+rounds it once the exponent is known.
+
+The tap reads the block normalizer's exact values as they leave its buffer (``held_value`` with
+its top-bit correction as a 37-bit value, re and im on two cycles, in the cycle that the
+normalizer's pipeline advances), each upper entry once, in block issue order, together with the
+block's bit length ``bank_shift``, its block row and column and the entry's element and part. The
+group's sequence number is taken from the covariance stage's hand-over register, which holds it
+from the start of the group's last block. The tap registers all of its inputs once before use,
+because the chain's stages lie apart from the crossing. For block b it keeps the running maximum
+``L_b`` of the block bit
+lengths up to and including b, stores ``m_b = max(0, L_b - 16)`` in a per-block shift table, and
+writes ``v >> m_b`` (arithmetic) for re and im. The stored value fits 17 bits signed. At the end
+of the group, ``L`` is the last ``L_b``, ``n = L - 15`` and ``ec = n`` (``EZ`` for an all-zero
+matrix). The controller forms each output as ``v << -n`` for ``n <= 0`` and otherwise as
+``min((s + 2**(k-1)) >> k, 32767)`` with ``k = n - m_b``. Because ``m_b <= n - 1`` whenever
+``n >= 1``, the bits that the truncation dropped never reach the rounding position of
+``round_shift``, which rounds half up without a sticky bit, so the result equals the model's
+bit for bit. A randomized comparison against ``normalize`` (20,000 block sets of 1 to 8 blocks,
+0 to 36 bits) found no difference, and fails at once with ``m_b`` one larger.
+
+A slot holds one group in 512 words of 36 bits: the 496 off-diagonal entries as
+``{im[16:0], re[16:0]}`` at ``30i - i(i-1)/2 + j - 1`` for ``i < j``, and the 32 diagonal
+entries, whose imaginary part is zero, two to a word at 496 + i/2. The row bases are a table of
+32 constants in the tap and in the controller, since their products would take multipliers. The
+controller reads the slot in record order. The slot's descriptor (C1, ``ec``, the group tag) and
+its 36 block shifts are
+kept in distributed RAM beside it.
+
+At the start of a group's covariance the tap takes the part only if the capture enable is seen
+high, a covariance slot is free and the chain's open-record credit (below) is not used up.
+Otherwise the group is not captured, and it is counted as dropped if the enable was high.
+
+Weight part
+^^^^^^^^^^^
+
+The weight product writes a frame only when the transmit FIFO has room, one word a cycle. The tap
+copies H0 flags, H2, H3 and the 256 weight words as the FIFO accepts them, into a free weight
+slot, and commits it with the frame's CRC word. H4 and the CRC are not kept. Two frames of one chain
+are at least one weight product (4,096 cycles, 45 us) apart.
+
+The tap keeps one bit per group in flight, pushed at covariance start and popped at the weight
+frame, because covariance starts and weight frames of a chain correspond one to one and in order
+between two resets of its solve domain. A weight part is taken only for a group whose covariance
+part was taken. The group tag counts taken groups only, so the open records of a carrier always
+carry consecutive tags, which 3 bits hold within the credit of eight. When the tap's end of the
+crossing sees the sdram reset, the tap drops the part it is writing, marks every group in flight
+as not taken while keeping their count, and forgets a lost weight part. When no weight slot is free
+the part is lost: the tap keeps the newest lost group
+tag and, as soon as a slot frees, commits a descriptor without weights that closes every open
+record up to that group.
+
+Crossing
+^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 22 48
+
+   * - Store, per chain
+     - Size
+     - Primitive
+   * - covariance slots
+     - 2 x 512 x 36
+     - 2 DP16KD (512 x 36), write port solve_clk, read port sdram_core_clk
+   * - weight slots
+     - 2 x 256 x 32
+     - 1 DP16KD (512 x 36)
+   * - block shifts, descriptors
+     - 2 x (36 x 5 + 43 + 84) bits
+     - distributed RAM, written on solve_clk, read on sdram_core_clk
+   * - read-back FIFO (one)
+     - 16 x 40
+     - distributed RAM, sdram_core_clk to ctrl_clk
+
+The capture takes 6 block RAMs, which brings the image from 194 to 200 of the 208 DP16KD. Each
+DP16KD is instantiated directly at 512 x 36 with its write port on solve_clk and its read port,
+with the output register, on sdram_core_clk, because the block RAM wrapper has one clock. A
+covariance entry is written as one 18-bit half of its word through the byte enables.
+
+Each slot group is an asynchronous FIFO of two slots with Gray-coded 2-bit pointers. Every
+count that crosses leaves its domain Gray-coded from a flip-flop, so no glitch of the
+conversion reaches a synchronizer. The descriptors and block shifts are LUT RAM, written on
+solve_clk and read asynchronously by the controller only while their slot is committed. The tap
+commits a slot by advancing the write pointer after the slot's last word and its descriptor are
+written, and the controller frees it by advancing the read pointer after its last read has
+returned. The controller sends back a Gray-coded count of the records that it closes (a record
+completed, a discard taken or a record closed by a later or lost weight part), and a chain opens
+a record only while fewer than eight of its records are open, which is the size of the
+controller's open-record list per carrier. The capture enable (armed, carrier selected, SDRAM
+initialized, count not reached), the Gray-coded count of dropped records and the closed-record
+count cross like the slot pointers, in three stages whose last is cleared while its end is not
+released. The controller adds the steps of the dropped count to CAPTURE_STATUS only while the
+crossing is released, so drops counted before a solve reset are kept and the reset adds none.
+
+The whole crossing of a chain has one paired reset, as the crossing FIFOs: each end is reset
+asynchronously by its own domain and synchronously when it sees the other domain's reset, and is
+released only after both ends have seen it. A reset of solve_a therefore never touches chain B's
+crossing.
+
+Controller
+^^^^^^^^^^
+
+The controller serves one part at a time, from either chain, in any order, except that a weight
+part waits until the covariance part of its group has been served. Every part is tagged with a
+3-bit group number, and the open-record list of each carrier holds the record index, the tag and
+a state (covariance being written, waiting, weights being written, discard). A place outside the
+list is marked empty, so that the counts of open and waiting records need neither the
+list's head nor its length. A part is chosen in one cycle and started in the next, and the
+records closed incomplete in a cycle reach CAPTURE_STATUS two cycles later, so that neither the
+crossings' requests nor the list's counts lie on one path with their consequences.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Event
+     - Action
+   * - covariance part, armed and count not reached
+     - open record ``next``, write C0 with bit 15 set, C1, C2 and the 528 covariance words, then
+       mark the entry waiting and free the slot. ``next`` advances and wraps at 10,631.
+   * - covariance part, disarmed or count reached
+     - push a discard entry, free the slot
+   * - weight part for the head entry
+     - write C3, C4 and the 256 weights, then C0 with the frame flags, close the entry
+   * - weight part with a later tag, or a lost-weights descriptor
+     - close the entries ahead of it, which stay incomplete, then treat it as above
+   * - weight part for a discard entry
+     - free the slot, close the entry
+   * - arming (bit 0 seen rising)
+     - ``next`` and the counts to 0, every entry to discard
+   * - 300 us (30,000 cycles) after the disarm with records still open
+     - every waiting entry to discard, each counted as incomplete
+   * - the carrier's crossing reset
+     - stop the part of that carrier within two words, clear its open-record list. The
+       controller registers each crossing's release once, because it fans out to most of its
+       logic, so a cut part can write one more word into its record, which stays incomplete
+   * - sdram reset
+     - everything above is cleared, the SDRAM is initialized again
+
+Settings are applied between parts. A rise of the armed bit seen during a part is kept until
+then, so a disarm and an arm delivered during one part still start a new capture.
+
+The words of a part go through a four-word prefetch queue between the slot read and the data
+output register, and a WRITE is issued only for the word at the head of the queue, so a stall for
+a refresh or a row change keeps the words in order without a bypass.
+
+SDRAM commands
+^^^^^^^^^^^^^^
+
+After the sdram domain leaves reset the controller holds CKE high with NOP for 10,240 cycles
+(102 us), then issues PRECHARGE ALL, two AUTO REFRESH commands and LOAD MODE REGISTER with
+``0x020``: burst length 1, sequential, CAS latency 2, A12 low. Capture starts 2 cycles (tMRD)
+later. With burst length 1 a WRITE or READ can be issued every cycle to any column of an open
+row, so parts of odd length and offset need no masking. The word address ``w = 789k + offset``
+maps to column ``w[8:0]``, bank ``w[10:9]`` and row ``w[22:11]``, so consecutive 512-word
+segments fall in successive banks and the next bank is activated while the current one is
+written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 36
+
+   * - Item
+     - Cycles
+     - Basis
+   * - words written per record (C0 twice)
+     - 790
+     - one per cycle
+   * - runs per record: C0-C2, covariance, C3-C4, weights, C0
+     - 5 x 6
+     - PRE, tRP 2, ACT, tRCD 2 at each start
+   * - segment changes inside a record, at most
+     - 2 x 2
+     - ACT and PRE of the next and last bank
+   * - one record, at most
+     - 824
+     - 8.24 us
+   * - two carriers, 24,000 records a second
+     - 19.8 %
+     - 606 Mb/s of data
+   * - AUTO REFRESH every 750 cycles
+     - 16 per 750, 2.1 %
+     - tWR 2, PRE ALL, tRP 2, REF, tRFC 7, ACT, tRCD 2
+
+A refresh is requested every 750 cycles (7.5 us) and interrupts a part at the next word. It is
+issued within 7 cycles, because a refresh that falls due in the cycle of an ACTIVE waits for tRAS
+(PRECHARGE ALL 5 cycles later) and tRP, so the interval never exceeds 757 cycles (7.57 us) against
+7.81 us, and no refresh is postponed. A WRITE follows the last READ by at least 4 cycles, so the
+bus has turned around after an arming during read-back. Capture and refresh take at most 22% of the
+bus. A committed part waits at
+most for the part being written and the other chain's two parts, about 1,500 cycles (15 us),
+which is far inside the 47 us for which a covariance slot is kept and the 45 us between two
+weight parts of a chain.
+
+Read-back
+^^^^^^^^^
+
+While the capture is disarmed and no record is open, the controller reads words from
+``789 x READ_INDEX`` onwards with single READs at CAS latency 2, as long as the read-back FIFO has
+room for every READ in flight, and tags each word with the READ_INDEX generation. A new
+generation restarts the fetch. The control side pops and drops words of an older generation
+before it reports a word ready, so rb_valid concerns the current generation only. The control
+side's generation is the one in the register copy, which the settings channel delivers. Discarded
+entries do not hold read-back back. The register bus keeps READ_INDEX in 14 bits and refuses a
+write above
+10,630 with ERROR bit 0, and the controller still fetches nothing for an index at or above its
+ring length. The read-back FIFO
+is an asynchronous FIFO of the link kind, reset in pairs with the sdram domain, and after an sdram
+reset the first delivery of the settings only sets the generation, so READ_DATA returns zero with
+ERROR bit 1 until READ_INDEX is written again.
+
+Model check
+^^^^^^^^^^^
+
+The capture protocol was checked before the RTL with a Murphi message model. No cycle model was
+written, because the controller reads and writes its protocol state (pointers, open-record list,
+``next``) in the cycle of each event and the word pipeline carries no protocol state. The model
+decided the following:
+
+* C0 is written as incomplete at the start of the covariance part and finally after the weights.
+  Without the first write, a record reopened after an arming holds the old complete C0 over new
+  covariance. Without the last, a weight part cut by a solve reset leaves a record marked
+  complete.
+* A weight part waits until its group's covariance part is served. Without the wait, a weight
+  part that reaches the controller first finds no open record.
+* The open records of a carrier can outnumber its groups in flight, because a weight part may
+  still sit in the crossing when the next covariance part arrives and a lost weight part keeps
+  its record open until it is reported. A credit of closed records returned to the chain bounds
+  the list.
+* An arming turns the waiting records of the previous capture into discards, so that their late
+  weights are never written into a reopened index.
+* A lost weight part is reported once its slot frees, or the last open record would stay open and
+  read-back would never start.
+* A refused covariance part still leaves a discard entry, so that its weight part is consumed.
+* Read-back words carry the READ_INDEX generation, without which a word fetched for the previous
+  index is returned after a write.
+* The generation must not wrap while a READ_INDEX write is in flight, which an 8-bit number
+  guarantees at the SPI rate.
+
+Simulation settings
+^^^^^^^^^^^^^^^^^^^
+
+The controller and uws_top take the ring length (``RING_RECORDS``, 10,631) and the address of the
+first record (``FIRST_WORD``, 0) as parameters, so that a simulation can shrink the ring to show
+the wrap. uws_top also gives the register bus the ring's last index as the largest READ_INDEX
+that it accepts. The unit testbench of the capture path uses a ring of 7 records from word 1,000, an
+initialization wait of 200 cycles against a power-up time of 1.5 us in the SDRAM model, and a
+disarm time-out of 3,000 cycles. Every other figure is that of the image.
+
+SDRAM pins
+^^^^^^^^^^
+
+Every command, address, mask and data output leaves a flip-flop of its I/O cell on
+sdram_core_clk, the data bus enable of each pin too, and every data input enters one. The
+scheduler's decision passes one fabric register before the I/O cell, so the route to the pins is
+not on its path, and each input flip-flop drives one fabric register and nothing else. A READ
+decided in one cycle therefore leaves the I/O cell two edges later, its data enters the input
+flip-flop at the third edge after that and reaches the logic one edge later, and every command is
+delayed alike, so the spacing of the SDRAM timings is unchanged.
+
+sdram_clk is an ODDRX1F on sdram_pin_clk with D0 high and D1 low. The bidirectional pads are
+instantiated in uws_top, so that the enable flip-flop drives their T input without an inverter
+and no module below the top has an inout port. The enables and masks are instantiated flip-flop
+cells, because synthesis would merge equal inferred flip-flops, which then could not sit in the
+I/O cells of all their pins. sdram_a[12] is driven low as a constant, without a register. CKE is
+low and CS# high from the reset of the sdram domain on.
 
 Flags
 -----

@@ -20,7 +20,8 @@ Model
    * - Model unit tests
      - arithmetic primitives on hand-worked values, CRC check values and bit flips, both frames
        and the capture record word by word, covariance exactness at saturation, engine against
-       double precision, leaf reciprocal accuracy at every seed-table edge, quantizer limits, an
+       double precision, leaf reciprocal accuracy at every seed-table edge, the leaf's port
+       exponent limit and its directed cases against a fresh model run, quantizer limits, an
        independent integer reading of every committed vector
      - CI
    * - Schedule checker
@@ -60,10 +61,13 @@ Units
        a load in the first cycle after it
      - CI
    * - Leaf and weight-product benches
-     - every committed case, random blocks, the saturated corners, the leaf's directed cases
+     - every committed case, random blocks, the saturated corners, the leaf's corner cases
        (rounding saturation of row, column and Schur results, rank-one and imaginary pivots),
-       layer exponents past both limits, back-pressure, reset in mid-traffic and new work in the
-       first cycle after it
+       P' exponents at both ends of the 10-bit port field and past each, a Schur result of
+       exactly -2**k whose rounding a two's-complement bit length would move, every bit of the
+       leaf port compared (index order, last, flag, exponent as a whole word), layer exponents
+       past both limits, back-pressure, reset in mid-traffic and new work in the first cycle
+       after it
      - CI
    * - Link benches
      - receive alignment with drifting clocks and pair skew, CRC and length verdicts, link resets
@@ -72,9 +76,10 @@ Units
        frequencies and phases
      - CI
    * - Register-bus benches
-     - reads, writes, refused writes, stale reads, each domain reset alone with writes swept
-       across its release, clock loss and restart, the settings-channel counterexamples of the
-       model check
+     - reads, writes, refused writes, stale reads, every counter offset of both carriers, unused
+       and read-only bits, each lock in STATUS, ERROR bits cleared one at a time, each domain
+       reset alone with writes swept across its release, clock loss and restart, the
+       settings-channel counterexamples of the model check
      - CI
 
 Image
@@ -93,20 +98,50 @@ Image
    * - Short top-level run
      - the smoke set at the pins of both carriers with drifting clocks: every weight word, a
        back-to-back pair, a CRC error in mid-group on one carrier, saturating samples, a clamped
-       pivot, counters and registers
+       pivot, counters; before traffic every register of the map, with unused and read-only
+       bits, unmapped addresses, ERROR bits 1 and 2 raised through the read-back port and
+       cleared one at a time, and host_irq; a capture with a record count of two, CAPTURE_STATUS,
+       the two records opened at the pins and the first 24 words of each read back (both
+       parts' headers with the final C0, and the first covariance words)
      - CI
    * - Long top-level run
      - 66 evenly spaced groups per carrier at 12,000 a second: no drop, cycles per inversion,
-       lane-busy fraction, latency against 300 us
+       lane-busy fraction, latency against 300 us; both carriers captured from the first group
+       to the last, CAPTURE_STATUS with no drop, every record read back and compared word for
+       word in the order the pins show them opened, write rate within 2% of 606.7 Mb/s, bus busy
+       at most 22%, every refresh interval at most 757 cycles
      - ``make sim-long``
+   * - Capture run
+     - a ring of 7 records and 36 groups per carrier: more than two turns of the ring, then the
+       whole ring read back oldest first against the last openings at the pins; read-back
+       refused while armed with the pointer kept (ERROR bit 2) and refused while records are
+       open after a disarm (ERROR bit 1); a record count of 4 with a solve_a reset timed at the
+       pins into carrier A's weight words, the cut record and the other open ones of carrier A
+       incomplete, carrier B's complete, no record opened past the count; an sdram reset timed
+       into a record's covariance words, a CAPTURE_CTRL write in the first control cycle after
+       it, and the capture restarted at record 0
+     - ``python3 tb/top/run.py --capture``
    * - Resets run
-     - each domain reset alone in mid-traffic through the RESET register, the other carrier
-       undisturbed, no stale or repeated frame
+     - each of the seven RESET bits in mid-traffic, sdram included, the other carrier
+       undisturbed, no group lost that begins after the release, no stale or repeated frame;
+       the first access to the domain's own register (the earliest the host port allows, about
+       1 us after the release); after each solve reset the next weight frame, H4 included,
+       with the regularization that only the settings resend delivers; the capture setting
+       resent after the sdram reset
      - ``make sim-resets``
    * - Clocks run
-     - a forwarded clock lost for 1 ms and for 1 us and a late front end, each resuming within 64
-       groups with the other carrier undisturbed
+     - a forwarded clock lost for 1 ms on each carrier and for 1 us on carrier A, and a late
+       front end, each resuming within 64 groups with the other carrier undisturbed; a receive
+       counter read in the first control cycle after the receive domain's release
      - ``make sim-clocks``
+   * - Lock-loss run
+     - each PLL's reference stopped for 60 us in mid-traffic: the lost domains held (STATUS,
+       RESET, a refused write, a stale read, a still transmit clock pair, a silent host port
+       without the control domain), their release time, the copies reloaded after a control
+       reset, the carriers that the PLL does not clock undisturbed, no group lost that begins
+       after the release; an access in the first control cycle after solve_a, solve_b, tx_a,
+       tx_b and ctrl leave reset
+     - ``python3 tb/top/run.py --locks``
    * - Four-state run
      - no unknown output after reset, in Icarus
      - ``make four-state``
@@ -139,22 +174,30 @@ Image
        the placement, for one seed; ``make pnr-seeds`` places four
      - ``make pnr SEED=n``
 
+Every top-level run has the SDRAM model on the SDRAM pins, behind the board delays of the SDRAM
+timing budget in the pin and bank plan: the late corner (clock pin 5.0 ns) in the long, resets,
+clocks and lock-loss runs, the early corner (3.0 ns) in the short and capture runs. Any violation
+that the model reports fails the run, and the model is told of each reset of the sdram domain.
+Bus figures are taken from the commands at the part.
+
+A register access in the first control cycle after a reset can be made at the pins only when
+the reset outlasts the 16 spi_sck cycles (1.3 us) that a request takes to arrive. A RESET bit
+holds its domain for about 0.5 us, so the resets run makes the earliest access the host port
+allows instead. The sdram domain leaves reset about 60 ns after the control domain when PLL_LL
+locks again, so the lock-loss run reaches it with its second access. The register-bus bench
+sweeps writes across the release of solve_a, solve_b and sdram, checks that one of each lands in
+the first cycle, and starts a transaction in the first cycle after a control reset. The capture
+run holds the sdram domain's reset synchronizer set for 6 us after its RESET pulse, so that a
+held CAPTURE_CTRL write lands in the first cycle after the release.
+
+The long run reads its 132 records back with PLL_UL, PLL_UR and both front ends stopped, after
+every traffic check, because the read-back alone takes 490 ms of simulated time.
+
 Planned
 -------
 
-* Loss of lock of each PLL at the top level, with the other carrier's weights unaffected.
-* A register access in the first cycle after each domain's reset ends, at the top level (the unit
-  benches cover it for their own ports).
-* A solver-domain reset with a non-default regularization at the top level, the next weight
-  frame's H4 and weights checked.
-* The capture FIFOs once the SDRAM controller exists: a solve_a reset while the controller runs,
-  clearing only the FIFO's read side synchronously, with carrier B's records undisturbed; host
-  read-back refused during an armed capture.
 * An RTL bench at the row panel's exponent extremes.
 * Hold and the routed crossing bounds on four seeds, the I/O timing report, and the bitstream.
   Seed 3 of four commits and seed 7 of one have been routed, with no hold violation reported and
   every crossing within its bound (runs/pnr-2026-12-21.md). The missed solver clock keeps the
   release from writing a bitstream.
-* A leaf case whose P' exponent reaches the 10-bit clamp of the leaf port. Seeded searches of
-  30,000 to 100,000 blocks reached 332 at most, and the model does not clamp, so the unit bench,
-  which compares 10 bits, would need a change for such a case.

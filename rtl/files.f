@@ -1,6 +1,16 @@
 # rtl sources in compile order, packages first
 rtl/engine/engine_pkg.sv
 rtl/engine/engine_schedule.sv
+rtl/prims/dp16kd_cell.sv
+rtl/prims/mult18.sv
+rtl/prims/ram_sdp.sv
+rtl/capture/capture.sv
+rtl/capture/capture_cells.sv
+rtl/capture/capture_chain.sv
+rtl/capture/capture_ctrl.sv
+rtl/capture/capture_io.sv
+rtl/capture/capture_pair.sv
+rtl/capture/capture_ram.sv
 rtl/clk/clock_activity.sv
 rtl/clk/domain_resets.sv
 rtl/clk/edge_restart.sv
@@ -9,7 +19,6 @@ rtl/clk/pll_upper.sv
 rtl/clk/reset_sync.sv
 rtl/clk/rx_clocking.sv
 rtl/clk/tx_clocking.sv
-rtl/cov/cov_ram_sdp.sv
 rtl/cov/cov_stage.sv
 rtl/ctrl/ctrl_block.sv
 rtl/ctrl/ctrl_clock_monitor.sv

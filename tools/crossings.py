@@ -520,7 +520,7 @@ def gearbox_model(cell, clocks):
             continue
         if re.fullmatch(r"Q\d", port) and cell.type == "IDDRX2F":
             model.launch.append((port, domain, "register"))
-        elif re.fullmatch(r"D\d", port) and cell.type == "ODDRX2F":
+        elif re.fullmatch(r"D\d", port) and cell.type in ("ODDRX2F", "ODDRX1F"):
             model.capture.append((port, domain, "data"))
         elif port in ("RST", "ALIGNWD"):
             model.capture.append((port, clocks.domains[0], "edge"))
@@ -599,7 +599,7 @@ def cell_model(cell, clocks):
     if kind in ("ECLKSYNCB", "CLKDIVF", "DCCA", "TRELLIS_ECLKBUF"):
         clock_input = {"ECLKSYNCB": "ECLKI", "CLKDIVF": "CLKI", "DCCA": "CLKI", "TRELLIS_ECLKBUF": "ECLKI"}[kind]
         return edge_model(cell, clocks, {clock_input})
-    if kind in ("IDDRX2F", "ODDRX2F"):
+    if kind in ("IDDRX2F", "ODDRX2F", "ODDRX1F"):
         return gearbox_model(cell, clocks)
     if kind == "TRELLIS_IO":
         return io_model(cell, clocks)

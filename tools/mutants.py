@@ -53,7 +53,8 @@ CHECKS = [
     ("syn/pins.csv", "pins", PIN_CHECK, None, 60),
     ("syn/*.lpf", "lpf", "make pins", None, 60),
     ("rtl/cov/*.sv", "sv", "sh tb/cov/run.sh",
-     "mkdir -p build && iverilog -g2012 -o build/mutant-build.vvp rtl/cov/*.sv", 240),
+     "mkdir -p build && iverilog -g2012 -o build/mutant-build.vvp rtl/cov/*.sv rtl/prims/ram_sdp.sv "
+     "rtl/prims/mult18.sv tb/prims/DP16KD.sv tb/prims/MULT18X18D.sv", 240),
     ("model/uws/fixedpoint.py", "py", MODEL_TEST, "python3 -m py_compile {file}", 240),
     ("model/uws/covariance.py", "py", MODEL_TEST, "python3 -m py_compile {file}", 240),
     ("model/uws/leaf.py", "py", MODEL_TEST, "python3 -m py_compile {file}", 240),

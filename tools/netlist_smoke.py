@@ -11,9 +11,10 @@ import time
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parents[1]
-JSON = ROOT / "build" / "synth" / "uws_top.json"
 SCRIPT = ROOT / "syn" / "netlist.ys"
-NETLIST = ROOT / "build" / "smoke" / "uws_top.v"
+# the paths that the netlist script names, replaced by those of the build folder
+SCRIPT_JSON = "build/synth/uws_top.json"
+SCRIPT_NETLIST = "build/smoke/uws_top.v"
 CELL_MODELS = ["common_sim.vh", "ccu2c_sim.vh"]
 WEIGHTS = re.compile(r"^weight ([AB]): (\d+) frames expected, (\d+) received, (\d+) matched, "
                      r"(\d+) missing, (\d+) unexpected", re.M)
@@ -50,7 +51,9 @@ def main():
     parser = argparse.ArgumentParser(
         description="Write the synthesized netlist as Verilog and run the top-level testbench's "
                     "short run on it in Verilator.")
-    parser.add_argument("--out", type=Path, default=ROOT / "build" / "smoke")
+    parser.add_argument("--build", type=Path, default=Path(os.environ.get("B") or ROOT / "build"),
+                        help="build folder that holds synth/uws_top.json (default $B, else build)")
+    parser.add_argument("--out", type=Path, help="output folder (default smoke in the build folder)")
     parser.add_argument("--jobs", type=int, default=6)
     parser.add_argument("--timeout", type=int, default=5400,
                         help="wall-clock limit in seconds of the build and the run together")
@@ -58,38 +61,47 @@ def main():
                         help="invert one bit of the initial contents of this DP16KD first, "
                              "which must make the run fail")
     args = parser.parse_args()
-    out = args.out.resolve()
+    build = (args.build if args.build.is_absolute() else ROOT / args.build).resolve()
+    out = (args.out or build / "smoke").resolve()
+    json_path = build / "synth" / "uws_top.json"
 
     for tool in ["yosys", "yosys-config", "verilator"]:
         if shutil.which(tool) is None:
             fail(f"{tool} not found")
-    if not JSON.is_file():
-        fail(f"{JSON.relative_to(ROOT)} not found, run make synth first")
+    if not json_path.is_file():
+        fail(f"{json_path} not found, run make synth first")
     models = Path(subprocess.run(["yosys-config", "--datdir"], check=True, capture_output=True,
                                  text=True).stdout.strip()) / "lattice"
     for name in CELL_MODELS:
         if not (models / name).is_file():
             fail(f"{models / name} not found")
 
-    # netlist
+    # netlist, by the netlist script with the paths of this build folder
     out.mkdir(parents=True, exist_ok=True)
+    netlist = out / "uws_top.v"
+    script = SCRIPT.read_text()
+    if script.count(SCRIPT_JSON) != 1 or script.count(SCRIPT_NETLIST) != 1:
+        fail(f"{SCRIPT.relative_to(ROOT)} no longer reads {SCRIPT_JSON} and writes {SCRIPT_NETLIST}")
+    (out / "netlist.ys").write_text(script.replace(SCRIPT_JSON, str(json_path))
+                                    .replace(SCRIPT_NETLIST, str(netlist)))
+    netlist.unlink(missing_ok=True)
     start = time.monotonic()
     environment = dict(os.environ, TMPDIR="/tmp")
-    status = subprocess.run(["yosys", "-q", "-l", str(out / "yosys.log"), "-s", str(SCRIPT)],
+    status = subprocess.run(["yosys", "-q", "-l", str(out / "yosys.log"), "-s", str(out / "netlist.ys")],
                             cwd=ROOT, env=environment).returncode
-    if status != 0 or not NETLIST.is_file():
+    if status != 0 or not netlist.is_file():
         fail(f"yosys failed with status {status}, see {out / 'yosys.log'}")
     print(f"netlist_smoke.py: netlist written in {time.monotonic() - start:.0f} s")
     simulation = out / ("planted" if args.plant else "sim")
     simulation.mkdir(parents=True, exist_ok=True)
-    netlist = NETLIST
     if args.plant:
-        netlist = simulation / "uws_top.v"
-        plant(NETLIST, netlist, args.plant)
+        planted = simulation / "uws_top.v"
+        plant(netlist, planted, args.plant)
+        netlist = planted
 
+    # the same primitive models as the RTL runs, block RAM and multiplier included
     files = sorted(str(path.relative_to(ROOT)) for path in (ROOT / "tb" / "prims").glob("*.sv"))
     files += [str(models / name) for name in CELL_MODELS]
-    files += sorted(str(path.relative_to(ROOT)) for path in (ROOT / "tb" / "netlist").glob("*.sv"))
     files += [str(netlist)]
     file_list = simulation / "netlist.f"
     file_list.write_text("\n".join(files) + "\n")

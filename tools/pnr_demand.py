@@ -7,6 +7,9 @@
 #                         (w + h) / (w * h) over the tiles of its bounding box, one row per Y
 #   <prefix>_pairs.txt    flip-flop data inputs by source: DI (the logic cell beside it, packed
 #                         as a pair) or M (general routing), by the kind of cell that drives M
+#   <prefix>_summary.txt  total HPWL, RUDY peak and percentiles, and the share of tiles whose RUDY
+#                         is above each of THRESHOLDS
+#   <prefix>_blocks.txt   block RAM and multiplier sites by unit, with their bounding box
 #
 # The prefix is the environment variable PNR_DEMAND, default "demand" in the working folder.
 # Global clock nets are left out. Every file is written or the script raises, which stops nextpnr.
@@ -17,6 +20,11 @@ import re
 prefix = os.environ.get("PNR_DEMAND", "demand")
 INDEX = re.compile(r"\[\d+\]")
 CELL_SUFFIX = re.compile(r"_(TRELLIS|LUT4|CCU2C|MULT18|DP16|PFUMX|L6MUX).*$")
+HARD_BLOCKS = ("DP16KD", "MULT18X18D")
+
+# A tile offers about 170 tile lengths of general wire (x01, x02 and x06 in both directions), so
+# 120 is about 70% of it before detours and pin access are counted.
+THRESHOLDS = (100, 120, 140)
 
 width = height = 0
 for cell_name, cell in ctx.cells:
@@ -118,4 +126,36 @@ with open(prefix + "_pairs.txt", "w") as out:
     for kind, count in routed.most_common():
         out.write("  M from %-14s %d\n" % (kind, count))
 
-print("pnr_demand: total HPWL %d over %d connections, files %s_*" % (total, arcs, prefix))
+values = sorted(value for row in rudy for value in row)
+peak_y, peak_x = max(((y, x) for y in range(height) for x in range(width)), key=lambda p: rudy[p[0]][p[1]])
+
+
+def percentile(share):
+    return values[min(len(values) - 1, int(share * len(values)))]
+
+
+over = {limit: sum(1 for value in values if value > limit) / len(values) for limit in THRESHOLDS}
+with open(prefix + "_summary.txt", "w") as out:
+    out.write("total HPWL %d over %d connections\n" % (total, arcs))
+    out.write("RUDY peak %.1f at X%d/Y%d, 99th percentile %.1f, 95th %.1f, mean %.1f over %d tiles\n"
+              % (rudy[peak_y][peak_x], peak_x, peak_y, percentile(0.99), percentile(0.95),
+                 sum(values) / len(values), len(values)))
+    for limit in THRESHOLDS:
+        out.write("tiles over RUDY %d: %.2f%%\n" % (limit, 100.0 * over[limit]))
+
+blocks = collections.defaultdict(list)
+for cell_name, cell in ctx.cells:
+    if str(cell.type) in HARD_BLOCKS:
+        unit = ".".join(cell_name.split(".")[:-1][:3]) or cell_name
+        blocks[unit].append((str(cell.type), location(cell)))
+with open(prefix + "_blocks.txt", "w") as out:
+    out.write("%-40s %5s %5s  %-9s %-9s  rows\n" % ("unit", "RAM", "MULT", "X", "Y"))
+    for unit, placed in sorted(blocks.items()):
+        xs = [p[1][0] for p in placed]
+        ys = [p[1][1] for p in placed]
+        out.write("%-40s %5d %5d  %3d-%-5d %3d-%-5d  %s\n"
+                  % (unit, sum(1 for p in placed if p[0] == "DP16KD"), sum(1 for p in placed if p[0] != "DP16KD"),
+                     min(xs), max(xs), min(ys), max(ys), " ".join(str(y) for y in sorted(set(ys)))))
+
+print("pnr_demand: total HPWL %d over %d connections, RUDY peak %.1f, %.2f%% of tiles over %d, files %s_*"
+      % (total, arcs, rudy[peak_y][peak_x], 100.0 * over[120], 120, prefix))

@@ -13,18 +13,20 @@ KIND_NAMES = {SCHUR: "schur", ROW: "row", COLUMN: "column", DIAG: "diag"}
 DURATION = {SCHUR: 4, ROW: 8, COLUMN: 8, DIAG: 8}
 
 # pipeline figures of the engine RTL, in solver cycles
+# Every block RAM is read through its output register and every multiplier through its input and
+# output registers, and the crossbar holds a group bus register between the bank and lane ends.
 READ_LATENCY = 3        # bank read issued -> element on the bank bus
 WRITEBACK_OFFSET = 18   # op end -> bank write of element 0
 FORWARD_LATENCY = 1     # bank write -> the same element on the bank bus
-CAPTURE_LATENCY = 4     # element on a bus -> written into X/P' memory (shares its port with P')
-DIRECT_CAPTURE_LATENCY = 2  # element on a bus -> written into the S or D memory
-OPERAND_READ_DELAY = 1  # X, P' and S reads land one cycle after the op cycle they serve
+CAPTURE_LATENCY = 5     # element on a bus -> written into X/P' memory (shares its port with P')
+DIRECT_CAPTURE_LATENCY = 3  # element on a bus -> written into the S or D memory
+OPERAND_READ_DELAY = 1  # op cycle -> its X, P' or S read address enters the block
 PIVOT_LATENCY = 1       # element on bank 0's bus -> piv port
-LEAF_LATENCY = 370      # last piv element -> last inv element; the leaf takes 353 at most
+LEAF_LATENCY = 379      # last piv element -> last inv element; the leaf took 360 before its reads were registered
 PIVOT_SETUP = 2         # last inv element -> earliest start of the broadcast tick
-PIVOT_READ_AHEAD = 2    # shared pivot buffer read -> pivot bus
-D_READ_DELAY = 6        # a Schur op reads D element e at cycle 4e + 6, two cycles before its combine
-CAPTURE_SWITCH = READ_LATENCY  # op start -> lane captures for its following op
+PIVOT_READ_AHEAD = 3    # shared pivot buffer address -> word on the pivot bus
+D_READ_DELAY = 5        # a Schur op addresses D element e at cycle 4e + 5, three cycles before its combine
+CAPTURE_SWITCH = READ_LATENCY  # op start -> lane captures for its following op, in bus time
 ROM_WORDS = 512
 FIRST_START = 2         # lanes learn of an op start two ticks ahead
 
@@ -164,7 +166,9 @@ def operand_reads(op):
     return reads
 
 
-READS = {kind: operand_reads(Op(kind, 0, (0, 1) if kind != DIAG else (0, 0))) for kind in DURATION}
+# formed on every check, so that the read figures above can be changed for a test
+def kind_reads():
+    return {kind: operand_reads(Op(kind, 0, (0, 1) if kind != DIAG else (0, 0))) for kind in DURATION}
 
 
 def pivot_arrival(send_tick, leaf_latency):
@@ -562,15 +566,20 @@ def check(schedule, leaf_latency=None):
         arrival[k] = send[k] + leaf_latency
         p = schedule.pivot_ticks[k]
         for q in range(32):
-            pivot_bus[TICK * p + READ_LATENCY + q] = (k, q)
+            pivot_bus[TICK * p + q + PIVOT_READ_AHEAD] = (k, q)
 
-    # the shared pivot buffer holds one P', so the next must land after the broadcast read it
+    # The shared pivot buffer holds one P', element i as one word with its high half read at
+    # entry i and its low half at entry 16 + i. The leaf writes element i 2 (15 - i) cycles before
+    # its last, and must not overwrite a word the previous broadcast still reads.
     for k in range(LEVELS - 1):
         if arrival[k + 1] is not None and schedule.pivot_ticks[k] is not None:
-            last_read = TICK * schedule.pivot_ticks[k] + PIVOT_READ_AHEAD + 31
-            if arrival[k + 1] <= last_read:
-                fault(f"P' of level {k + 1} arrives at {arrival[k + 1]}, before the broadcast of "
-                      f"level {k} has read the buffer ({last_read})")
+            for i in range(16):
+                last_read = TICK * schedule.pivot_ticks[k] + 16 + i
+                written = arrival[k + 1] - 2 * (15 - i)
+                if written <= last_read:
+                    fault(f"P' element {i} of level {k + 1} is written at {written}, before the "
+                          f"broadcast of level {k} has read it ({last_read})")
+                    break
 
     # a group bus carries one bank per tick
     for (group, tick), banks in sorted(group_selects(schedule).items()):
@@ -631,6 +640,13 @@ def check(schedule, leaf_latency=None):
         stall += wait
         slack.append(broadcast + wait - real_arrival - PIVOT_SETUP)
         starts_real.append(TICK * p + shift)
+        # The buffer read is disabled only while the leaf writes the word it addresses, so a
+        # broadcast must never address a word in the cycle the leaf writes it.
+        for i in range(16):
+            written = real_arrival - 2 * (15 - i)
+            if written in (TICK * p + shift + i, TICK * p + shift + 16 + i):
+                fault(f"P' element {i} of level {k} is written at {written}, as the broadcast "
+                      f"reads it")
     cycles = TICK * schedule.end + shift
     for k in range(len(starts_real)):
         nxt = starts_real[k + 1] if k + 1 < len(starts_real) else cycles
@@ -723,11 +739,12 @@ def lane_reads(lane, seq, schedule, bus, pivot_bus):
 
     writes.sort(key=lambda w: w[0])
     reads = []
+    kinds = kind_reads()
     for index, op in enumerate(seq):
         start = starts[index]
         parity = index % 2
         xd_cycles = set()
-        for offset, memory, role, element in READS[op.kind]:
+        for offset, memory, role, element in kinds[op.kind]:
             cycle = start + offset
             if memory in ("XP", "D"):
                 key = (memory + "-read", cycle)
@@ -740,6 +757,13 @@ def lane_reads(lane, seq, schedule, bus, pivot_bus):
             else:
                 tag = dict((r, (b, v)) for r, b, v in op.roles())[role]
                 reads.append((cycle, role, (parity, element), tag, op, role, element))
+
+    # A block RAM word is never read and written in one cycle, even where the read would see the
+    # right version.
+    written_at = {(cycle, memory, slot) for cycle, memory, slot, _ in writes}
+    for cycle, memory, slot, _, op, role, element in reads:
+        if (cycle, memory, slot) in written_at:
+            found.append(f"lane {lane} cycle {cycle}: {op} reads {role}[{element}] as it is written")
 
     # replay: a read at cycle c sees writes made at cycles up to c - 1
     reads.sort(key=lambda r: r[0])
@@ -863,6 +887,10 @@ def write_roms(schedule, tick_path, package_path):
         handle.write("package engine_schedule;\n\n")
         handle.write(f"  localparam int TICKS = {len(ticks)};\n")
         handle.write(f"  localparam int TICK_BITS = {TICK_BITS};\n\n")
+        handle.write("  // every tick word, word t at t * TICK_BITS, for the initial contents of the tick ROM\n")
+        image = sum(word << (TICK_BITS * tick) for tick, word in enumerate(ticks))
+        handle.write(f"  localparam logic [{len(ticks) * TICK_BITS - 1}:0] TICK_IMAGE =\n")
+        handle.write(f"    {len(ticks) * TICK_BITS}'h{image:0{(len(ticks) * TICK_BITS + 3) // 4}x};\n\n")
         handle.write("  // tick word fields\n")
         for name, _ in TICK_FIELDS:
             handle.write(f"  localparam int FIELD_{name} = {FIELD[name]};\n")

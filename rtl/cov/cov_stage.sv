@@ -43,7 +43,15 @@ module cov_stage #(
   output logic            cnt_accept,
   output logic            cnt_drop,
   output logic            cnt_bad,
-  output logic            cnt_gap
+  output logic            cnt_gap,
+
+  output logic            tap_valid,
+  output logic [36:0]     tap_value,
+  output logic [2:0]      tap_row,
+  output logic [2:0]      tap_col,
+  output logic [3:0]      tap_elem,
+  output logic            tap_part,
+  output logic [5:0]      tap_length
 );
 /* verilator lint_on SYNCASYNCNET */
 
@@ -209,37 +217,53 @@ module cov_stage #(
       cnt_gap    <= accept && gap;
     end
 
-  // pilot slots, three copies for three reads a cycle
+  // Pilot slots, three copies for three reads a cycle. A slot is read only after it has been
+  // filled, and a read is enabled only for an issued entry, so no read meets a write.
 
   logic [9:0]  read_addr [3];
-  logic [31:0] read_word [3];
+  logic [31:0] read_data [3];
+  logic        read_issued;
 
   for (genvar k = 0; k < 3; k++) begin : g_pilot
-    cov_ram_sdp #(.DEPTH(1024), .WIDTH(32)) u_copy (
-      .clk     (clk),
-      .wr_en   (pilot_write),
-      .wr_addr ({pilot_write_slot, pilot_write_addr}),
-      .wr_data (write_data),
-      .rd_addr (read_addr[k]),
-      .rd_data (read_word[k])
+    ram_sdp #(.WIDTH(32), .DEPTH(1024)) u_copy (
+      .clk,
+      .write_enable  (pilot_write),
+      .write_address ({pilot_write_slot, pilot_write_addr}),
+      .write_data    (write_data),
+      .read_enable   (read_issued),
+      .read_address  (read_addr[k]),
+      .output_enable (1'b1),
+      .read_data     (read_data[k])
     );
   end
 
-  // estimate ring
+  // Estimate ring, read two cycles ahead of its data. Only a slot whose frame has been accepted
+  // and not yet freed is read, because the weight product's address rests on its last slot,
+  // which the intake may be filling again.
+  logic [3:0] est_ready;
 
-  logic [31:0] est_ram_data;
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      est_ready <= '0;
+    end else begin
+      for (int s = 0; s < 4; s++) begin
+        if (est_free_valid && est_free_slot == s[1:0])
+          est_ready[s] <= 1'b0;
+        if (accept && fill_est == s[1:0])
+          est_ready[s] <= 1'b1;
+      end
+    end
 
-  cov_ram_sdp #(.DEPTH(1024), .WIDTH(32)) u_est (
-    .clk     (clk),
-    .wr_en   (est_write),
-    .wr_addr (est_write_addr),
-    .wr_data (write_data),
-    .rd_addr ({est_rd_slot, est_rd_addr}),
-    .rd_data (est_ram_data)
+  ram_sdp #(.WIDTH(32), .DEPTH(1024)) u_est (
+    .clk,
+    .write_enable  (est_write),
+    .write_address (est_write_addr),
+    .write_data    (write_data),
+    .read_enable   (est_ready[est_rd_slot]),
+    .read_address  ({est_rd_slot, est_rd_addr}),
+    .output_enable (1'b1),
+    .read_data     (est_rd_data)
   );
-
-  always_ff @(posedge clk)
-    est_rd_data <= est_ram_data;
 
   // covariance issue
 
@@ -408,8 +432,8 @@ module cov_stage #(
   // adder and the accumulator cleared on the same edge, which needs no
   // multiplexer in front of the adder
 
-  logic [31:0] read_data [3];
   logic signed [15:0] x0_re, x0_im, y0_re, y0_im, x1_re, x1_im, y1_re, y1_im;
+  logic signed [35:0] product [8];
   logic signed [31:0] prod [8];
   logic signed [32:0] sum0_re, sum0_im, sum1_re, sum1_im;
   logic signed [32:0] late0_im [2], late1_re [2], late1_im [4];
@@ -430,24 +454,28 @@ module cov_stage #(
         tag[i] <= tag[i-1];
     end
 
+  assign read_issued = tag[0][T_V];
+
+  // The operands are registered inside the multipliers, and the products leave through their
+  // output registers, so the operand select is the only logic between a block RAM and a block.
+  assign {x0_im, x0_re} = read_data[0];
+  assign {y0_im, y0_re} = read_data[1];
+  assign {x1_im, x1_re} = tag[2][T_SEL] ? read_data[1] : read_data[0];
+  assign {y1_im, y1_re} = read_data[2];
+
+  mult18 u_prod0 (.clk, .enable(1'b1), .a(18'(x0_re)), .b(18'(y0_re)), .product(product[0]));
+  mult18 u_prod1 (.clk, .enable(1'b1), .a(18'(x0_im)), .b(18'(y0_im)), .product(product[1]));
+  mult18 u_prod2 (.clk, .enable(1'b1), .a(18'(x0_im)), .b(18'(y0_re)), .product(product[2]));
+  mult18 u_prod3 (.clk, .enable(1'b1), .a(18'(x0_re)), .b(18'(y0_im)), .product(product[3]));
+  mult18 u_prod4 (.clk, .enable(1'b1), .a(18'(x1_re)), .b(18'(y1_re)), .product(product[4]));
+  mult18 u_prod5 (.clk, .enable(1'b1), .a(18'(x1_im)), .b(18'(y1_im)), .product(product[5]));
+  mult18 u_prod6 (.clk, .enable(1'b1), .a(18'(x1_im)), .b(18'(y1_re)), .product(product[6]));
+  mult18 u_prod7 (.clk, .enable(1'b1), .a(18'(x1_re)), .b(18'(y1_im)), .product(product[7]));
+
+  always_comb
+    for (int k = 0; k < 8; k++) prod[k] = 32'(product[k]);
+
   always_ff @(posedge clk) begin
-    for (int k = 0; k < 3; k++)
-      read_data[k] <= read_word[k];
-
-    {x0_im, x0_re} <= read_data[0];
-    {y0_im, y0_re} <= read_data[1];
-    {x1_im, x1_re} <= tag[2][T_SEL] ? read_data[1] : read_data[0];
-    {y1_im, y1_re} <= read_data[2];
-
-    prod[0] <= x0_re * y0_re;
-    prod[1] <= x0_im * y0_im;
-    prod[2] <= x0_im * y0_re;
-    prod[3] <= x0_re * y0_im;
-    prod[4] <= x1_re * y1_re;
-    prod[5] <= x1_im * y1_im;
-    prod[6] <= x1_im * y1_re;
-    prod[7] <= x1_re * y1_im;
-
     sum0_re <= 33'(prod[0]) + 33'(prod[1]);
     sum0_im <= 33'(prod[2]) - 33'(prod[3]);
     sum1_re <= 33'(prod[4]) + 33'(prod[5]);
@@ -507,12 +535,6 @@ module cov_stage #(
   assign write_value = done0_re | done0_im | done1_re | done1_im;
   assign write_addr  = {write_bank, write_step[2] || write_step[3] ? write_idx1 : write_idx0,
                         write_step[1] || write_step[3]};
-
-  (* ram_style = "block", no_rw_check *) logic [35:0] buffer [64];
-
-  always_ff @(posedge clk)
-    if (write_step != 4'd0)
-      buffer[write_addr] <= write_value[35:0];
 
   // bit length by nibbles, which maps shallower than a plain priority loop
   function automatic logic [5:0] bit_length(input logic [35:0] v);
@@ -621,7 +643,6 @@ module cov_stage #(
 
   // pipeline: read, register, align, round and send
 
-  logic [35:0] read_value, held_value;
   logic [8:0]  side [1:3];
   logic [MW:0] aligned, aligned_q;
   logic        sticky, aligned_sticky;
@@ -636,9 +657,25 @@ module cov_stage #(
   localparam int S_KIND = 5;
   localparam int S_PART = 4;
 
-  always_ff @(posedge clk)
-    if (advance)
-      read_value <= buffer[{norm_ptr, norm_active ? {pass_idx, pass_part} : 5'd0}];
+  // The bank being filled is never the bank being read, and a read is enabled only for a pass,
+  // so no read meets a write. The output register holds the word while the load waits.
+  logic [35:0] held_value;
+  logic        buffer_read;
+  logic [5:0]  buffer_addr;
+
+  assign buffer_read = advance && (norm_active || norm_start);
+  assign buffer_addr = {norm_ptr, norm_active ? {pass_idx, pass_part} : 5'd0};
+
+  ram_sdp #(.WIDTH(36), .DEPTH(64)) u_buffer (
+    .clk,
+    .write_enable  (write_step != 4'd0),
+    .write_address (write_addr),
+    .write_data    (write_value[35:0]),
+    .read_enable   (buffer_read),
+    .read_address  (buffer_addr),
+    .output_enable (advance),
+    .read_data     (held_value)
+  );
 
   // an entry is held in 36 bits. an off-diagonal entry lies in (-2**35, 2**35],
   // so its top bit is the sign except for +2**35, and a diagonal element is
@@ -756,7 +793,6 @@ module cov_stage #(
     end
 
     if (advance) begin
-      held_value     <= read_value;
       aligned_q      <= aligned;
       aligned_sticky <= sticky;
       if (side[3][S_V]) begin
@@ -787,5 +823,15 @@ module cov_stage #(
   end
 
   assign ld_done_slot = ld_slot;
+
+  // capture tap: each upper entry as it leaves the buffer, exact and with
+  // its sign restored, and the bit length of its block
+  assign tap_valid  = advance && side[2][S_V];
+  assign tap_value  = {held_top, held_value};
+  assign tap_row    = norm_row;
+  assign tap_col    = norm_col;
+  assign tap_elem   = side[2][3:0];
+  assign tap_part   = held_part;
+  assign tap_length = norm_shift;
 
 endmodule

@@ -2,7 +2,8 @@ module ctrl_block #(
   parameter int LOST_CYCLES   = 100,
   parameter int STEADY_CYCLES = 5000,
   parameter int ALIGN_CYCLES  = 10000,
-  parameter int HOLD_CYCLES   = 16
+  parameter int HOLD_CYCLES   = 16,
+  parameter int LAST_RECORD   = 10630
 ) (
   input  logic        ctrl_clk,
   input  logic        ctrl_rst,
@@ -82,7 +83,8 @@ module ctrl_block #(
   input  logic        rb_valid,
   input  logic [31:0] rb_word,
   output logic        rb_pop,
-  output logic        rb_restart
+  output logic        rb_restart,
+  output logic [7:0]  rb_generation
 );
 
   localparam logic [32:0] CHAIN_INIT = {1'b1, 32'h0001_0000};
@@ -121,7 +123,7 @@ module ctrl_block #(
   logic [12:0]  stale_a, stale_b, stable_a, stable_b;
   logic [31:0]  capture_seen;
 
-  ctrl_regs u_regs (
+  ctrl_regs #(.LAST_RECORD(LAST_RECORD)) u_regs (
     .clk            (ctrl_clk),
     .rst            (ctrl_rst),
     .req_valid      (req_valid),
@@ -196,6 +198,10 @@ module ctrl_block #(
     .settings       (chain_b_settings),
     .settings_valid (solve_b_cfg_valid)
   );
+
+  // the read-back words are filtered on this side with the generation of the
+  // last READ_INDEX write, which the copy holds
+  assign rb_generation = sdram_copy[71:64];
 
   ctrl_settings #(.WIDTH(72)) u_set_sdram (
     .ctrl_clk       (ctrl_clk),

@@ -11,9 +11,15 @@ module ctrl_counters #(
   // the low nibble of a counter is a plain counter. its wraps are added to
   // the upper 28 bits two bits a cycle while they turn round a ring of 14
   // cycles. total is valid only while aligned is high, once every turn, and
-  // then lags an event by at most 28 cycles
-  logic [3:0] phase;
-  logic       start;
+  // then lags an event by at most 29 cycles
+  logic [3:0]       phase;
+  logic             start;
+  logic [COUNT-1:0] event_q;
+
+  // the events come from across the die, so each is registered before it counts
+  always_ff @(posedge clk or posedge rst)
+    if (rst) event_q <= '0;
+    else     event_q <= event_pulse;
 
   always_ff @(posedge clk or posedge rst)
     if (rst)        phase <= '0;
@@ -29,7 +35,7 @@ module ctrl_counters #(
     logic [1:0]  digit;
     logic        wrap, pending, carry_in, carry_out, carry;
 
-    assign {wrap, low_next} = 5'(low) + 5'(event_pulse[i]);
+    assign {wrap, low_next} = 5'(low) + 5'(event_q[i]);
     assign carry_in          = start ? pending || wrap : carry;
     assign digit     = {ring[1] ^ (ring[0] && carry_in), ring[0] ^ carry_in};
     assign carry_out = ring[1] && ring[0] && carry_in;

@@ -1,4 +1,6 @@
-module ctrl_regs (
+module ctrl_regs #(
+  parameter int LAST_RECORD = 10630
+) (
   input  logic         clk,
   input  logic         rst,
 
@@ -19,7 +21,9 @@ module ctrl_regs (
   input  logic         chain_b_fresh,
   output logic [71:0]  sdram_copy,
   output logic         sdram_send,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [71:0]  sdram_used,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic         sdram_fresh,
 
   input  logic [6:0]   in_reset,
@@ -61,23 +65,25 @@ module ctrl_regs (
   localparam logic [31:0] CAPTURE_BITS = 32'hFFFF_0007;
 
   logic [1:0]  control;
-  logic [31:0] reg_a, reg_b, capture_ctrl, read_index;
+  logic [31:0] reg_a, reg_b, capture_ctrl;
+  logic [13:0] read_index;
   logic [7:0]  read_generation;
   logic [2:0]  error;
   logic        reloaded_a, reloaded_b, reloaded_sdram;
 
   logic        write, read;
-  logic        dead_a, dead_b, dead_sdram;
+  logic        dead_a, dead_b, dead_sdram, index_bad;
 
   assign write      = req_valid && req_write;
   assign read       = req_valid && !req_write;
   assign dead_a     = in_reset[2];
   assign dead_b     = in_reset[3];
   assign dead_sdram = in_reset[6];
+  assign index_bad  = req_wdata > 32'(LAST_RECORD);
 
   assign chain_a_copy = {control[0], reg_a};
   assign chain_b_copy = {control[1], reg_b};
-  assign sdram_copy   = {read_generation, read_index, capture_ctrl};
+  assign sdram_copy   = {read_generation, 18'd0, read_index, capture_ctrl};
 
   // the selects of the wide settings are kept as nets, which saves a LUT per
   // bit over letting the mapper fold the decode into every data input
@@ -87,7 +93,7 @@ module ctrl_regs (
   assign take_reg_a   = write && req_addr == A_REG_A && !dead_a;
   assign take_reg_b   = write && req_addr == A_REG_B && !dead_b;
   assign take_capture = write && req_addr == A_CAPTURE_CTRL && !dead_sdram;
-  assign take_index   = write && req_addr == A_READ_INDEX && !dead_sdram;
+  assign take_index   = write && req_addr == A_READ_INDEX && !dead_sdram && !index_bad;
   assign reload_a     = !reloaded_a && chain_a_fresh;
   assign reload_b     = !reloaded_b && chain_b_fresh;
   assign reload_sdram = !reloaded_sdram && sdram_fresh;
@@ -101,7 +107,8 @@ module ctrl_regs (
       A_CONTROL:                    refuse = dead_a || dead_b;
       A_REG_A:                      refuse = dead_a;
       A_REG_B:                      refuse = dead_b;
-      A_CAPTURE_CTRL, A_READ_INDEX: refuse = dead_sdram;
+      A_CAPTURE_CTRL:               refuse = dead_sdram;
+      A_READ_INDEX:                 refuse = dead_sdram || index_bad;
       default:                      refuse = 1'b0;
     endcase
 
@@ -189,7 +196,7 @@ module ctrl_regs (
     picked_word[0] <= read && req_addr == A_REG_A ? reg_a : '0;
     picked_word[1] <= read && req_addr == A_REG_B ? reg_b : '0;
     picked_word[2] <= read && req_addr == A_CAPTURE_CTRL ? capture_ctrl : '0;
-    picked_word[3] <= read && req_addr == A_READ_INDEX ? read_index : '0;
+    picked_word[3] <= read && req_addr == A_READ_INDEX ? 32'(read_index) : '0;
     picked_word[4] <= read && req_addr == A_CAPTURE_STATUS ? capture_status : '0;
     picked_word[5] <= read && readback_pop ? rb_word : '0;
   end
@@ -318,7 +325,7 @@ module ctrl_regs (
               sdram_send     <= 1'b1;
             end
           A_READ_INDEX:
-            if (!dead_sdram) begin
+            if (!dead_sdram && !index_bad) begin
               read_generation <= read_generation + 8'd1;
               reloaded_sdram  <= 1'b1;
               sdram_send      <= 1'b1;
@@ -342,8 +349,8 @@ module ctrl_regs (
       else if (reload_b)   reg_b <= chain_b_used[31:0];
       if (take_capture)      capture_ctrl <= req_wdata & CAPTURE_BITS;
       else if (reload_sdram) capture_ctrl <= sdram_used[31:0] & CAPTURE_BITS;
-      if (take_index)        read_index <= req_wdata;
-      else if (reload_sdram) read_index <= sdram_used[63:32];
+      if (take_index)        read_index <= req_wdata[13:0];
+      else if (reload_sdram) read_index <= sdram_used[45:32];
     end
 
   assign irq = |error;

@@ -1,6 +1,4 @@
-module engine #(
-  parameter string TICK_FILE = "rtl/engine/engine_ticks.hex"
-) (
+module engine (
   input  logic        clk,
   input  logic        rst,
 
@@ -84,15 +82,34 @@ module engine #(
   // tick sequencer
   localparam int TICK_BITS = engine_schedule::TICK_BITS;
 
-  logic [TICK_BITS-1:0] ticks [engine_schedule::TICKS];
+  function automatic logic [TICK_BITS*512-1:0] tick_rom();
+    logic [TICK_BITS*512-1:0] image;
+    for (int t = 0; t < 512; t++)
+      image[TICK_BITS * t +: TICK_BITS] = t < engine_schedule::TICKS ?
+                                          engine_schedule::TICK_IMAGE[TICK_BITS * t +: TICK_BITS] : '0;
+    return image;
+  endfunction
+
+  localparam logic [TICK_BITS*512-1:0] TICK_ROM = tick_rom();
+
   logic [TICK_BITS-1:0] rom_q, word;
   logic [8:0]  tick;
   logic [3:0]  phase;
 
-  initial $readmemh(TICK_FILE, ticks);
+  // The ROM answers two cycles after its address, so PRIME finds word 0 only because the address
+  // has been 0 since the cycle of a reset or the DONE state.
+  ram_sdp #(.WIDTH(TICK_BITS), .DEPTH(512), .INIT(TICK_ROM)) u_ticks (
+    .clk,
+    .write_enable(1'b0), .write_address('0), .write_data('0),
+    .read_enable(1'b1), .read_address(state == ACTIVE && !rst ? tick + 9'd1 : 9'd0),
+    .output_enable(1'b1), .read_data(rom_q)
+  );
 
-  always_ff @(posedge clk)
-    rom_q <= ticks[state == ACTIVE ? tick + 9'd1 : 9'd0];
+`ifndef SYNTHESIS
+  always @(posedge clk)
+    if (!rst && state == PRIME && rom_q != TICK_ROM[TICK_BITS-1:0])
+      $fatal(1, "engine: the tick ROM does not show word 0 as the problem starts");
+`endif
 
   // pivot bookkeeping
   logic [3:0]  delivered, broadcast, sent;
@@ -218,11 +235,9 @@ module engine #(
 
   // lanes and banks
   logic [8:0][70:0] bus;
-  logic [3:0]       bus_elem;
+  logic [3:0]       bus_elem, lane_elem;
   logic [2:0][47:0] group_bus;
   logic [52:0]      pivot_bus, pivot_stage;
-  logic [52:36]     pivot_tag;
-  logic [35:0]      pivot_word;
   logic [8:0]       wb_valid, wb_overflow, lane_busy, bank_ld_ready;
   logic [3:0]       wb_elem [9];
   logic [47:0]      wb_data [9];
@@ -377,7 +392,7 @@ module engine #(
       .clk, .rst, .run(run_lane[m]), .init(init_lane[m]),
       .pre_start(phase == 4'd0 && word[FIELD_PRESTART + m]),
       .capture(word[FIELD_CAPTURE + 3 * m +: 3]),
-      .own_bus(bus[m][55:0]), .group_bus, .bus_elem, .pivot_tag, .pivot_word,
+      .own_bus(bus[m][55:0]), .group_bus, .bus_elem(lane_elem), .pivot_bus(pivot_stage),
       .wb_valid(wb_valid[m]), .wb_elem(wb_elem[m]), .wb_data(wb_data[m]), .wb_exp(wb_exp[m]),
       .wb_block(wb_block[m]), .wb_version(wb_version[m]), .wb_overflow(wb_overflow[m]),
       .busy(lane_busy[m])
@@ -397,17 +412,19 @@ module engine #(
   end
 
   // Every bus transfer starts with element 0 three cycles into its tick, so one delayed copy of
-  // the phase names the element on all nine buses.
-  logic [2:0][3:0] elem_delay;
+  // the phase names the element on all nine buses, and one more on the group buses.
+  logic [3:0][3:0] elem_delay;
 
   always_ff @(posedge clk)
-    if (run) elem_delay <= {elem_delay[1:0], phase};
+    if (run) elem_delay <= {elem_delay[2:0], phase};
 
   assign bus_elem = elem_delay[2];
+  assign lane_elem = elem_delay[3];
 
   // group buses
   // Bank b reaches the lanes' crossbars over group bus b % 3, which carries the bank the tick
-  // word names for it, three cycles after the tick starts.
+  // word names for it, three cycles after the tick starts. The group bus register sits between
+  // the banks and the lanes and cuts the crossbar in two.
   logic [2:0][5:0]  group_delay;
 
   always_ff @(posedge clk)
@@ -419,13 +436,14 @@ module engine #(
     assign narrow_bus[b] = {bus[b][55:48], bus[b][47:28], bus[b][23:4]};
   end
 
-  always_comb
-    for (int g = 0; g < 3; g++)
-      case (group_delay[2][2 * g +: 2])
-        2'd0: group_bus[g] = narrow_bus[g];
-        2'd1: group_bus[g] = narrow_bus[g + 3];
-        default: group_bus[g] = narrow_bus[g + 6];
-      endcase
+  always_ff @(posedge clk)
+    if (run)
+      for (int g = 0; g < 3; g++)
+        case (group_delay[2][2 * g +: 2])
+          2'd0: group_bus[g] <= narrow_bus[g];
+          2'd1: group_bus[g] <= narrow_bus[g + 3];
+          default: group_bus[g] <= narrow_bus[g + 6];
+        endcase
 
   // inverse copy takes its buses three cycles after the tick starts
   logic [1:0][9:0]  take_delay;
@@ -485,24 +503,26 @@ module engine #(
     end
 
   // P' from the leaf into the shared buffer
-  // The buffer is a block RAM with the high words in entries 0 to 15 and the low words in 16 to
-  // 31, in the form the broadcast sends them. It is read every cycle at the entry the broadcast
-  // shows next, except while the leaf writes the high words through the same port. The leaf
-  // never delivers while a broadcast runs, because its next pivot depends on the broadcast.
-  (* ram_style = "block", no_rw_check *) logic [35:0] pivot_buffer [32];
+  // Element i is one word, its high parts read for broadcast entry i and its low parts for entry
+  // 16 + i. A read is dropped only in the cycle the leaf writes the word it addresses.
   logic [9:0]  pivot_exp;
-  logic [4:0]  pivot_read, pivot_address;
-  logic [35:0] pivot_q;
+  logic [4:0]  pivot_read;
+  logic [1:0]  pivot_half;
+  logic [71:0] pivot_q;
+  logic        pivot_read_enable;
 
-  assign pivot_address = inv_valid ? {1'b0, inv_index} : pivot_read;
+  assign pivot_read_enable = run && !(inv_valid && inv_index == pivot_read[3:0]);
 
-  always_ff @(posedge clk) begin
-    if (inv_valid) begin
-      pivot_buffer[pivot_address] <= {inv_im[34:17], inv_re[34:17]};
-      pivot_buffer[{1'b1, inv_index}] <= {1'b0, inv_im[16:0], 1'b0, inv_re[16:0]};
-    end
-    pivot_q <= pivot_buffer[pivot_address];
-  end
+  ram_sdp #(.WIDTH(72), .DEPTH(16)) u_pivot_buffer (
+    .clk,
+    .write_enable(inv_valid), .write_address(inv_index),
+    .write_data({1'b0, inv_im[16:0], 1'b0, inv_re[16:0], inv_im[34:17], inv_re[34:17]}),
+    .read_enable(pivot_read_enable), .read_address(pivot_read[3:0]),
+    .output_enable(run), .read_data(pivot_q)
+  );
+
+  always_ff @(posedge clk)
+    if (run) pivot_half <= {pivot_half[0], pivot_read[4]};
 
   always_ff @(posedge clk)
     if (inv_valid) pivot_exp <= inv_exp;
@@ -517,10 +537,13 @@ module engine #(
     end
 
   // pivot broadcast, high words first
-  logic        casting;
+  // Entry n is addressed three cycles before it is on the pivot bus, entry 0 in every cycle
+  // outside a broadcast and entry 1 as the broadcast begins.
+  logic        casting, start_cast;
   logic [4:0]  entry;
 
-  assign pivot_read = rst || init ? 5'd0 : run && casting ? entry + 5'd1 : entry;
+  assign start_cast = !casting && phase == 4'd1 && word[FIELD_PIVOT];
+  assign pivot_read = casting ? entry + 5'd2 : {4'd0, start_cast};
   assign broadcast_end = run && casting && entry == 5'd31;
 
   always_ff @(posedge clk)
@@ -530,7 +553,7 @@ module engine #(
       entry <= '0;
       pivot_bus <= '0;
     end else if (run) begin
-      if (!casting && phase == 4'd1 && word[FIELD_PIVOT]) begin
+      if (start_cast) begin
         casting <= 1'b1;
         entry <= '0;
       end else if (casting) begin
@@ -540,21 +563,15 @@ module engine #(
           broadcast <= broadcast + 4'd1;
         end
       end
-      pivot_bus <= {casting, broadcast[0], entry, pivot_exp, pivot_q};
+      pivot_bus[52:36] <= {casting, broadcast[0], entry, pivot_exp};
+      pivot_bus[35:0] <= !casting ? '0 : pivot_half[1] ? pivot_q[71:36] : pivot_q[35:0];
     end
 
-  // the lanes' two pivot stages, held once for all nine
+  // the first pivot stage, held once for all nine lanes
+  // The word is zero outside a broadcast, which the lanes' narrowing adders rely on.
   always_ff @(posedge clk)
-    if (rst) begin
-      pivot_stage <= '0;
-      pivot_tag <= '0;
-    end else if (run) begin
-      pivot_stage <= pivot_bus;
-      pivot_tag <= pivot_stage[52:36];
-    end
-
-  always_ff @(posedge clk)
-    if (run) pivot_word <= pivot_stage[52] ? pivot_stage[35:0] : '0;
+    if (rst) pivot_stage <= '0;
+    else if (run) pivot_stage <= pivot_bus;
 
   // flags and counters
   logic [15:0] cycles, pivot_stall, copy_stall;

@@ -76,7 +76,6 @@ module engine_bank #(
 
   // store, each element with its block exponent in the upper bits of the word
   // The schedule checker rules out a read and a write of one element in the same cycle.
-  (* no_rw_check *) logic [55:0] store [512];
   logic        write_en;
   logic [8:0]  write_addr;
   logic [55:0] write_data;
@@ -93,21 +92,25 @@ module engine_bank #(
     end
   end
 
-  always_ff @(posedge clk)
-    if (write_en) store[write_addr] <= write_data;
-
   // reads, three cycles to the bus
+  // Only a read the tick word asks for is enabled, since an idle read may address the word that a
+  // write-back or a load word is written to.
   logic        read_en;
-  logic [55:0] read_q, read_data;
+  logic [55:0] read_data;
   logic [1:0]  tag_valid;
   logic [13:0] tag [2];
 
   assign read_en = run && read_valid;
 
+  ram_sdp #(.WIDTH(56), .DEPTH(512)) u_store (
+    .clk,
+    .write_enable(write_en), .write_address(write_addr), .write_data,
+    .read_enable(read_en), .read_address({slot, 1'b0, read_local, phase}),
+    .output_enable(run), .read_data
+  );
+
   always_ff @(posedge clk)
     if (run) begin
-      read_q <= store[{slot, 1'b0, read_local, phase}];
-      read_data <= read_q;
       tag[0] <= {block_at(read_local), read_version, phase};
       tag[1] <= tag[0];
     end

@@ -20,7 +20,7 @@ module engine_copy (
     return top[20:1] + 20'(top[0] && top[20:1] != 20'h7ffff);
   endfunction
 
-  // bus capture, then rounding into the copy a cycle later
+  // bus capture, then rounding, then the write into the copy
   // Half 0 picks from banks 0 to 4 and half 1 from banks 4 to 8, by one-hot selects that are
   // all low when the half takes nothing.
   logic [1:0]  take_q;
@@ -45,37 +45,62 @@ module engine_copy (
         take_q[c] <= 1'b0;
       end
 
-  // Both halves share one memory of two ports, half 1 in the upper 512 words, and every word
-  // carries its block exponent as well. The weight product never reads while the last level
-  // writes the copy, so it reads through the same ports, data on the first and the exponent of
-  // element 0 on the second.
-  (* no_rw_check *) logic [47:0] copy [1024];
-  logic [5:0]  data_slot, exp_slot;
-  logic [9:0]  address [2];
-  logic [47:0] entry [2];
-  logic [39:0] data_q;
-  logic [7:0]  exp_q;
+  // Each half has its own memory, written by its own pick and read at the same place, and the
+  // half wanted is taken after the output registers. The rounded word is registered before its
+  // write, to keep the rounding carry off the block's data pins. The weight product never reads
+  // while the last level writes the copy, so a half's read is simply disabled while it is written.
+  logic [4:0]  data_place;
+  logic        data_half, half_q, half_qq;
+  logic [1:0]  write_q;
+  logic [8:0]  place_q [2];
+  logic [39:0] entry_q [2];
+  logic [39:0] data_q [2];
 
-  assign data_slot = copy_slot(cp_rd_addr[9:4]);
-  assign exp_slot = copy_slot(cp_rd_block);
-  assign address[0] = take_q[0] ? {1'b0, word_q[0][58:50]} : {data_slot, cp_rd_addr[3:0]};
-  assign address[1] = take_q[1] ? {1'b1, word_q[1][58:50]} : {exp_slot, 4'd0};
+  assign {data_half, data_place} = copy_slot(cp_rd_addr[9:4]);
 
   // word_q: place in the half, element, exponent, top 21 bits of im and re
-  for (genvar c = 0; c < 2; c++) begin : g_entry
-    assign entry[c] = {word_q[c][49:42], copy_round(word_q[c][41:21]), copy_round(word_q[c][20:0])};
+  always_ff @(posedge clk)
+    for (int c = 0; c < 2; c++) begin
+      write_q[c] <= take_q[c];
+      place_q[c] <= word_q[c][58:50];
+      entry_q[c] <= {copy_round(word_q[c][41:21]), copy_round(word_q[c][20:0])};
+    end
+
+  for (genvar c = 0; c < 2; c++) begin : g_memory
+    ram_sdp #(.WIDTH(40), .DEPTH(512)) u_half (
+      .clk,
+      .write_enable(write_q[c]), .write_address(place_q[c]), .write_data(entry_q[c]),
+      .read_enable(!write_q[c]), .read_address({data_place, cp_rd_addr[3:0]}),
+      .output_enable(1'b1), .read_data(data_q[c])
+    );
   end
 
   always_ff @(posedge clk) begin
-    if (take_q[0]) copy[address[0]] <= entry[0];
-    if (take_q[1]) copy[address[1]] <= entry[1];
-    data_q <= copy[address[0]][39:0];
-    exp_q <= copy[address[1]][47:40];
+    half_q <= data_half;
+    half_qq <= half_q;
   end
 
-  // read port, two cycles
+  assign cp_rd_data = half_qq ? data_q[1] : data_q[0];
+
+  // block exponents, written with element 0 of each block
+  logic [4:0] exp_place;
+  logic       exp_half;
+  logic [7:0] exp_read [2];
+  logic [7:0] exp_q;
+
+  assign {exp_half, exp_place} = copy_slot(cp_rd_block);
+
+  for (genvar c = 0; c < 2; c++) begin : g_exponent
+    logic [7:0] exponent [32];
+
+    always_ff @(posedge clk)
+      if (take_q[c] && word_q[c][53:50] == 4'd0) exponent[word_q[c][58:54]] <= word_q[c][49:42];
+
+    assign exp_read[c] = exponent[exp_place];
+  end
+
   always_ff @(posedge clk) begin
-    cp_rd_data <= data_q;
+    exp_q <= exp_read[exp_half];
     cp_rd_exp <= exp_q;
   end
 

@@ -11,8 +11,7 @@ module engine_lane #(
   input  logic [2:0][47:0] group_bus,
   input  logic [3:0]       bus_elem,
   input  logic [2:0]       capture,
-  input  logic [52:36]     pivot_tag,
-  input  logic [35:0]      pivot_word,
+  input  logic [52:0]      pivot_bus,
 
   output logic             wb_valid,
   output logic [3:0]       wb_elem,
@@ -81,13 +80,13 @@ module engine_lane #(
   assign busy = running;
 
   // next op capture
-  // The crossbar context switches three cycles after an op starts and the compare context one
+  // The crossbar context switches four cycles after an op starts and the compare context one
   // cycle later, so that each follows the bus cycle it serves.
-  logic [3:0] switch_delay;
+  logic [4:0] switch_delay;
 
   always_ff @(posedge clk)
     if (rst) switch_delay <= '0;
-    else if (run) switch_delay <= {switch_delay[2:0], start};
+    else if (run) switch_delay <= {switch_delay[3:0], start};
 
   typedef struct packed {
     logic       parity;
@@ -114,8 +113,9 @@ module engine_lane #(
 
   // op table
   // The table lives in the upper half of the D memory, with each op's capture context decoded
-  // ahead. It is read whenever the D port is idle, which it is in the cycle after
-  // every start, so the next op is known three cycles after its index moves.
+  // ahead. It is read whenever the D port is idle, which it is in the cycle after every start,
+  // and its word is taken from the output register two cycles later unless a held D element
+  // kept it out. The next op is therefore known three cycles after its index moves.
   function automatic logic [18:0] table_word(input int position);
     logic [8:0] upper;
     upper = 9'(lane_op(LANE, position) >> 3);
@@ -133,7 +133,8 @@ module engine_lane #(
   localparam logic [18:0] FIRST_OP = TABLE[18:0];
 
   logic [18:0] next_op;
-  logic        table_read, table_ready;
+  logic        table_read, table_issued, table_landed;
+  logic        d_read, d_hold;
   // the table holds no parity, which is the index's
   /* verilator lint_off UNUSEDSIGNAL */
   capture_t    next_context;
@@ -145,25 +146,29 @@ module engine_lane #(
   assign next_context = next_op[18:12];
 
 `ifndef SYNTHESIS
-  // the table read after a start
-  logic started;
+  // the table read after a start, and its word three cycles after the start
+  logic [2:0] started;
 
   always @(posedge clk)
-    if (rst || init) started <= 1'b0;
+    if (rst || init) started <= '0;
     else if (run) begin
-      started <= start;
-      if (started && !table_read)
+      started <= {started[1:0], start};
+      if (started[0] && !table_read)
         $error("lane %0d: the D port is busy in the cycle after a start", LANE);
+      if (started[2] && !table_landed)
+        $error("lane %0d: the op table word is not taken three cycles after a start", LANE);
     end
 `endif
 
   always_ff @(posedge clk)
     if (rst || init) begin
-      table_ready <= 1'b0;
+      table_issued <= 1'b0;
+      table_landed <= 1'b0;
       next_op <= FIRST_OP;
     end else if (run) begin
-      table_ready <= table_read;
-      if (table_ready) next_op <= d_raw[18:0];
+      table_issued <= table_read;
+      table_landed <= table_issued && !d_hold;
+      if (table_landed) next_op <= d_raw[18:0];
     end
 
   capture_t cross_ctx;
@@ -177,38 +182,40 @@ module engine_lane #(
       cross_ctx <= FIRST_OP[18:12];
       match_ctx <= FIRST_OP[18:12];
     end else if (run) begin
-      if (switch_delay[2]) cross_ctx <= {~code_parity, next_context[5:0]};
-      if (switch_delay[3]) match_ctx <= cross_ctx;
+      if (switch_delay[3]) cross_ctx <= {~code_parity, next_context[5:0]};
+      if (switch_delay[4]) match_ctx <= cross_ctx;
     end
 
   // capture strobes
   // The tick word names the transfers a lane takes, {own bus D, crossbar S, crossbar X}. Delayed
-  // by three cycles a strobe covers the bus transfer of its tick.
-  logic [3:0][2:0] strobe;
+  // by three cycles a strobe covers the bus transfer of its tick, and by four its group bus.
+  logic [4:0][2:0] strobe;
 
   always_ff @(posedge clk)
     if (rst || init) strobe <= '0;
-    else if (run) strobe <= {strobe[2:0], capture};
+    else if (run) strobe <= {strobe[3:0], capture};
 
   // crossbar, exponent and the top 20 bits of each part
+  // The own bus passes one more register, to arrive with the group buses.
   logic [47:0]      cross_word;
   logic [51:0]      cross_q;
-  logic [55:0]      own_q;
+  logic [55:0]      own_d, own_q;
 
   // the element index comes from the engine, so it does not pass the crossbar
-  assign cross_word = group_bus[strobe[2][0] ? cross_ctx.group_x : cross_ctx.group_s];
+  assign cross_word = group_bus[strobe[3][0] ? cross_ctx.group_x : cross_ctx.group_s];
 
   always_ff @(posedge clk)
     if (run) begin
       cross_q <= {bus_elem, cross_word};
-      own_q <= own_bus;
+      own_d <= own_bus;
+      own_q <= own_d;
     end
 
   logic hit_x, hit_s, hit_d;
 
-  assign hit_x = strobe[3][0];
-  assign hit_s = strobe[3][1];
-  assign hit_d = strobe[3][2];
+  assign hit_x = strobe[4][0];
+  assign hit_s = strobe[4][1];
+  assign hit_d = strobe[4][2];
 
   logic        hit_x_q;
   logic [3:0]  x_element;
@@ -253,6 +260,23 @@ module engine_lane #(
   logic [7:0]  exp_x, exp_s, exp_d;
   logic [9:0]  exp_p [2];
 
+  // the lane's own pivot stages
+  logic [52:0] pivot_q;
+  logic [52:36] pivot_tag;
+  logic [35:0] pivot_word;
+
+  always_ff @(posedge clk)
+    if (rst) begin
+      pivot_q <= '0;
+      pivot_tag <= '0;
+    end else if (run) begin
+      pivot_q <= pivot_bus;
+      pivot_tag <= pivot_q[52:36];
+    end
+
+  always_ff @(posedge clk)
+    if (run) pivot_word <= pivot_q[35:0];
+
   always_ff @(posedge clk)
     if (rst) begin
       xp_we <= 1'b0;
@@ -283,35 +307,9 @@ module engine_lane #(
 
   // operand memories
   // X and P' are read as each product needs them. Captures for an op two ahead and the pivot of
-  // the level after next arrive only after the op that reads their words has ended.
-  (* no_rw_check *) logic [35:0] xp_mem [128];
-  // Captures for an op two ahead reach a parity only after the op that reads it has ended, so no
-  // word is read and written in one cycle.
-  (* ram_style = "block", no_rw_check *) logic [47:0] d_mem [256];
-
-  initial
-    for (int position = 0; position < 128; position++) d_mem[128 + position] = 48'(TABLE[19 * position +: 19]);
-  (* ram_style = "block", no_rw_check *) logic [41:0] y_mem [32];
+  // the level after next arrive only after the op that reads their words has ended, so no word
+  // is read and written in one cycle.
   logic [41:0] y_data;
-  logic [6:0]  xp_read;
-  logic [4:0]  y_read;
-
-  // D and S are written straight from the capture registers. X waits two cycles more for the
-  // narrowing adder it shares with P'.
-  always_ff @(posedge clk)
-    if (run) begin
-      if (xp_we) xp_mem[xp_waddr] <= xp_wdata;
-      if (hit_d) d_mem[{3'b000, match_ctx.parity, cross_q[51:48]}] <= own_q[47:0];
-      if (hit_s)
-        y_mem[{match_ctx.parity, cross_q[51:48]}] <= {operand(cross_q[39:20], match_ctx.s_narrow, match_ctx.negate),
-                                                      operand(cross_q[19:0], match_ctx.s_narrow, match_ctx.negate)};
-    end
-
-  always_ff @(posedge clk)
-    if (run) begin
-      xp_data <= xp_mem[xp_read];
-      y_data <= y_mem[y_read];
-    end
 
   // multiply-accumulate pipeline
   typedef struct packed {
@@ -342,31 +340,6 @@ module engine_lane #(
   assign at_combine = ctl[7];
   assign at_late = ctl[8];
 
-  // operand read addresses
-  // The addresses are registered instead of the read data, so the operands reach the
-  // multipliers straight from the memories. The row operand is read as the product needs it.
-  always_ff @(posedge clk)
-    if (run) begin
-      logic [1:0] r, c;
-      logic       column;
-      {r, c} = at_address.element;
-      column = at_address.kind == KIND_COLUMN;
-      y_read <= {at_address.parity, column ? {r, at_address.k} : {at_address.k, c}};
-      if (at_address.kind == KIND_SCHUR) xp_read <= {2'b00, at_address.parity, r, at_address.k};
-      else xp_read <= {1'b1, at_address.level_odd, at_address.pass, column ? {at_address.k, c} : {r, at_address.k}};
-    end
-
-  // D is read as its element nears the combine, so it needs no buffer. The port holds D for a
-  // second cycle and reads the op table in the other two, which include the cycle after a start.
-  logic d_read, d_hold;
-
-  assign d_read = at_operand.valid && at_operand.k == 2'd3 && at_operand.kind == KIND_SCHUR;
-  assign d_hold = at_fetch.valid && at_fetch.k == 2'd3 && at_fetch.kind == KIND_SCHUR;
-  assign table_read = !d_read && !d_hold;
-
-  always_ff @(posedge clk)
-    if (run && !d_hold) d_raw <= d_mem[d_read ? {3'b000, at_operand.parity, at_operand.element} : {1'b1, index}];
-
   always_comb begin
     ctl_in = '0;
     ctl_in.valid = running;
@@ -392,8 +365,68 @@ module engine_lane #(
       for (int s = 1; s < 9; s++) ctl[s] <= ctl[s-1];
     end
 
+  // operand read addresses
+  // Each address is formed from the op cycle's control and registered beside its block, which it
+  // enters a cycle after the op cycle it serves. Only the reads of a running op are enabled,
+  // because an idle read may address a word as a capture writes it.
+  logic [6:0] xp_read;
+  logic [4:0] y_read;
+
+  always_ff @(posedge clk)
+    if (run) begin
+      logic [1:0] r, c;
+      logic       column;
+      {r, c} = ctl_in.element;
+      column = ctl_in.kind == KIND_COLUMN;
+      y_read <= {ctl_in.parity, column ? {r, ctl_in.k} : {ctl_in.k, c}};
+      if (ctl_in.kind == KIND_SCHUR) xp_read <= {2'b00, ctl_in.parity, r, ctl_in.k};
+      else xp_read <= {1'b1, ctl_in.level_odd, ctl_in.pass, column ? {ctl_in.k, c} : {r, ctl_in.k}};
+    end
+
+  // D and S are written straight from the capture registers. X waits two cycles more for the
+  // narrowing adder it shares with P'.
+  ram_sdp #(.WIDTH(36), .DEPTH(128)) u_xp (
+    .clk,
+    .write_enable(run && xp_we), .write_address(xp_waddr), .write_data(xp_wdata),
+    .read_enable(run && at_address.valid), .read_address(xp_read),
+    .output_enable(run), .read_data(xp_data)
+  );
+
+  ram_sdp #(.WIDTH(42), .DEPTH(32)) u_y (
+    .clk,
+    .write_enable(run && hit_s), .write_address({match_ctx.parity, cross_q[51:48]}),
+    .write_data({operand(cross_q[39:20], match_ctx.s_narrow, match_ctx.negate),
+                 operand(cross_q[19:0], match_ctx.s_narrow, match_ctx.negate)}),
+    .read_enable(run && at_address.valid), .read_address(y_read),
+    .output_enable(run), .read_data(y_data)
+  );
+
+  // D is read as its element nears the combine, so it needs no buffer. The output register holds
+  // D for a second cycle, and the port reads the op table in the other cycles, which include the
+  // cycle after a start.
+  function automatic logic [48 * 256 - 1:0] d_image();
+    logic [48 * 256 - 1:0] image;
+    for (int word = 0; word < 256; word++)
+      image[48 * word +: 48] = word < 128 ? 48'd0 : 48'(TABLE[19 * (word - 128) +: 19]);
+    return image;
+  endfunction
+
+  assign d_read = at_swap.valid && at_swap.k == 2'd3 && at_swap.kind == KIND_SCHUR;
+  assign d_hold = at_fetch.valid && at_fetch.k == 2'd3 && at_fetch.kind == KIND_SCHUR;
+  assign table_read = !d_read && !d_hold;
+
+  ram_sdp #(.WIDTH(48), .DEPTH(256), .INIT(d_image())) u_d (
+    .clk,
+    .write_enable(run && hit_d), .write_address({3'b000, match_ctx.parity, cross_q[51:48]}),
+    .write_data(own_q[47:0]),
+    .read_enable(run && (d_read || table_read)),
+    .read_address(d_read ? {3'b000, at_swap.parity, at_swap.element} : {1'b1, index}),
+    .output_enable(run && !d_hold), .read_data(d_raw)
+  );
 
   // An 18 x 20 product is an 18 x 18 multiply of the top bits plus the low part added beside it.
+  // The multipliers hold their operands and products in their own registers. The fabric keeps a
+  // copy of X for the low parts.
   logic signed [17:0] a_re, a_im, b_re, b_im;
   logic signed [35:0] p_rr, p_ii, p_ri, p_ir;
   logic signed [36:0] high_re, high_im;
@@ -437,24 +470,28 @@ module engine_lane #(
   assign total_re = acc_re + 41'(sum_re);
   assign total_im = acc_im + 41'(sum_im);
 
+  // S operand, or the identity of a pivot store
+  always_comb
+    if (at_operand.kind == KIND_DIAG) begin
+      b_re = at_operand.identity ? 18'sd65536 : 18'sd0;
+      b_im = 18'sd0;
+    end else begin
+      b_re = y_data[20:3];
+      b_im = y_data[41:24];
+    end
+
+  mult18 u_rr (.clk, .enable(run), .a(operand_word[17:0]), .b(b_re), .product(p_rr));
+  mult18 u_ii (.clk, .enable(run), .a(operand_word[35:18]), .b(b_im), .product(p_ii));
+  mult18 u_ri (.clk, .enable(run), .a(operand_word[17:0]), .b(b_im), .product(p_ri));
+  mult18 u_ir (.clk, .enable(run), .a(operand_word[35:18]), .b(b_re), .product(p_ir));
+
   always_ff @(posedge clk)
     if (run) begin
       a_re <= operand_word[17:0];
       a_im <= operand_word[35:18];
       weight_re <= at_operand.kind == KIND_DIAG ? 2'd0 : y_data[2:1];
       weight_im <= at_operand.kind == KIND_DIAG ? 2'd0 : y_data[23:22];
-      if (at_operand.kind == KIND_DIAG) begin
-        b_re <= at_operand.identity ? 18'sd65536 : 18'sd0;
-        b_im <= 18'sd0;
-      end else begin
-        b_re <= y_data[20:3];
-        b_im <= y_data[41:24];
-      end
 
-      p_rr <= a_re * b_re;
-      p_ii <= a_im * b_im;
-      p_ri <= a_re * b_im;
-      p_ir <= a_im * b_re;
       early_re <= 21'(signed'(part[0])) - 21'(signed'(part[1]));
       early_im <= 21'(signed'(part[2])) + 21'(signed'(part[3]));
       high_re <= 37'(p_rr) - 37'(p_ii);
@@ -529,7 +566,7 @@ module engine_lane #(
     if (rst || init) exponents_read <= 1'b0;
     else if (run) begin
       if (const_delay[0]) exponents_read <= 1'b1;
-      else if (switch_delay[3]) exponents_read <= 1'b0;
+      else if (switch_delay[4]) exponents_read <= 1'b0;
       if (exponents_read && (hit_x && cross_q[47:40] != exp_x || hit_s && cross_q[47:40] != exp_s
                              || hit_d && own_q[55:48] != exp_d))
         $error("lane %0d: an operand exponent changes after its op has started", LANE);

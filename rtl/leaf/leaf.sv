@@ -1,6 +1,4 @@
-module leaf #(
-  parameter string SEED_FILE = "rtl/leaf/leaf_seed.hex"
-) (
+module leaf (
   input  logic        clk,
   input  logic        rst,
 
@@ -36,10 +34,23 @@ module leaf #(
     logic signed [34:0] a;
   } number_t;
 
-  // The element store is in block RAM with one read port, shared by the stored term of the
-  // Schur update, the row and column ops, the pivot and the loaded elements. No element is
-  // read in the cycle it is written, so the collision logic is left out.
-  (* ram_style = "block", no_rw_check *) number_t store [16];
+  // seed table, T[i] = floor(2**17 / (1 + (2i + 1) / 1024) + 1/2) in integers
+  function automatic logic [17*512-1:0] seed_image();
+    logic [17*512-1:0] image;
+    longint            d;
+    for (int i = 0; i < 512; i++) begin
+      d = 1025 + 2 * i;
+      image[17 * i +: 17] = 17'(((64'sd1 <<< 28) + d) / (2 * d));
+    end
+    return image;
+  endfunction
+
+  localparam logic [17*512-1:0] SEEDS = seed_image();
+
+  // The element store has one read port, shared by the row and column ops, the stored term of
+  // the Schur update and the output, and the loaded elements. A read shows two cycles after its
+  // address, and the port is enabled only for a read whose data is used, because a waiting op
+  // points at the element that is about to be written.
   number_t    read_data, stored;
   logic [3:0] read_addr;
   logic       read_enable;
@@ -47,16 +58,17 @@ module leaf #(
   logic [3:0] write_addr;
   number_t    write_data;
 
-  always_ff @(posedge clk)
-    if (write_enable) store[write_addr] <= write_data;
-
-  always_ff @(posedge clk)
-    if (read_enable) read_data <= store[read_addr];
+  ram_sdp #(.WIDTH($bits(number_t)), .DEPTH(16)) u_store (
+    .clk,
+    .write_enable, .write_address(write_addr), .write_data,
+    .read_enable, .read_address(read_addr), .output_enable(1'b1), .read_data
+  );
 
   state_t       state;
   pivot_state_t pivot_state;
   logic         busy;
   logic [1:0]   k, pk;
+  logic [3:0]   pivot_dest;
   logic         level_active, r_ready, pivot_armed, clamp_flag;
   logic [15:0]  pending;
   logic signed [9:0] block_exp;
@@ -80,10 +92,12 @@ module leaf #(
   logic               load_valid;
   logic [3:0]         load_index;
   logic signed [17:0] load_re, load_im;
-  logic               normalize_active, normalize_go, inject_first, inject_second, inject_pivot;
-  logic [3:0]         inject_dest;
+  logic               normalize_active, normalize_go, inject_first, inject_second;
+  logic [3:0]         inject_dest, inject_wait_dest;
   logic [3:0]         side_addr;
-  logic               pivot_start;
+  logic               pivot_start, pivot_go, pivot_first, pivot_second;
+  logic signed [34:0] pivot_value;
+  logic signed [11:0] pivot_exp;
 
   always_ff @(posedge clk) begin
     load_valid <= piv_valid && (state == IDLE || state == LOAD) && !rst;
@@ -101,31 +115,21 @@ module leaf #(
   logic               seed_wait;
   logic signed [34:0] r_m;
   logic signed [11:0] r_e;
+  logic [16:0]        seed_q;
 
-  logic [16:0] seed_rom [512];
-  logic [16:0] seed_q;
-
-  initial $readmemh(SEED_FILE, seed_rom);
-
-  // pm is steady from P_SEED on
-  always_ff @(posedge clk)
-    seed_q <= seed_rom[pm[32:24]];
-
-  // Panel operands of the Schur products, one part per entry at {index, part}, in block RAM
-  // read at issue. A column part is written some cycles before any op reads it, and a row part
-  // before its row is marked ready, so the collision logic is left out.
-  (* ram_style = "block", no_rw_check *) logic signed [34:0] row_part [8];
-  (* ram_style = "block", no_rw_check *) logic signed [34:0] col_part [8];
+  // Schur panel operands, one part per entry at {index, part}
   logic [12:0]        row_head [4];
   logic [12:0]        col_head [4];
   logic [3:0] row_ready;
 
   // multipliers: a 35x35 product from four 18x18 products
   logic               m0_valid, m0_recip, m0_first, m0_last, m0_im, m0_neg;
-  logic signed [34:0] m0_a, m0_b;
   logic               m1_valid, m1_recip, m1_first, m1_last, m1_im, m1_neg;
   logic signed [35:0] m1_hh, m1_hl, m1_lh;
-  logic [33:0]        m1_ll;
+  // the low product is below 2**34
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [35:0]        m1_ll;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic               m2_valid, m2_recip, m2_first, m2_last, m2_im, m2_neg;
   logic signed [35:0] m2_hh;
   logic [33:0]        m2_ll;
@@ -140,23 +144,23 @@ module leaf #(
   logic               m_zero [4];
   logic               m_final [4];
 
-  // Ops are issued a cycle ahead of the multipliers, while the row and column ops read their
-  // element. The reciprocal goes straight to the multipliers and keeps its second operand in
-  // r_m, which the panel ops of a level have used up by then.
-  logic recip_issue, recip_next, op_issue, issue_stall, stored_read, stored_read_next;
+  // Ops are issued two cycles ahead of the multipliers, while the row and column ops read their
+  // element and the Schur ops their panel parts. The reciprocal goes straight to the
+  // multipliers and keeps its second operand in r_m, which the panel ops of a level have used
+  // up by then.
+  logic recip_issue, recip_ahead, op_issue, op_read, issue_stall;
+  logic stored_read, inject_wait;
 
-  // the stored term is read while the last part of a Schur update or an output is in m1
-  assign stored_read = m1_valid && !m1_recip && m1_last && m_kind[1][1];
-  assign stored_read_next = m0_valid && !m0_recip && m0_last && m_kind[0][1];
-
+  // A reciprocal step takes the multipliers from the operand stage, so no op may be issued two
+  // cycles before it. The pivot state machine sees that cycle coming from the product in m2.
   assign recip_issue = pivot_state == P_REQUEST;
-  assign recip_next = (pivot_state == P_SEED && seed_wait)
-                      || (pivot_state == P_WAIT && m3_valid && m3_recip && recip_step != 2'd3);
+  assign recip_ahead = (pivot_state == P_SEED && !seed_wait)
+                       || (pivot_state == P_WAIT && m2_valid && m2_recip && recip_step != 2'd3);
   assign issue_stall = (part == 2'd0 && pending[op_dest])
                        || (op_kind == SCHUR && !row_ready[op_col])
-                       || (op_kind != SCHUR && stored_read);
-  assign op_issue = state == RUN && level_active && !normalize_active && !inject_first && !recip_next
-                    && !issue_stall;
+                       || (op_kind != SCHUR && (stored_read || inject_wait));
+  assign op_issue = state == RUN && level_active && !normalize_active && !recip_ahead && !issue_stall;
+  assign op_read = op_issue && op_kind != SCHUR;
 
   logic               fetch_valid, fetch_first, fetch_last, fetch_im, fetch_neg, fetch_final;
   logic [1:0]         fetch_row, fetch_col, fetch_part;
@@ -175,18 +179,46 @@ module leaf #(
     fetch_kind  <= op_kind;
   end
 
+  logic               operand_valid, operand_first, operand_last, operand_im, operand_neg, operand_final;
+  logic [1:0]         operand_row, operand_col, operand_part;
+  kind_t              operand_kind;
+
+  always_ff @(posedge clk) begin
+    operand_valid <= fetch_valid && !rst;
+    operand_first <= fetch_first;
+    operand_last  <= fetch_last;
+    operand_im    <= fetch_im;
+    operand_neg   <= fetch_neg;
+    operand_final <= fetch_final;
+    operand_row   <= fetch_row;
+    operand_col   <= fetch_col;
+    operand_part  <= fetch_part;
+    operand_kind  <= fetch_kind;
+  end
+
+  // the stored term is addressed while the last part of a Schur update or an output is in m0
+  assign stored_read = m0_valid && !m0_recip && m0_last && m_kind[0][1];
+
+  // panel parts, read at issue
   logic signed [34:0] x_part, y_part, read_part;
   logic               x_zero, y_zero;
   logic signed [11:0] x_exp, y_exp;
+  logic               panel_read, col_part_write;
 
-  always_ff @(posedge clk) begin
-    x_part <= col_part[{op_row, part[0]}];
-    y_part <= row_part[{op_col, part[0] ^ part[1]}];
-  end
+  assign panel_read = op_issue && op_kind == SCHUR;
+  assign col_part_write = operand_valid && operand_kind == COL;
 
-  assign {x_zero, x_exp} = col_head[fetch_row];
-  assign {y_zero, y_exp} = row_head[fetch_col];
-  assign read_part = inject_second || (!inject_first && fetch_part[0]) ? read_data.b : read_data.a;
+  ram_sdp #(.WIDTH(35), .DEPTH(8)) u_col_parts (
+    .clk,
+    .write_enable(col_part_write), .write_address({operand_row, operand_part[0]}),
+    .write_data(read_part),
+    .read_enable(panel_read), .read_address({op_row, part[0]}), .output_enable(1'b1),
+    .read_data(x_part)
+  );
+
+  assign {x_zero, x_exp} = col_head[operand_row];
+  assign {y_zero, y_exp} = row_head[operand_col];
+  assign read_part = inject_second || (!inject_first && operand_part[0]) ? read_data.b : read_data.a;
 
   logic               mul_valid;
   logic signed [34:0] mul_a, mul_b;
@@ -195,15 +227,15 @@ module leaf #(
   logic               mul_zero;
 
   always_comb begin
-    mul_valid = recip_issue || fetch_valid;
-    mul_neg = recip_issue ? !recip_step[0] : fetch_neg;
-    mul_eq = fetch_kind == SCHUR ? 13'(x_exp) + 13'(y_exp)
-             : fetch_kind == OUT ? out_eq : 13'(read_data.e) + 13'(r_e);
-    mul_zero = fetch_kind == SCHUR ? x_zero || y_zero : read_data.zero;
+    mul_valid = recip_issue || operand_valid;
+    mul_neg = recip_issue ? !recip_step[0] : operand_neg;
+    mul_eq = operand_kind == SCHUR ? 13'(x_exp) + 13'(y_exp)
+             : operand_kind == OUT ? out_eq : 13'(read_data.e) + 13'(r_e);
+    mul_zero = operand_kind == SCHUR ? x_zero || y_zero : read_data.zero;
     if (recip_issue) begin
       mul_a = x1;
       mul_b = r_m;
-    end else if (fetch_kind == SCHUR) begin
+    end else if (operand_kind == SCHUR) begin
       mul_a = x_part;
       mul_b = y_part;
     end else begin
@@ -212,38 +244,38 @@ module leaf #(
     end
   end
 
+  // the operands and products are held in the registers of the multiplier blocks
   logic signed [17:0] a_hi, b_hi, a_lo, b_lo;
-  assign a_hi = m0_a[34:17];
-  assign b_hi = m0_b[34:17];
-  assign a_lo = {1'b0, m0_a[16:0]};
-  assign b_lo = {1'b0, m0_b[16:0]};
+  assign a_hi = mul_a[34:17];
+  assign b_hi = mul_b[34:17];
+  assign a_lo = {1'b0, mul_a[16:0]};
+  assign b_lo = {1'b0, mul_b[16:0]};
+
+  mult18 u_hh (.clk, .enable(1'b1), .a(a_hi), .b(b_hi), .product(m1_hh));
+  mult18 u_hl (.clk, .enable(1'b1), .a(a_hi), .b(b_lo), .product(m1_hl));
+  mult18 u_lh (.clk, .enable(1'b1), .a(a_lo), .b(b_hi), .product(m1_lh));
+  mult18 u_ll (.clk, .enable(1'b1), .a(a_lo), .b(b_lo), .product(m1_ll));
 
   always_ff @(posedge clk) begin
     m0_valid <= mul_valid && !rst;
     m0_recip <= recip_issue;
-    m0_first <= fetch_first;
-    m0_last  <= fetch_last;
-    m0_im    <= fetch_im;
+    m0_first <= operand_first;
+    m0_last  <= operand_last;
+    m0_im    <= operand_im;
     m0_neg   <= mul_neg;
-    m0_a     <= mul_a;
-    m0_b     <= mul_b;
-    m_dest[0]  <= {fetch_row, fetch_col};
-    m_kind[0]  <= fetch_kind;
+    m_dest[0]  <= {operand_row, operand_col};
+    m_kind[0]  <= operand_kind;
     m_eq[0]    <= mul_eq;
     m_zero[0]  <= mul_zero;
-    m_final[0] <= fetch_final;
+    m_final[0] <= operand_final;
 
     m1_valid <= m0_valid && !rst;
     {m1_recip, m1_first, m1_last, m1_im, m1_neg} <= {m0_recip, m0_first, m0_last, m0_im, m0_neg};
-    m1_hh <= a_hi * b_hi;
-    m1_hl <= a_hi * b_lo;
-    m1_lh <= a_lo * b_hi;
-    m1_ll <= 34'(a_lo * b_lo);
 
     m2_valid <= m1_valid && !rst;
     {m2_recip, m2_first, m2_last, m2_im, m2_neg} <= {m1_recip, m1_first, m1_last, m1_im, m1_neg};
     m2_hh  <= m1_hh;
-    m2_ll  <= m1_ll;
+    m2_ll  <= m1_ll[33:0];
     m2_mid <= 37'(m1_hl) + 37'(m1_lh);
 
     m3_valid <= m2_valid && !rst;
@@ -283,7 +315,7 @@ module leaf #(
                 : m3_first ? '0 : acc;
   assign sum = {base, 1'b1} + {term, m3_neg};
 
-  // the stored term is registered again during m3, off the block RAM output
+  // the stored term leaves the output register in m2 and is held for m3
   always_ff @(posedge clk)
     stored <= read_data;
 
@@ -420,22 +452,20 @@ module leaf #(
   end
 
   // normalize to 35 bits, one part per cycle, shared by ops, loads, pivot and output
-  logic               pivot_inject;
   logic               n_in_valid, n_in_first, n_in_pivot, n_in_output, n_in_final;
   logic signed [47:0] n_in_value;
   logic signed [13:0] n_in_ex;
   logic [3:0]         n_in_dest;
   kind_t              n_in_kind;
 
-  // Every entry is a pair of parts on consecutive cycles. The pivot enters as its real part
-  // and a zero, a loaded element as both its parts, each in a gap of two cycles in the ops.
-  // The element is read in the cycle before, and the read port then rests for a cycle, so
-  // the block RAM output holds it for both parts.
-  logic               n0_valid, n0_first, inject_free;
-  assign inject_free = !c1_valid && !cin_valid && !inject_first
-                       && !stored_read && !stored_read_next;
-  assign pivot_inject = pivot_state == P_INJECT && inject_free;
-  assign normalize_go = normalize_active && side_addr != '0 && pivot_state != P_INJECT && inject_free;
+  // Every entry is a pair of parts on consecutive cycles. The pivot enters from its own
+  // register as its real part and a zero, in the two cycles after pivot_go, which waits for a
+  // gap of two cycles in the ops. The loaded elements follow the first pivot while no op runs,
+  // each read from the store two cycles before it enters. The read port rests in the cycle
+  // after each read, so the output register holds the element for both parts.
+  logic               n0_valid, n0_first;
+  assign pivot_go = (pivot_start || pivot_state == P_INJECT) && !c1_valid && !cin_valid;
+  assign normalize_go = normalize_active && side_addr != '0 && !inject_wait;
 
   always_comb begin
     n_in_valid = c2_valid;
@@ -448,13 +478,13 @@ module leaf #(
     n_in_dest = c2_dest;
     n_in_kind = c2_kind;
     if (!c2_valid) begin
-      n_in_valid = inject_first || inject_second;
-      n_in_first = !inject_second;
-      n_in_pivot = inject_pivot;
+      n_in_valid = pivot_first || pivot_second || inject_first || inject_second;
+      n_in_first = pivot_first || inject_first;
+      n_in_pivot = pivot_first || pivot_second;
       n_in_output = 1'b0;
       n_in_final = 1'b0;
-      n_in_value = {inject_second && inject_pivot ? '0 : read_part, 13'd0};
-      n_in_ex = 14'(read_data.e) - 14'sd47;
+      n_in_value = {pivot_first ? pivot_value : pivot_second ? '0 : read_part, 13'd0};
+      n_in_ex = 14'(n_in_pivot ? pivot_exp : read_data.e) - 14'sd47;
       n_in_dest = inject_dest;
       n_in_kind = COL;
     end
@@ -640,6 +670,18 @@ module leaf #(
 
   assign r_write = pivot_state == P_WRITE && !result_valid;
 
+  // A row part is written before its row is marked ready, and a Schur op reads it no earlier
+  // than the cycle after.
+  logic row_part_write;
+  assign row_part_write = n3_valid && !n3_output && !n3_pivot && n3_kind == ROW;
+
+  ram_sdp #(.WIDTH(35), .DEPTH(8)) u_row_parts (
+    .clk,
+    .write_enable(row_part_write), .write_address({n3_dest[1:0], n3_last}), .write_data(n3_mant),
+    .read_enable(panel_read), .read_address({op_col, part[0] ^ part[1]}), .output_enable(1'b1),
+    .read_data(y_part)
+  );
+
   always_comb begin
     write_enable = load_valid || result_valid || r_write;
     write_addr = n3_dest;
@@ -651,7 +693,7 @@ module leaf #(
       write_data.b = 35'(load_im);
       write_data.a = 35'(load_re);
     end else if (!result_valid) begin
-      write_addr = {pk, pk};
+      write_addr = pivot_dest;
       write_data.zero = 1'b0;
       write_data.e = r_e;
       write_data.b = '0;
@@ -660,11 +702,25 @@ module leaf #(
   end
 
   always_comb begin
-    read_enable = !inject_first;
+    read_enable = op_read || stored_read || normalize_go;
     read_addr = op_dest;
-    if (stored_read) read_addr = m_dest[1];
-    else if (pivot_inject || normalize_go) read_addr = side_addr;
+    if (stored_read) read_addr = m_dest[0];
+    else if (normalize_go) read_addr = side_addr;
   end
+
+`ifndef SYNTHESIS
+  always @(posedge clk)
+    if (!rst && (32'(op_read) + 32'(stored_read) + 32'(normalize_go) > 1 || (inject_wait && read_enable)))
+      $fatal(1, "leaf: two reads of the element store meet");
+
+  always @(posedge clk)
+    if (!rst && 32'(c2_valid) + 32'(pivot_first || pivot_second) + 32'(inject_first || inject_second) > 1)
+      $fatal(1, "leaf: two entries meet at the normalizer");
+
+  always @(posedge clk)
+    if (!rst && recip_issue && operand_valid)
+      $fatal(1, "leaf: a reciprocal step meets an op at the multipliers");
+`endif
 
   // output, one element every two cycles in index order
   always_ff @(posedge clk) begin
@@ -683,10 +739,34 @@ module leaf #(
 
   assign x2 = x1 + 35'(m3_p >>> 34);
 
-  assign busy = load_valid || fetch_valid || inject_first || inject_second
+  assign busy = load_valid || fetch_valid || operand_valid || inject_wait || inject_first || inject_second
+                || pivot_first || pivot_second
                 || m0_valid || m1_valid || m2_valid || m3_valid || acc_done || second
                 || c1_valid || c2_valid || n0_valid || nb_valid || n1_valid || hold_valid
                 || n2_valid || n3_valid;
+
+  // The seed table is addressed with the normalized pivot as it arrives, so that the seed is
+  // ready in the second P_SEED cycle.
+  logic [8:0] seed_addr;
+  assign seed_addr = !n3_zero && !n3_mant[34] ? n3_mant[32:24] : '0;
+
+  ram_sdp #(.WIDTH(17), .DEPTH(512), .INIT(SEEDS)) u_seeds (
+    .clk,
+    .write_enable(1'b0), .write_address('0), .write_data('0),
+    .read_enable(pivot_state == P_NORM && n3_valid && n3_pivot), .read_address(seed_addr),
+    .output_enable(1'b1), .read_data(seed_q)
+  );
+
+  // The pivot of a level is taken as its element is loaded or written, which saves reading it
+  // back from the store.
+  always_ff @(posedge clk)
+    if (load_valid && load_index == '0) begin
+      pivot_value <= 35'(load_re);
+      pivot_exp   <= 12'(block_exp);
+    end else if (result_valid && n3_dest == {pk, pk}) begin
+      pivot_value <= first_mant;
+      pivot_exp   <= n3_e;
+    end
 
   // pivot and reciprocal of the next level, overlapping the ops of the current one
   assign pivot_start = pivot_state == P_IDLE && pivot_armed && !pending[{pk, pk}];
@@ -694,10 +774,15 @@ module leaf #(
   always_ff @(posedge clk) begin
     case (pivot_state)
       P_IDLE:
-        if (pivot_start) pivot_state <= P_INJECT;
+        if (pivot_start) begin
+          pivot_armed <= 1'b0;
+          pivot_dest <= {pk, pk};
+          if (pivot_go) pivot_state <= P_NORM;
+          else pivot_state <= P_INJECT;
+        end
 
       P_INJECT:
-        if (pivot_inject) pivot_state <= P_NORM;
+        if (pivot_go) pivot_state <= P_NORM;
 
       P_NORM:
         if (n3_valid && n3_pivot) begin
@@ -748,14 +833,15 @@ module leaf #(
         end
 
       P_WRITE:
-        if (r_write) begin
-          r_ready <= 1'b1;
-          pivot_armed <= 1'b0;
-          pivot_state <= P_IDLE;
-        end
+        if (r_write) pivot_state <= P_IDLE;
 
       default: pivot_state <= P_IDLE;
     endcase
+
+    // The level may start while the last step is in m0, because its first row op takes r_m in
+    // the cycle after the step ends. pk then moves on before r is written, so r keeps its own
+    // address in pivot_dest.
+    if (pivot_state == P_WAIT && m0_valid && m0_recip && recip_step == 2'd3) r_ready <= 1'b1;
 
     // the pivot of the next level is the first Schur result of this one
     if (op_issue && part == 2'd0 && op_kind == SCHUR && op_dest == {pk, pk}) pivot_armed <= 1'b1;
@@ -785,7 +871,7 @@ module leaf #(
   // largest exponent of the last level
   always_ff @(posedge clk) begin
     out_eq <= 13'(out_max) - 13'sd36;
-    if (r_write && pk == 2'd3)
+    if (r_write && pivot_dest == 4'd15)
       out_max <= r_e;
     else if (result_valid && n3_final && !n3_zero && n3_e > out_max)
       out_max <= n3_e;
@@ -801,23 +887,19 @@ module leaf #(
     if (op_issue && part == 2'd0) pending[op_dest] <= 1'b1;
     if (result_valid) pending[n3_dest] <= 1'b0;
 
-    // the side read address walks the loaded elements after the first pivot, then holds
-    // the pivot of each level
-    if (pivot_start) side_addr <= {pk, pk};
-    inject_first  <= (pivot_inject || normalize_go) && !rst;
+    // the side read address walks the loaded elements after the first pivot
+    inject_wait   <= normalize_go && !rst;
+    inject_first  <= inject_wait && !rst;
     inject_second <= inject_first && !rst;
-    if (pivot_inject || normalize_go) begin
-      inject_pivot <= pivot_inject;
-      inject_dest  <= side_addr;
-    end
-    if ((pivot_inject && normalize_active) || normalize_go) side_addr <= side_addr + 4'd1;
+    pivot_first   <= pivot_go && !rst;
+    pivot_second  <= pivot_first && !rst;
+    if (normalize_go) inject_wait_dest <= side_addr;
+    if (inject_wait) inject_dest <= inject_wait_dest;
+    if ((pivot_go && normalize_active) || normalize_go) side_addr <= side_addr + 4'd1;
     if (normalize_go && side_addr == 4'd15) normalize_active <= 1'b0;
 
-    if (n3_valid && !n3_output && !n3_pivot && n3_kind == ROW) row_part[{n3_dest[1:0], n3_last}] <= n3_mant;
-
-    if (fetch_valid && fetch_kind == COL) col_part[{fetch_row, fetch_part[0]}] <= read_part;
-    if (fetch_valid && fetch_kind == COL && fetch_part == 2'd0)
-      col_head[fetch_row] <= {read_data.zero, read_data.e};
+    if (col_part_write && operand_part == 2'd0)
+      col_head[operand_row] <= {read_data.zero, read_data.e};
 
     case (state)
       IDLE, LOAD: begin

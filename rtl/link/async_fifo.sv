@@ -1,7 +1,8 @@
 module async_fifo #(
   parameter int WIDTH      = 34,
   parameter int ADDR_BITS  = 9,
-  parameter bit COMMIT     = 1'b0
+  parameter bit COMMIT     = 1'b0,
+  parameter bit HOLD_WRITE = 1'b1
 ) (
   input  logic                 wclk,
   input  logic                 wrst,
@@ -187,10 +188,14 @@ module async_fifo #(
       w_discard <= 1'b0;
     end else if (w_clearing) begin
       // the tail of a frame cut by the other side's reset is swallowed
+      // A writer that drops refused words may pass a frame's last word, or start a frame, while
+      // the FIFO clears, so its discard follows the words it offers.
       w_pointer <= '0;
       w_gray    <= '0;
       w_open    <= 1'b0;
-      if (w_open)
+      if (!HOLD_WRITE && w_valid)
+        w_discard <= !w_last;
+      else if (w_open)
         w_discard <= 1'b1;
     end else begin
       if (w_valid && w_ready && w_last)

@@ -29,8 +29,15 @@ module rx_fifo #(
   logic               open_next;
   logic [1:0]         fifo_tag;
   logic               closing;
+  logic               out_valid;
+  logic               out_ready;
+  logic [1:0]         out_tag;
+  logic [31:0]        out_data;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic               slice_empty;
+  /* verilator lint_on UNUSEDSIGNAL */
 
-  async_fifo #(.WIDTH(34), .ADDR_BITS(ADDR_BITS), .COMMIT(1'b0)) u_fifo (
+  async_fifo #(.WIDTH(34), .ADDR_BITS(ADDR_BITS), .COMMIT(1'b0), .HOLD_WRITE(1'b0)) u_fifo (
     .wclk(rx_clk), .wrst(rx_rst),
     .w_valid, .w_data({w_tag, w_data}), .w_last, .w_ready, .w_level(level),
     .rclk(clk), .rrst(rst),
@@ -59,7 +66,7 @@ module rx_fifo #(
       open    <= 1'b0;
       closing <= 1'b0;
     end else if (closing) begin
-      if (rxf_ready) begin
+      if (out_ready) begin
         closing <= 1'b0;
         open    <= 1'b0;
       end
@@ -68,9 +75,19 @@ module rx_fifo #(
       closing <= flush && open_next;
     end
 
-  assign rxf_valid  = closing || fifo_valid;
-  assign rxf_tag    = closing ? 2'b11 : fifo_valid ? fifo_tag : 2'b00;
-  assign rxf_data   = closing ? LINK_RESET : fifo_data[31:0];
-  assign fifo_ready = rxf_ready && !closing;
+  assign out_valid  = closing || fifo_valid;
+  assign out_tag    = closing ? 2'b11 : fifo_valid ? fifo_tag : 2'b00;
+  assign out_data   = closing ? LINK_RESET : fifo_data[31:0];
+  assign fifo_ready = out_ready && !closing;
+
+  // output register
+  // The block RAM is read without its output register, so a word goes through a slice before
+  // the framing checks of the covariance stage see it.
+  stream_slice #(.WIDTH(34)) u_slice (
+    .clk, .rst,
+    .in_valid(out_valid), .in_ready(out_ready), .in_data({out_tag, out_data}),
+    .out_valid(rxf_valid), .out_ready(rxf_ready), .out_data({rxf_tag, rxf_data}),
+    .empty(slice_empty)
+  );
 
 endmodule

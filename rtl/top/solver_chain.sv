@@ -27,7 +27,19 @@ module solver_chain #(
   output logic        cnt_clamp,
   output logic [15:0] cycles_last,
   output logic [19:0] busy_last,
-  output logic [31:0] latency_max
+  output logic [31:0] latency_max,
+
+  output logic        cov_tap_valid,
+  output logic [36:0] cov_tap_value,
+  output logic [2:0]  cov_tap_row,
+  output logic [2:0]  cov_tap_col,
+  output logic [3:0]  cov_tap_elem,
+  output logic        cov_tap_part,
+  output logic [5:0]  cov_tap_length,
+  output logic [31:0] cov_tap_seq,
+  output logic        frame_tap_valid,
+  output logic [31:0] frame_tap_data,
+  output logic        frame_tap_last
 );
 
   // covariance to engine
@@ -77,8 +89,14 @@ module solver_chain #(
     .ld_done_valid, .ld_done_ready, .ld_done_slot, .ld_done_seq, .ld_done_reg,
     .ld_done_est_slot, .ld_done_flags,
     .est_rd_slot, .est_rd_addr, .est_rd_data, .est_free_valid, .est_free_slot,
-    .cnt_accept, .cnt_drop, .cnt_bad, .cnt_gap
+    .cnt_accept, .cnt_drop, .cnt_bad, .cnt_gap,
+    .tap_valid(cov_tap_valid), .tap_value(cov_tap_value), .tap_row(cov_tap_row),
+    .tap_col(cov_tap_col), .tap_elem(cov_tap_elem), .tap_part(cov_tap_part),
+    .tap_length(cov_tap_length)
   );
+
+  // the group's sequence number is in place from the start of its last block
+  assign cov_tap_seq = ld_done_seq;
 
   // load register slice
   // The covariance stage's pipeline enable and the engine's load stage lie apart in the chain, so
@@ -135,6 +153,11 @@ module solver_chain #(
     .est_rd_slot, .est_rd_addr, .est_rd_data, .est_free_valid, .est_free_slot,
     .txf_valid, .txf_ready, .txf_data, .txf_last, .txf_space
   );
+
+  // capture tap of the weight frame, H0 to CRC, as the transmit fifo takes it
+  assign frame_tap_valid = txf_valid && txf_ready;
+  assign frame_tap_data  = txf_data;
+  assign frame_tap_last  = txf_last;
 
   assign cnt_solved = inv_done_valid & inv_done_ready;
   assign cnt_clamp  = cnt_solved & inv_done_flags[0];

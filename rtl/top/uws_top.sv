@@ -1,8 +1,10 @@
-// Outputs of the link and supervisor blocks that the image does not use yet are left open, and
-// the SDRAM clock output waits for the capture controller.
+// Outputs of the link and supervisor blocks that the image does not use yet are left open.
 /* verilator lint_off PINCONNECTEMPTY */
 /* verilator lint_off UNUSEDSIGNAL */
-module uws_top (
+module uws_top #(
+  parameter int RING_RECORDS = 10631,
+  parameter int FIRST_WORD   = 0
+) (
   input  logic        ref_clk_ul,
   input  logic        ref_clk_ur,
   input  logic        ref_clk_ll,
@@ -117,6 +119,13 @@ module uws_top (
   logic [19:0] a_busy, b_busy;
   logic [31:0] a_latency, b_latency;
 
+  logic [1:0]       cov_tap_valid, cov_tap_part, frame_tap_valid, frame_tap_last;
+  logic [1:0][36:0] cov_tap_value;
+  logic [1:0][2:0]  cov_tap_row, cov_tap_col;
+  logic [1:0][3:0]  cov_tap_elem;
+  logic [1:0][5:0]  cov_tap_length;
+  logic [1:0][31:0] cov_tap_seq, frame_tap_data;
+
   solver_chain #(.CARRIER(8'h0A)) u_chain_a (
     .clk(solve_clk), .rst(solve_a_rst),
     .cfg_valid(cfg_a_valid), .cfg_enable(cfg_a_enable), .cfg_reg(cfg_a_reg),
@@ -125,7 +134,12 @@ module uws_top (
     .txf_last(txf_a_last), .txf_space(txf_a_space),
     .cnt_accept(a_accept), .cnt_drop(a_drop), .cnt_bad(a_bad), .cnt_gap(a_gap),
     .cnt_solved(a_solved), .cnt_clamp(a_clamp), .cycles_last(a_cycles), .busy_last(a_busy),
-    .latency_max(a_latency)
+    .latency_max(a_latency),
+    .cov_tap_valid(cov_tap_valid[0]), .cov_tap_value(cov_tap_value[0]), .cov_tap_row(cov_tap_row[0]),
+    .cov_tap_col(cov_tap_col[0]), .cov_tap_elem(cov_tap_elem[0]), .cov_tap_part(cov_tap_part[0]),
+    .cov_tap_length(cov_tap_length[0]), .cov_tap_seq(cov_tap_seq[0]),
+    .frame_tap_valid(frame_tap_valid[0]), .frame_tap_data(frame_tap_data[0]),
+    .frame_tap_last(frame_tap_last[0])
   );
 
   solver_chain #(.CARRIER(8'h0B)) u_chain_b (
@@ -136,7 +150,12 @@ module uws_top (
     .txf_last(txf_b_last), .txf_space(txf_b_space),
     .cnt_accept(b_accept), .cnt_drop(b_drop), .cnt_bad(b_bad), .cnt_gap(b_gap),
     .cnt_solved(b_solved), .cnt_clamp(b_clamp), .cycles_last(b_cycles), .busy_last(b_busy),
-    .latency_max(b_latency)
+    .latency_max(b_latency),
+    .cov_tap_valid(cov_tap_valid[1]), .cov_tap_value(cov_tap_value[1]), .cov_tap_row(cov_tap_row[1]),
+    .cov_tap_col(cov_tap_col[1]), .cov_tap_elem(cov_tap_elem[1]), .cov_tap_part(cov_tap_part[1]),
+    .cov_tap_length(cov_tap_length[1]), .cov_tap_seq(cov_tap_seq[1]),
+    .frame_tap_valid(frame_tap_valid[1]), .frame_tap_data(frame_tap_data[1]),
+    .frame_tap_last(frame_tap_last[1])
   );
 
   // transmit links
@@ -167,7 +186,12 @@ module uws_top (
   );
 
   // register bus and supervisor
-  ctrl_block u_ctrl (
+  logic        capture_cfg_valid, rb_valid, rb_pop;
+  logic [31:0] capture_ctrl, read_index, capture_status, rb_word;
+  logic [7:0]  read_generation, rb_generation;
+  logic [31:0] sdram_dq_out, sdram_dq_release, sdram_dq_in;
+
+  ctrl_block #(.LAST_RECORD(RING_RECORDS - 1)) u_ctrl (
     .ctrl_clk, .ctrl_rst,
     .spi_sck, .spi_cs_n, .spi_mosi, .spi_miso, .host_irq,
     .lock_ul, .lock_ur, .lock_ll, .hold,
@@ -193,22 +217,38 @@ module uws_top (
     .tx_b_clk(tx_b_word_clk), .tx_b_rst, .tx_b_sent,
 
     .sdram_clk(sdram_core_clk), .sdram_rst,
-    .capture_cfg_valid(), .capture_ctrl(), .read_index(), .read_generation(),
-    .capture_status(32'd0),
-    .rb_valid(1'b0), .rb_word(32'd0), .rb_pop(), .rb_restart()
+    .capture_cfg_valid, .capture_ctrl, .read_index, .read_generation, .capture_status,
+    .rb_valid, .rb_word, .rb_pop, .rb_restart(), .rb_generation
   );
 
-  // SDRAM held idle: clock low, deselected, masked, bus released
-  assign sdram_clk   = 1'b0;
-  assign sdram_cke   = 1'b0;
-  assign sdram_cs_n  = 1'b1;
-  assign sdram_ras_n = 1'b1;
-  assign sdram_cas_n = 1'b1;
-  assign sdram_we_n  = 1'b1;
-  assign sdram_ba    = 2'b00;
-  assign sdram_a     = 13'd0;
-  assign sdram_dqm   = 4'hF;
-  assign sdram_dq    = 32'bz;
+  // SDRAM capture
+  capture #(.RING_RECORDS(RING_RECORDS), .FIRST_WORD(FIRST_WORD)) u_capture (
+    .solve_clk, .solve_rst({solve_b_rst, solve_a_rst}),
+    .cov_valid(cov_tap_valid), .cov_value(cov_tap_value), .cov_row(cov_tap_row), .cov_col(cov_tap_col),
+    .cov_elem(cov_tap_elem), .cov_part(cov_tap_part), .cov_length(cov_tap_length), .cov_seq(cov_tap_seq),
+    .frame_valid(frame_tap_valid), .frame_data(frame_tap_data), .frame_last(frame_tap_last),
+    .sdram_core_clk, .sdram_pin_clk, .sdram_rst,
+    .cfg_valid(capture_cfg_valid), .capture_ctrl, .read_index, .read_generation, .capture_status,
+    .ctrl_clk, .ctrl_rst, .rb_generation, .rb_valid, .rb_word, .rb_pop,
+    .sdram_clk, .sdram_cke, .sdram_cs_n, .sdram_ras_n, .sdram_cas_n, .sdram_we_n, .sdram_ba,
+    .sdram_a, .sdram_dqm, .sdram_dq_out, .sdram_dq_release, .sdram_dq_in
+  );
+
+  // The data pads are instantiated here, so that the bus enable flip-flop of each pin drives its
+  // T input without an inverter, and no module below the top has an inout port, which would keep
+  // its scope cell in the netlist. Simulation of the RTL models them as tri-state drivers.
+`ifdef SYNTHESIS
+  for (genvar i = 0; i < 32; i++) begin : g_sdram_dq
+    TRELLIS_IO #(.DIR("BIDIR")) u_pad (
+      .B(sdram_dq[i]), .I(sdram_dq_out[i]), .T(sdram_dq_release[i]), .O(sdram_dq_in[i])
+    );
+  end
+`else
+  for (genvar i = 0; i < 32; i++) begin : g_sdram_dq
+    assign sdram_dq[i] = sdram_dq_release[i] ? 1'bz : sdram_dq_out[i];
+  end
+  assign sdram_dq_in = sdram_dq;
+`endif
 
 endmodule
 /* verilator lint_on UNUSEDSIGNAL */

@@ -65,11 +65,9 @@ module wprod #(
   logic [1:0]  est_slot;
 
   // estimate copy, even and odd layers apart so that both lanes read in one cycle
-  // no address is read in the cycle it is written, so the collision logic is left out
-  (* no_rw_check *) logic [31:0] est_even [128];
-  (* no_rw_check *) logic [31:0] est_odd [128];
-  logic [31:0] even_q, odd_q, even_qq, odd_qq;
-  logic [6:0]  est_rd_index;
+  logic [31:0] even_qq, odd_qq;
+  logic [6:0]  est_rd_index, est_write_index;
+  logic        est_read;
 
   // row-block maxima of the copy exponents, taken as the eight exponents of a row arrive
   logic signed [7:0] row_max [8];
@@ -107,37 +105,55 @@ module wprod #(
     load_addr    <= load_count[7:0];
     load_addr_q  <= load_addr;
 
-    if (load_valid_q) begin
-      if (load_addr_q[5]) est_odd[{load_addr_q[7:6], load_addr_q[4:0]}] <= est_rd_data;
-      else est_even[{load_addr_q[7:6], load_addr_q[4:0]}] <= est_rd_data;
-    end
-
     if (load_valid_q && load_addr_q[7:6] == 2'd0) begin
       run_max  <= next_max;
       run_live <= next_live;
       if (load_addr_q[2:0] == 3'd7) row_max[load_addr_q[5:3]] <= next_max;
     end
-
-    even_q  <= est_even[est_rd_index];
-    odd_q   <= est_odd[est_rd_index];
-    even_qq <= even_q;
-    odd_qq  <= odd_q;
   end
 
+  // The copy is read only in COMPUTE, and a layer pair is loaded long before its first product,
+  // so no address is read in the cycle it is written.
+  assign est_write_index = {load_addr_q[7:6], load_addr_q[4:0]};
+  assign est_read = state == COMPUTE;
+
+  ram_sdp #(.WIDTH(32), .DEPTH(128)) u_est_even (
+    .clk,
+    .write_enable  (load_valid_q && !load_addr_q[5]),
+    .write_address (est_write_index),
+    .write_data    (est_rd_data),
+    .read_enable   (est_read),
+    .read_address  (est_rd_index),
+    .output_enable (1'b1),
+    .read_data     (even_qq)
+  );
+
+  ram_sdp #(.WIDTH(32), .DEPTH(128)) u_est_odd (
+    .clk,
+    .write_enable  (load_valid_q && load_addr_q[5]),
+    .write_address (est_write_index),
+    .write_data    (est_rd_data),
+    .read_enable   (est_read),
+    .read_address  (est_rd_index),
+    .output_enable (1'b1),
+    .read_data     (odd_qq)
+  );
+
   // product pipeline control. Products never pause in COMPUTE, so the count tells which copy
-  // exponent is on the port, and the terms are counted as they finish.
-  logic [5:1]        issued;
+  // exponent is on the port, and the terms are counted as they finish. A product is ready six
+  // cycles after its issue.
+  logic [6:1]        issued;
   logic              product_valid, term_last;
   logic [9:0]        term_count;
   logic [2:0]        term_bi, term_bj;
   logic [1:0]        term_r, term_lp;
   logic signed [7:0] block_exp;
 
-  assign product_valid = issued[5];
+  assign product_valid = issued[6];
   assign {term_bi, term_lp, term_r, term_bj} = term_count;
 
   always_ff @(posedge clk) begin
-    issued <= {issued[4:1], state == COMPUTE} & {5{!rst}};
+    issued <= {issued[5:1], state == COMPUTE} & {6{!rst}};
     // the exponent of a block read with its last product, held until that product's term ends
     if (count[1:0] == 2'd1) block_exp <= signed'(cp_rd_exp);
     if (term_last) term_count <= term_count + 10'd1;
@@ -146,6 +162,8 @@ module wprod #(
 
   // Each 20x16 product is the 18x16 product of the upper bits plus the estimate times the low
   // two bits. The low products are sums of estimates that are zeroed by the copy's low bits.
+  // The upper products take the operands into the multipliers' input registers and leave
+  // through their output registers, and the low sums wait a cycle for them.
   logic signed [19:0] copy_re, copy_im;
   logic signed [17:0] copy_re_hi, copy_im_hi;
   logic signed [15:0] h_re [2], h_im [2];
@@ -159,18 +177,21 @@ module wprod #(
   assign h_re[1] = odd_qq[15:0];
   assign h_im[1] = odd_qq[31:16];
 
-  logic signed [33:0] pp_rr [2], pp_ii [2], pp_ri [2], pp_ir [2];
+  logic signed [35:0] pp_rr [2], pp_ii [2], pp_ri [2], pp_ir [2];
   logic signed [15:0] gate_rr [2][2], gate_ii [2][2], gate_ri [2][2], gate_ir [2][2];
   logic signed [34:0] high_re [2], high_im [2];
-  logic signed [18:0] low_sum_re [2], low_sum_im [2];
+  logic signed [18:0] low_sum_re [2], low_sum_im [2], low_late_re [2], low_late_im [2];
   logic signed [36:0] prod [4];
+
+  for (genvar lane = 0; lane < 2; lane++) begin : g_lane
+    mult18 u_rr (.clk, .enable(1'b1), .a(copy_re_hi), .b(18'(h_re[lane])), .product(pp_rr[lane]));
+    mult18 u_ii (.clk, .enable(1'b1), .a(copy_im_hi), .b(18'(h_im[lane])), .product(pp_ii[lane]));
+    mult18 u_ri (.clk, .enable(1'b1), .a(copy_re_hi), .b(18'(h_im[lane])), .product(pp_ri[lane]));
+    mult18 u_ir (.clk, .enable(1'b1), .a(copy_im_hi), .b(18'(h_re[lane])), .product(pp_ir[lane]));
+  end
 
   always_ff @(posedge clk) begin
     for (int lane = 0; lane < 2; lane++) begin
-      pp_rr[lane] <= copy_re_hi * h_re[lane];
-      pp_ii[lane] <= copy_im_hi * h_im[lane];
-      pp_ri[lane] <= copy_re_hi * h_im[lane];
-      pp_ir[lane] <= copy_im_hi * h_re[lane];
       for (int b = 0; b < 2; b++) begin
         gate_rr[lane][b] <= copy_re[b] ? h_re[lane] : '0;
         gate_ii[lane][b] <= copy_im[b] ? h_im[lane] : '0;
@@ -184,9 +205,11 @@ module wprod #(
                           - 19'(gate_ii[lane][0]) - (19'(gate_ii[lane][1]) <<< 1);
       low_sum_im[lane] <= 19'(gate_ri[lane][0]) + (19'(gate_ri[lane][1]) <<< 1)
                           + 19'(gate_ir[lane][0]) + (19'(gate_ir[lane][1]) <<< 1);
+      low_late_re[lane] <= low_sum_re[lane];
+      low_late_im[lane] <= low_sum_im[lane];
 
-      prod[2 * lane]     <= (37'(high_re[lane]) <<< 2) + 37'(low_sum_re[lane]);
-      prod[2 * lane + 1] <= (37'(high_im[lane]) <<< 2) + 37'(low_sum_im[lane]);
+      prod[2 * lane]     <= (37'(high_re[lane]) <<< 2) + 37'(low_late_re[lane]);
+      prod[2 * lane + 1] <= (37'(high_im[lane]) <<< 2) + 37'(low_late_im[lane]);
     end
   end
 
@@ -195,7 +218,7 @@ module wprod #(
   // the other three follow from a shift register, one per cycle.
   logic signed [38:0] term_sum [4], term_run [4], term_held [1:3];
 
-  assign term_last = product_valid && count[1:0] == 2'd0;
+  assign term_last = product_valid && count[1:0] == 2'd1;
 
   always_comb
     for (int k = 0; k < 4; k++) term_sum[k] = term_run[k] + 39'(prod[k]);
@@ -273,10 +296,10 @@ module wprod #(
   end
 
   // accumulator store, re and im apart, address {bi, r, lp, lane, part}
-  (* no_rw_check *) logic [48:0] acc_store [512];
   logic        store_write;
   logic [8:0]  store_addr;
   logic [48:0] store_data;
+  logic        store_read;
   logic [8:0]  read_addr;
   logic [48:0] read_q;
 
@@ -284,11 +307,20 @@ module wprod #(
     store_write <= add_valid && add_final && !frame_mode && !rst;
     store_addr  <= {add_slot, add_part};
     store_data  <= acc_sum;
-    if (store_write) acc_store[store_addr] <= store_data;
   end
 
-  always_ff @(posedge clk)
-    read_q <= acc_store[read_addr];
+  // The row pass reads a row block only after its last value is stored, while the stores go on
+  // in the next row block.
+  ram_sdp #(.WIDTH(49), .DEPTH(512)) u_acc_store (
+    .clk,
+    .write_enable  (store_write),
+    .write_address (store_addr),
+    .write_data    (store_data),
+    .read_enable   (store_read),
+    .read_address  (read_addr),
+    .output_enable (1'b1),
+    .read_data     (read_q)
+  );
 
   // Row-block width w, from the magnitude bits of all its values ORed together. With the top
   // byte g and bit b of those bits, w is 8g + b + 1 and the row exponent less 15 is
@@ -376,12 +408,16 @@ module wprod #(
   endfunction
 
   // Row pass, one part per cycle, which keeps the row-block mantissas for the frame. In a
-  // frame the same shifter and rounding take the real parts of the weights.
-  logic       pass_active, pass_pending;
+  // frame the same shifter and rounding take the real parts of the weights. The store is
+  // addressed with the pass's next step, so that its output register keeps the one-cycle read
+  // of the pass.
+  logic       pass_active, pass_pending, pass_start;
   logic [2:0] pass_bi, pass_pending_bi;
   logic [5:0] pass_step;
 
-  assign read_addr = {pass_bi, pass_step};
+  assign pass_start = !pass_active && pass_pending && !block_end;
+  assign store_read = !rst && (pass_active ? pass_step != 6'd63 : pass_start);
+  assign read_addr  = {pass_active ? pass_bi : pass_pending_bi, pass_active ? pass_step + 6'd1 : 6'd0};
 
   logic               r1_valid, d_valid, r2_valid, r3_valid;
   logic [2:0]         r1_bi, d_bi, r2_bi, r3_bi;
@@ -395,7 +431,6 @@ module wprod #(
   logic               re_live;
 
   // row-block mantissas and their lengths, address {bi, r, l}
-  (* no_rw_check *) logic [57:0] weight_store [256];
   logic [7:0]  weight_addr;
 
   // quantizer distance, ready with weight_q
@@ -434,18 +469,25 @@ module wprod #(
 
   assign r3_length = length24(r3_value);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk)
     if (r3_valid && !r3_step[0]) begin
       r3_re     <= r3_value;
       re_length <= r3_length;
       re_live   <= r3_value != '0;
     end
-    if (r3_valid && r3_step[0])
-      weight_store[{r3_bi, r3_step[5:1]}] <= {r3_length, re_length, r3_value, r3_re};
-  end
 
-  always_ff @(posedge clk)
-    weight_q <= weight_store[weight_addr];
+  // The store is written only in the row passes and read only in the frame, a step ahead of
+  // the frame word, so that weight_q follows its step by one cycle.
+  ram_sdp #(.WIDTH(58), .DEPTH(256)) u_weight_store (
+    .clk,
+    .write_enable  (r3_valid && r3_step[0]),
+    .write_address ({r3_bi, r3_step[5:1]}),
+    .write_data    ({r3_length, re_length, r3_value, r3_re}),
+    .read_enable   (frame_mode),
+    .read_address  (weight_addr),
+    .output_enable (1'b1),
+    .read_data     (weight_q)
+  );
 
   // Layer statistics. The weights of a row block come in layer order and the frame is written
   // layer by layer, so the layers rotate by one after each weight of a row pass and after every
@@ -509,7 +551,7 @@ module wprod #(
     if (pass_active) begin
       pass_step <= pass_step + 6'd1;
       if (pass_step == 6'd63) pass_active <= 1'b0;
-    end else if (pass_pending && !block_end) begin
+    end else if (pass_start) begin
       pass_active <= 1'b1;
       pass_pending <= 1'b0;
       pass_bi <= pass_pending_bi;
@@ -526,12 +568,12 @@ module wprod #(
 
   // Frame steps: 507 to 511 the header, 0 to 255 the weights, 258 the CRC after two idle steps
   // that let the CRC take in the last weight.
-  logic [7:0] weight_index;
+  logic [8:0] frame_word_next;
 
   assign frame_issue = frame_mode && frame_word != 9'd259;
-  assign weight_index = frame_word[7:0];
-  assign weight_addr = {weight_index[4:0], weight_index[7:5]};
-  assign info_pick = frame_mode ? weight_index[4:2] : r1_bi;
+  assign frame_word_next = state != FRAME || rst ? 9'd507 : frame_issue ? frame_word + 9'd1 : frame_word;
+  assign weight_addr = {frame_word_next[4:0], frame_word_next[7:5]};
+  assign info_pick = frame_mode ? frame_word[4:2] : r1_bi;
 
   // Quantizer: the weight is round_shift(wm, s) limited to 16 bits, with d = s + 15 and the
   // window of 17 bits that holds the result and its rounding bit. The real part takes the row
@@ -625,37 +667,51 @@ module wprod #(
   end
 
   // Output queue: a whole frame fits, so words are written without waiting and leave as the
-  // transmit FIFO takes them.
-  (* ram_style = "block", no_rw_check *) logic [31:0] queue [512];
+  // transmit FIFO takes them. A word is fetched into the block RAM's read stage and then moved
+  // to its output register, which drives the FIFO and holds the word until it is taken.
   logic [8:0]  queue_head, queue_tail;
-  logic [31:0] out_word;
-  logic        out_valid, out_taken, queue_pop;
+  logic        queue_read, queue_move, fetched, fetched_last;
+  logic        out_valid, out_last, out_taken;
 
-  assign txf_valid = frame_mode && out_valid;
-  assign txf_data = out_word;
-  // the last word is the one read from address 261
-  assign txf_last = queue_head == 9'd262;
-  assign out_taken = out_valid && txf_ready;
-  assign queue_pop = queue_head != queue_tail && (!out_valid || out_taken);
+  assign txf_valid  = frame_mode && out_valid;
+  assign txf_last   = out_last;
+  assign out_taken  = out_valid && txf_ready;
+  assign queue_move = !out_valid || out_taken;
+  assign queue_read = queue_head != queue_tail && (!fetched || queue_move);
+
+  ram_sdp #(.WIDTH(32), .DEPTH(512)) u_queue (
+    .clk,
+    .write_enable  (frame_data_valid),
+    .write_address (queue_tail),
+    .write_data    (frame_data),
+    .read_enable   (queue_read),
+    .read_address  (queue_head),
+    .output_enable (queue_move),
+    .read_data     (txf_data)
+  );
 
   always_ff @(posedge clk) begin
-    if (frame_data_valid) begin
-      queue[queue_tail] <= frame_data;
-      queue_tail <= queue_tail + 9'd1;
-    end
-    if (queue_pop) begin
-      out_word <= queue[queue_head];
+    if (frame_data_valid) queue_tail <= queue_tail + 9'd1;
+    if (queue_read) begin
       queue_head <= queue_head + 9'd1;
+      // the last word is the one at address 261
+      fetched_last <= queue_head == 9'd261;
     end
-    if (queue_pop) out_valid <= 1'b1;
-    else if (out_taken) out_valid <= 1'b0;
-    if (frame_issue) frame_word <= frame_word + 9'd1;
+    if (queue_read) fetched <= 1'b1;
+    else if (queue_move) fetched <= 1'b0;
+    if (queue_move) begin
+      out_valid <= fetched;
+      out_last <= fetched_last;
+    end
+    frame_word <= frame_word_next;
 
     if (state != FRAME || rst) begin
       queue_head <= '0;
       queue_tail <= '0;
+      fetched <= 1'b0;
+      fetched_last <= 1'b0;
       out_valid <= 1'b0;
-      frame_word <= 9'd507;
+      out_last <= 1'b0;
     end
   end
 

@@ -36,6 +36,11 @@ module cov_stage_tb;
   logic [1:0]  est_free_slot = '0;
 
   logic        cnt_accept, cnt_drop, cnt_bad, cnt_gap;
+  logic        tap_valid, tap_part;
+  logic [36:0] tap_value;
+  logic [2:0]  tap_row, tap_col;
+  logic [3:0]  tap_elem;
+  logic [5:0]  tap_length;
 
   logic hold_done = 1'b0;
   logic hold_free = 1'b0;

@@ -62,7 +62,7 @@ module ctrl_block_tb;
   logic [31:0] solve_a_latency = 32'd17001, solve_b_latency = 32'd17002;
   logic capture_cfg_valid;
   logic [31:0] capture_ctrl, read_index;
-  logic [7:0]  read_generation;
+  logic [7:0]  read_generation, rb_generation;
   logic [31:0] capture_status = 32'h0003_0021;
   logic rb_valid = 1'b0, rb_pop, rb_restart;
   logic [31:0] rb_word = 32'hCAFE_0001;
@@ -157,7 +157,20 @@ module ctrl_block_tb;
           1: begin @(posedge rx_a_clk) rx_a_crc_error <= 1'b1; @(posedge rx_a_clk) rx_a_crc_error <= 1'b0; end
           2: begin @(posedge tx_a_clk) tx_a_sent <= 1'b1; @(posedge tx_a_clk) tx_a_sent <= 1'b0; end
           3: begin @(posedge solve_clk) solve_b_gap <= 1'b1; @(posedge solve_clk) solve_b_gap <= 1'b0; end
-          default: begin @(posedge rx_b_clk) rx_b_align_loss <= 1'b1; @(posedge rx_b_clk) rx_b_align_loss <= 1'b0; end
+          4: begin @(posedge rx_b_clk) rx_b_align_loss <= 1'b1; @(posedge rx_b_clk) rx_b_align_loss <= 1'b0; end
+          5: begin @(posedge rx_a_clk) rx_a_length_error <= 1'b1; @(posedge rx_a_clk) rx_a_length_error <= 1'b0; end
+          6: begin @(posedge rx_a_clk) rx_a_align_loss <= 1'b1; @(posedge rx_a_clk) rx_a_align_loss <= 1'b0; end
+          7: begin @(posedge solve_clk) solve_a_drop <= 1'b1; @(posedge solve_clk) solve_a_drop <= 1'b0; end
+          8: begin @(posedge solve_clk) solve_a_solved <= 1'b1; @(posedge solve_clk) solve_a_solved <= 1'b0; end
+          9: begin @(posedge solve_clk) solve_a_clamp <= 1'b1; @(posedge solve_clk) solve_a_clamp <= 1'b0; end
+          10: begin @(posedge solve_clk) solve_a_gap <= 1'b1; @(posedge solve_clk) solve_a_gap <= 1'b0; end
+          11: begin @(posedge solve_clk) solve_b_accept <= 1'b1; @(posedge solve_clk) solve_b_accept <= 1'b0; end
+          12: begin @(posedge rx_b_clk) rx_b_crc_error <= 1'b1; @(posedge rx_b_clk) rx_b_crc_error <= 1'b0; end
+          13: begin @(posedge rx_b_clk) rx_b_length_error <= 1'b1; @(posedge rx_b_clk) rx_b_length_error <= 1'b0; end
+          14: begin @(posedge solve_clk) solve_b_drop <= 1'b1; @(posedge solve_clk) solve_b_drop <= 1'b0; end
+          15: begin @(posedge solve_clk) solve_b_solved <= 1'b1; @(posedge solve_clk) solve_b_solved <= 1'b0; end
+          16: begin @(posedge solve_clk) solve_b_clamp <= 1'b1; @(posedge solve_clk) solve_b_clamp <= 1'b0; end
+          default: begin @(posedge tx_b_clk) tx_b_sent <= 1'b1; @(posedge tx_b_clk) tx_b_sent <= 1'b0; end
         endcase
       end
     end
@@ -262,6 +275,30 @@ module ctrl_block_tb;
   reg [31:0] value;
   integer offset, refused, applied;
 
+  // counter values expected after the counter map section, offset 8 and 13 to 15 zero
+  reg [31:0] counter_a_want [0:15];
+  reg [31:0] counter_b_want [0:15];
+  integer    slot;
+
+  initial begin
+    for (slot = 0; slot < 16; slot = slot + 1) begin
+      counter_a_want[slot] = 0;
+      counter_b_want[slot] = 0;
+    end
+    counter_a_want[0] = 5;     counter_b_want[0] = 11;
+    counter_a_want[1] = 3;     counter_b_want[1] = 12;
+    counter_a_want[2] = 7;     counter_b_want[2] = 13;
+    counter_a_want[3] = 2;     counter_b_want[3] = 306;
+    counter_a_want[4] = 4;     counter_b_want[4] = 14;
+    counter_a_want[5] = 6;     counter_b_want[5] = 15;
+    counter_a_want[6] = 687;   counter_b_want[6] = 16;
+    counter_a_want[7] = 8;     counter_b_want[7] = 17;
+    counter_a_want[9] = 6001;  counter_b_want[9] = 6002;
+    counter_a_want[10] = 33001; counter_b_want[10] = 33002;
+    counter_a_want[11] = 17001; counter_b_want[11] = 17002;
+    counter_a_want[12] = 9;    counter_b_want[12] = 4;
+  end
+
   initial begin
     #200;
     board_rst = 1'b0;
@@ -340,6 +377,67 @@ module ctrl_block_tb;
     expect_value("A weight frames counted by the bench", tx_a_events, 687);
     read_expect("A weight frames after running reads", 15'h0106, 687);
 
+    // every offset of both carriers' counters, each with a count of its own, and the
+    // addresses around them
+    pulse(5, 7);
+    pulse(6, 2);
+    pulse(7, 4);
+    pulse(8, 6);
+    pulse(9, 8);
+    pulse(10, 9);
+    pulse(11, 11);
+    pulse(12, 12);
+    pulse(13, 13);
+    pulse(14, 14);
+    pulse(15, 15);
+    pulse(16, 17);
+    pulse(17, 16);
+    #2000;
+    for (slot = 0; slot < 16; slot = slot + 1) begin
+      spi_read(15'h0100 + slot, value);
+      expect_value("counter of carrier A", value, counter_a_want[slot]);
+      spi_read(15'h0140 + slot, value);
+      expect_value("counter of carrier B", value, counter_b_want[slot]);
+    end
+    read_expect("between the counter blocks", 15'h0110, 0);
+    read_expect("between the counter blocks", 15'h0130, 0);
+    read_expect("after the counter blocks", 15'h0150, 0);
+    read_expect("after the counter blocks", 15'h017F, 0);
+    spi_write(15'h0105, 32'hFFFF_FFFF);
+    read_expect("A groups solved after a write", 15'h0105, 6);
+    read_expect("ERROR after the counter map", 15'h0004, 0);
+
+    // read-only and unused bits
+    spi_write(15'h0000, 32'h0);
+    read_expect("ID after a write", 15'h0000, 32'h5557_0100);
+    spi_write(15'h0001, 32'hFFFF_FFFC);
+    read_expect("CONTROL unused bits", 15'h0001, 32'h0);
+    #1000;
+    expect_value("chain A disabled by CONTROL", solve_a_enable, 0);
+    expect_value("chain B disabled by CONTROL", solve_b_enable, 0);
+    spi_write(15'h0001, 32'hFFFF_FFFF);
+    read_expect("CONTROL unused bits", 15'h0001, 32'h3);
+    read_expect("RESET at rest", 15'h0002, 32'h0);
+    spi_write(15'h0002, 32'hFFFF_FF80);
+    #1000;
+    read_expect("STATUS after RESET bits past 6", 15'h0003, 32'h0007_1F00);
+    read_expect("A groups solved after RESET bits past 6", 15'h0105, 6);
+
+    // each lock as STATUS shows it
+    lock_ul = 1'b0;
+    #200;
+    read_expect("STATUS with PLL_UL unlocked", 15'h0003, 32'h0007_1B00);
+    lock_ul = 1'b1;
+    lock_ur = 1'b0;
+    #200;
+    read_expect("STATUS with PLL_UR unlocked", 15'h0003, 32'h0007_1700);
+    lock_ur = 1'b1;
+    lock_ll = 1'b0;
+    #200;
+    read_expect("STATUS with PLL_LL unlocked", 15'h0003, 32'h0007_0F00);
+    lock_ll = 1'b1;
+    #200;
+
     // chain A held in reset: writes refused at once, reads stale, B unaffected
     force_rst[2] = 1'b1;
     #1000;
@@ -348,11 +446,20 @@ module ctrl_block_tb;
     read_expect("ERROR after refused write", 15'h0004, 32'h1);
     read_expect("REG_A kept", 15'h0010, 32'h1234_5678);
     expect_value("host interrupt", host_irq, 1);
+    read_expect("RESET with chain A in reset", 15'h0002, 32'h0000_0004);
     read_expect("stale counter keeps its snapshot", 15'h0100, 5);
     read_expect("ERROR after stale read", 15'h0004, 32'h3);
+    spi_write(15'h0004, 32'h1);
+    read_expect("ERROR with bit 0 cleared alone", 15'h0004, 32'h2);
+    expect_value("host interrupt with bit 1 left", host_irq, 1);
     spi_write(15'h0011, 32'h0BBB_0000);
     #1000;
     expect_value("chain B takes its write", solve_b_reg, 32'h0BBB_0000);
+    spi_write(15'h0001, 32'h0);
+    read_expect("CONTROL written with chain A in reset", 15'h0001, 32'h1);
+    read_expect("ERROR after a CONTROL write with chain A in reset", 15'h0004, 32'h3);
+    #1000;
+    expect_value("chain B disabled alone", solve_b_enable, 0);
     spi_write(15'h0004, 32'h3);
     read_expect("ERROR cleared", 15'h0004, 32'h0);
     expect_value("host interrupt cleared", host_irq, 0);
@@ -360,7 +467,10 @@ module ctrl_block_tb;
     #2000;
     expect_value("chain A settings resent", solve_a_reg, 32'h1234_5678);
     expect_value("chain A delivered", solve_a_cfg_valid, 1);
+    expect_value("chain A still enabled", solve_a_enable, 1);
     read_expect("A counters restart", 15'h0100, 0);
+    spi_write(15'h0001, 32'h3);
+    read_expect("CONTROL", 15'h0001, 32'h3);
 
     // soft reset of each domain by the register; rx_b, solve_b and tx_b
     // belong to carrier B and lift its guard
@@ -380,7 +490,7 @@ module ctrl_block_tb;
     // a write at the end of its destination's reset, swept across the boundary
     refused = 0;
     applied = 0;
-    for (offset = -160; offset <= 80; offset = offset + 20) begin
+    for (offset = -160; offset <= 80; offset = offset + 10) begin
       write_at_release(2, 15'h0010, 32'h1234_5678, 32'h5555_0000 + offset + 160, offset);
       write_at_release(3, 15'h0011, 32'h0BBB_0000, 32'h6666_0000 + offset + 160, offset);
       write_at_release(6, 15'h0200, 32'h0, 32'h0001_0004 + ((offset + 160) << 16), offset);
@@ -440,11 +550,20 @@ module ctrl_block_tb;
     read_expect("READ_DATA refused while armed", 15'h0203, 0);
     read_expect("ERROR read-back refused", 15'h0004, 32'h4);
     spi_write(15'h0004, 32'h4);
+    spi_write(15'h0200, 32'hFFFF_FFF8);
+    read_expect("CAPTURE_CTRL bits 15:3", 15'h0200, 32'hFFFF_0000);
     spi_write(15'h0200, 32'h0);
     spi_write(15'h0202, 32'd17);
+    read_expect("READ_INDEX", 15'h0202, 17);
     #1000;
     expect_value("read index delivered", read_index, 17);
     expect_value("read restart count", read_generation, 1);
+    expect_value("read generation on the control side", rb_generation, 1);
+    spi_write(15'h0202, 32'd10631);
+    read_expect("READ_INDEX above the ring refused", 15'h0202, 17);
+    read_expect("ERROR after a refused READ_INDEX", 15'h0004, 32'h1);
+    spi_write(15'h0004, 32'h1);
+    expect_value("no generation for a refused READ_INDEX", rb_generation, 1);
     rb_valid = 1'b1;
     read_expect("READ_DATA word", 15'h0203, 32'hCAFE_0001);
     rb_valid = 1'b0;

@@ -10,11 +10,13 @@ import numpy as np
 ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
 sys.path.insert(0, os.path.join(ROOT, "model"))
 
-from uws import covariance, engine, weights  # noqa: E402
+from uws import covariance, engine, schedule, weights  # noqa: E402
 from uws.fixedpoint import BLOCK_WIDTH, COPY_WIDTH  # noqa: E402
 
 RTL_FILES = ["engine_pkg.sv", "engine_schedule.sv", "engine_lane.sv", "engine_bank.sv", "engine_copy.sv",
              "engine.sv"]
+PRIMITIVES = ["rtl/prims/ram_sdp.sv", "rtl/prims/mult18.sv"]
+MODELS = ["tb/prims/DP16KD.sv", "tb/prims/MULT18X18D.sv"]
 EZ = -128
 
 
@@ -42,10 +44,14 @@ def lane_netlists(rtl, out):
     for m in range(9):
         text += f"  if (LANE == {m}) begin : lane_{m}\n    engine_lane_{m} netlist ({connections});\n  end\n"
     text += "endmodule\n"
-    sources = " ".join(os.path.join(rtl, name) for name in ("engine_pkg.sv", "engine_schedule.sv", "engine_lane.sv"))
+    datdir = subprocess.run(["yosys-config", "--datdir"], capture_output=True, text=True, check=True).stdout.strip()
+    cells = os.path.join(datdir, "ecp5", "cells_bb.v")
+    sources = " ".join([os.path.join(rtl, name) for name in ("engine_pkg.sv", "engine_schedule.sv", "engine_lane.sv")]
+                       + PRIMITIVES + ["rtl/prims/dp16kd_cell.sv", cells])
     for m in range(9):
         netlist = os.path.join(out, f"lane_{m}.v")
-        script = (f"read_slang -D SYNTHESIS {sources} --top engine_lane -G LANE={m}; proc; opt_clean; "
+        script = (f"read_slang -D SYNTHESIS --empty-blackboxes {sources} --top engine_lane -G LANE={m}; "
+                  f"proc; opt_clean; "
                   f"rename engine_lane engine_lane_{m}; write_verilog -noattr {netlist}")
         subprocess.run(["yosys", "-q", "-p", script], cwd=ROOT, check=True, stdout=subprocess.DEVNULL,
                        env=dict(os.environ, TMPDIR="/tmp"))
@@ -56,21 +62,24 @@ def lane_netlists(rtl, out):
 
 
 def build(out, simulator, rtl, netlist=False):
-    sources = [os.path.join(rtl, name) for name in RTL_FILES] + ["tb/engine/engine_tb.sv"]
+    sources = [os.path.join(rtl, name) for name in RTL_FILES] + PRIMITIVES + MODELS + ["tb/engine/engine_tb.sv"]
     obj = os.path.join(out, "obj")
     os.makedirs(obj, exist_ok=True)
     if netlist:
         sources[RTL_FILES.index("engine_lane.sv")] = lane_netlists(rtl, obj)
     if simulator == "icarus":
         image = os.path.join(obj, "engine_tb.vvp")
-        subprocess.run(["iverilog", "-g2012", "-o", image] + sources, cwd=ROOT, check=True,
+        subprocess.run(["iverilog", "-g2012", "-o", image] + (["-DLANE_NETLIST"] if netlist else []) + sources,
+                       cwd=ROOT, check=True,
                        stdout=subprocess.DEVNULL, stderr=subprocess.DEVNULL)
         return ["vvp", "-n", image]
-    cmd = ["verilator", "--binary", "--timing", "-j", "4", "-Wno-fatal", "-Wno-lint", "-Wno-style",
+    cmd = ["verilator", "--binary", "--timing", "-j", "4", "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-TIMESCALEMOD",
            "--top-module", "engine_tb", "-Mdir", obj, "-o", "engine_tb"] + sources
     # the front end writes some multi-bit nets whose bits feed each other, which Verilator flags
     if netlist:
         cmd.append("-Wno-UNOPTFLAT")
+    if netlist:
+        cmd.append("+define+LANE_NETLIST")
     subprocess.run(cmd, cwd=ROOT, check=True, stdout=subprocess.DEVNULL)
     return [os.path.join(obj, "engine_tb")]
 
@@ -178,15 +187,43 @@ def compare(path, result):
     return figures, failures
 
 
-def run_case(binary, paths, results, leaf, busy, reset_at=0):
+# the schedule model's pipeline figures, which the bench counts in the RTL
+FIGURES = ["READ_LATENCY", "WRITEBACK_OFFSET", "FORWARD_LATENCY", "CAPTURE_LATENCY", "DIRECT_CAPTURE_LATENCY",
+           "OPERAND_READ_DELAY", "D_READ_DELAY", "PIVOT_READ_AHEAD", "PIVOT_LATENCY", "PIVOT_SETUP"]
+COUNTED = ["read", "forward", "writeback", "operand", "d read", "x capture", "direct capture", "pivot capture",
+           "pivot read", "pivot port"]
+COUNTED_NETLIST = ["read", "forward", "pivot read", "pivot port"]
+
+
+def run_case(binary, paths, results, leaf, busy, reset_at=0, figures=None, netlist=False):
+    figures = dict((name, getattr(schedule, name)) for name in FIGURES) | (figures or {})
     args = binary + [f"+case={paths[0]}", f"+leaf={leaf}", f"+busy={busy}", f"+reset_at={reset_at}"]
+    args += [f"+{name.lower()}={value}" for name, value in figures.items()]
     if len(paths) > 1:
         args.append(f"+second={paths[1]}")
     run = subprocess.run(args, capture_output=True, text=True, cwd=ROOT)
     if run.returncode != 0 or "done cycles" not in run.stdout:
         print(run.stdout[-2000:], run.stderr[-2000:])
         return None
-    return [compare(path, result) for path, result in zip(paths, results)]
+    outcome = [compare(path, result) for path, result in zip(paths, results)]
+    counts = dict(re.findall(r"^latency check (.+): (\d+)$", run.stdout, re.M))
+    faults = re.search(r"^latency faults (\d+)$", run.stdout, re.M)
+    lines = [line for line in run.stdout.splitlines() if ": " in line and not line.startswith("latency")]
+    problems = [f"pipeline figure never counted: {name}" for name in (COUNTED_NETLIST if netlist else COUNTED)
+                if int(counts.get(name, 0)) == 0]
+    # every op cycle of every lane has its operand addresses counted
+    busy = sum(figures["busy"] for figures, _ in outcome)
+    if not netlist and int(counts.get("operand", 0)) < busy:
+        problems.append(f"operand addresses of {counts.get('operand', 0)} op cycles counted, {busy} ran")
+    if leaf > schedule.LEAF_LATENCY and int(counts.get("pivot setup", 0)) == 0:
+        problems.append("pipeline figure never counted: pivot setup")
+    if faults is None or int(faults.group(1)):
+        problems.append(f"{faults.group(1) if faults else 'no'} pipeline figure faults")
+        problems += lines[:10]
+    outcome[0][1].extend(problems)
+    if not problems:
+        print("pipeline figures: " + ", ".join(f"{name} {counts[name]}" for name in sorted(counts)))
+    return outcome
 
 
 def report(label, outcome):
@@ -220,6 +257,8 @@ def main():
                         help="run the lanes as the yosys front end reads them")
     parser.add_argument("--plant", action="store_true",
                         help="flip one bit of a level-3 P' the leaf stand-in returns; the run must fail")
+    parser.add_argument("--shift", choices=[name.lower() for name in FIGURES],
+                        help="tell the bench a pipeline figure one cycle longer than the model's; the run must fail")
     args = parser.parse_args()
     binary = build(os.path.join(args.out, args.simulator), args.simulator, args.rtl, args.netlist)
     rng = np.random.default_rng(7)
@@ -238,16 +277,20 @@ def main():
         if args.plant:
             plant(path)
     for name, path, result in prepared:
+        shifted = {args.shift.upper(): getattr(schedule, args.shift.upper()) + 1} if args.shift else None
         for leaf in args.leaf or [400]:
             status |= report(f"{name} leaf {leaf}",
-                             run_case(binary, [path], [result], leaf, args.busy))
+                             run_case(binary, [path], [result], leaf, args.busy, figures=shifted,
+                                      netlist=args.netlist))
     if args.pair and len(prepared) >= 2:
         (a, pa, ra), (b, pb, rb) = prepared[0], prepared[1]
-        status |= report(f"{a} then {b}", run_case(binary, [pa, pb], [ra, rb], 400, args.busy))
+        status |= report(f"{a} then {b}", run_case(binary, [pa, pb], [ra, rb], 400, args.busy,
+                                                            netlist=args.netlist))
     if args.reset_at:
         name, path, result = prepared[0]
         status |= report(f"{name} after a reset at cycle {args.reset_at}",
-                         run_case(binary, [path], [result], 400, args.busy, args.reset_at))
+                         run_case(binary, [path], [result], 400, args.busy, args.reset_at,
+                                  netlist=args.netlist))
     return status
 
 

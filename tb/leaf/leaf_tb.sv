@@ -29,12 +29,6 @@ module leaf_tb;
   // internal dumps for debugging, which Icarus cannot elaborate
 `ifndef __ICARUS__
   always @(posedge clk)
-    if (dut.state == dut.OUTPUT && dut.op_dest == 4'd0 && dut.part == 2'd0)
-      for (int n = 0; n < 16; n++)
-        $fdisplay(out, "L %0d %0d %0d %0d %0d %0d", dut.k, n, dut.store[n].zero, $signed(dut.store[n].e),
-                  $signed(dut.store[n].a), $signed(dut.store[n].b));
-
-  always @(posedge clk)
     if (dut.r_write)
       $fdisplay(out, "R %0d %0d %0d %0d %0d", dut.pk, dut.pm, $signed(dut.pe), $signed(dut.r_m), $signed(dut.r_e));
 
@@ -47,6 +41,8 @@ module leaf_tb;
   initial begin
     $readmemh(IN_FILE, inputs);
     out = $fopen(OUT_FILE, "w");
+    for (int i = 0; i < 512; i++)
+      $fdisplay(out, "S %0d %0d", i, dut.SEEDS[17 * i +: 17]);
     repeat (4) @(negedge clk);
     rst = 1'b0;
     repeat (2) @(negedge clk);

@@ -8,6 +8,8 @@ import numpy as np
 from uws import leaf as model
 from uws.vectors import leaf_corner_cases
 
+from leaf_directed import directed_cases
+
 ROOT = pathlib.Path(__file__).resolve().parents[2]
 
 
@@ -65,27 +67,23 @@ def main():
     parser.add_argument("--file", help="leaf_in.hex style input instead of random blocks")
     parser.add_argument("--rtl", default=str(ROOT / "rtl/leaf/leaf.sv"), help="design file under test")
     parser.add_argument("--sim", choices=("verilator", "icarus"), default="verilator")
-    parser.add_argument("--limit", type=int, default=370,
+    parser.add_argument("--limit", type=int, default=379,
                         help="most cycles from the last pivot element to the last result")
     parser.add_argument("--out", default=str(ROOT / "build/leaf"))
     args = parser.parse_args()
-
-    # the committed seed table must be the model's
-    seeds = [int(line, 16) for line in open(ROOT / "rtl/leaf/leaf_seed.hex") if not line.startswith("//")]
-    if seeds != model.SEEDS:
-        sys.exit("rtl/leaf/leaf_seed.hex differs from the model, run python3 -m uws.leaf --seed-hex")
 
     out = pathlib.Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
     if args.file:
         blocks = cases_from_file(args.file, args.cases)
     else:
-        # the corner blocks of the unit set go first, since random blocks miss their paths
-        blocks = [(mant, exp) for _, mant, exp in leaf_corner_cases()]
+        # the corner and directed blocks go first, since random blocks miss their paths
+        blocks = [(mant, exp) for _, mant, exp in leaf_corner_cases() + directed_cases()]
         blocks += random_cases(np.random.default_rng(args.seed), args.cases)
     write_inputs(out / "in.hex", blocks)
 
-    sources = [str(ROOT / "tb/leaf/leaf_tb.sv"), args.rtl]
+    sources = [str(ROOT / "tb/leaf/leaf_tb.sv"), args.rtl] + [str(ROOT / name) for name in (
+        "rtl/prims/ram_sdp.sv", "rtl/prims/mult18.sv", "tb/prims/DP16KD.sv", "tb/prims/MULT18X18D.sv")]
     values = {"CASES": len(blocks), "IN_FILE": f'"{out / "in.hex"}"', "OUT_FILE": f'"{out / "out.txt"}"'}
     if args.sim == "verilator":
         subprocess.run(["verilator", "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Mdir", str(out / "obj"),
@@ -98,17 +96,23 @@ def main():
                        check=True, stdout=subprocess.DEVNULL, stderr=subprocess.DEVNULL)
         subprocess.run(["vvp", "-n", str(out / "leaf.vvp")], check=True, cwd=ROOT, stdout=subprocess.DEVNULL)
 
-    results, cycles = {}, []
+    results, cycles, seeds = {}, [], {}
     case = 0
     for line in open(out / "out.txt"):
         field = line.split()
-        if field[0] == "O":
+        if field[0] == "S":
+            seeds[int(field[1])] = int(field[2])
+        elif field[0] == "O":
             results.setdefault(case, {})[int(field[1])] = tuple(int(v) for v in field[2:])
         elif field[0] == "C":
             cycles.append(int(field[2]))
             case += 1
 
+    # the seed table that the RTL computes must be the model's
     failed = 0
+    if [seeds.get(i) for i in range(len(model.SEEDS))] != model.SEEDS:
+        failed += 1
+        print("leaf: the seed table of the RTL differs from the model")
     for c, (mant, e) in enumerate(blocks):
         try:
             expected = model.leaf(mant, e)
@@ -117,8 +121,7 @@ def main():
             print(f"case {c}: the model gives no result ({error})")
             continue
         got = results.get(c, {})
-        ep = max(min(expected.exp, 511), -512)
-        bad = [n for n in range(16) if got.get(n) != (ep, expected.flag,
+        bad = [n for n in range(16) if got.get(n) != (expected.exp, expected.flag,
                int(expected.mant.reshape(16, 2)[n, 0]), int(expected.mant.reshape(16, 2)[n, 1]))]
         if bad:
             failed += 1

@@ -7,7 +7,7 @@ mkdir -p "$out"
 
 PYTHONPATH=model python3 tb/link/make_rx_frames.py "$out/rx_frames.hex"
 
-rtl="rtl/link/*.sv rtl/clk/*.sv"
+rtl="rtl/link/*.sv rtl/clk/*.sv rtl/top/stream_slice.sv"
 
 iverilog -g2012 -o "$out/pll.vvp" -s pll_tb tb/link/pll_tb.sv tb/prims/EHXPLLL.sv rtl/clk/pll_upper.sv rtl/clk/pll_lower.sv
 vvp -n "$out/pll.vvp" | tee "$out/pll.log"

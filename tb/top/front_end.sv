@@ -117,9 +117,15 @@ module front_end
         solved++;
     end
 
+    // a front end stopped after its last frame sends nothing until its clock runs again
     done = 1'b1;
-    forever
+    forever begin
+      if (clock_stop) begin
+        wait (!clock_stop);
+        edge_ps = $realtime;
+      end
       send_word(IDLE);
+    end
   end
 
 endmodule

@@ -9,7 +9,11 @@ import time
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parents[2]
-BENCH = ["uws_top_tb_pkg.sv", "front_end.sv", "weight_receiver.sv", "uws_top_tb.sv"]
+BENCH = ["uws_top_tb_pkg.sv", "front_end.sv", "weight_receiver.sv", "sdram_board.sv", "uws_top_tb.sv"]
+SDRAM_MODEL = ROOT / "tb" / "sdram" / "sdram_model.sv"
+# a ring of seven records wraps within a few groups of both carriers
+CAPTURE_RING = 7
+CAPTURE_GROUPS = 34
 VERDICT = re.compile(r"^(\d+) passed, (\d+) failed$", re.M)
 
 
@@ -72,14 +76,17 @@ def packages_first(files):
 
 def build_verilator(args, out, design, plusargs):
     bench = [str(ROOT / "tb" / "top" / name) for name in BENCH]
+    bench[-1:-1] = [str(SDRAM_MODEL)]
     # lint is a step of its own, so warnings are kept in build.txt but do not stop the run
     command = ["verilator", "--binary", "--timing", "-Wno-fatal", "-j", str(args.jobs),
-               "--top-module", "uws_top_tb", "-Mdir", str(out / "obj"), "-o", "uws_top_tb"] \
+               "--top-module", "uws_top_tb", "-Mdir", str(out / "obj"), "-o", "uws_top_tb",
+               f"-I{ROOT / 'tb' / 'top'}"] \
         + args.verilator_options + [bench[0]] + design + bench[1:]
     if args.coverage:
         command[1:1] = ["--coverage-line"]
         plusargs += ["+finish_on_failure", f"+verilator+coverage+file+{out / 'coverage.dat'}"]
-    return command, [str(out / "obj" / "uws_top_tb")] + plusargs
+    # the sdram model reports each violation with $error, and the bench counts them at the end
+    return command, [str(out / "obj" / "uws_top_tb"), "+verilator+error+limit+1000"] + plusargs
 
 
 def build_icarus(out, design, plusargs):
@@ -90,15 +97,18 @@ def build_icarus(out, design, plusargs):
 
 def main():
     parser = argparse.ArgumentParser(
-        description="Build a top-level testbench and run it. --short, --long, --resets and "
-                    "--clocks use Verilator, and all but --short write the long set into "
-                    "the run's folder first. --four-state runs the reset bench in Icarus. "
-                    "Arguments that start with + go to the simulation.")
+        description="Build a top-level testbench and run it. --short, --long, --resets, "
+                    "--clocks, --locks and --capture use Verilator, and all but --short write "
+                    "the long set into the run's folder first (--capture a shorter one, with a "
+                    f"capture ring of {CAPTURE_RING} records). --four-state runs the reset bench "
+                    "in Icarus. Arguments that start with + go to the simulation.")
     mode = parser.add_mutually_exclusive_group()
     mode.add_argument("--short", action="store_const", dest="mode", const="short")
     mode.add_argument("--long", action="store_const", dest="mode", const="long")
     mode.add_argument("--resets", action="store_const", dest="mode", const="resets")
     mode.add_argument("--clocks", action="store_const", dest="mode", const="clocks")
+    mode.add_argument("--locks", action="store_const", dest="mode", const="locks")
+    mode.add_argument("--capture", action="store_const", dest="mode", const="capture")
     mode.add_argument("--four-state", action="store_const", dest="mode", const="four-state")
     parser.add_argument("--out", type=Path)
     parser.add_argument("--design", type=Path, default=ROOT / "rtl" / "files.f",
@@ -131,15 +141,30 @@ def main():
         design = sorted(str(path) for path in (ROOT / "tb" / "prims").glob("*.sv")) + design
     design = packages_first(design)
 
-    if mode in ("long", "resets", "clocks"):
+    # the reset, clock and lock events time their first-cycle accesses with probes into the
+    # RTL's hierarchy, which a netlist lacks
+    if mode in ("resets", "clocks", "locks", "capture"):
+        if args.design != ROOT / "rtl" / "files.f":
+            parser.error(f"--{mode} needs the RTL design")
+        args.verilator_options.append("+define+RTL_PROBES")
+    if mode == "capture":
+        args.verilator_options.append(f"+define+CAPTURE_RING={CAPTURE_RING}")
+
+    # the short and capture runs place the SDRAM clock at the early end of its pin delay, the
+    # others at the late end
+    if mode in ("short", "capture"):
+        plusargs = ["+sdram_early"] + plusargs
+
+    if mode in ("long", "resets", "clocks", "locks", "capture"):
         # written every time and into this run's folder, since vectors from an older model
         # would be wrong and runs can go side by side
         vectors = out.resolve() / "vectors"
         plusargs = ["+long", f"+vectors={vectors}"] + ([f"+{mode}"] if mode != "long" else []) \
             + plusargs
         env = dict(os.environ, PYTHONPATH=str(ROOT / "model"))
+        groups = ["--groups", str(CAPTURE_GROUPS)] if mode == "capture" else []
         subprocess.run([sys.executable, "-m", "uws.vectors", "--set", "long", "--out",
-                        str(vectors)], cwd=ROOT, env=env, check=True)
+                        str(vectors)] + groups, cwd=ROOT, env=env, check=True)
 
     out.mkdir(parents=True, exist_ok=True)
     if mode == "four-state":

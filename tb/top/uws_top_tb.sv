@@ -3,35 +3,66 @@ module uws_top_tb;
 
   import uws_top_tb_pkg::*;
 
-  // int indices into small arrays use only their low bits, and capture is not
-  // exercised by this bench, so the sdram pins end here
+  // int indices into small arrays use only their low bits
   /* verilator lint_off UNUSEDSIGNAL */
 
-  localparam logic [14:0] ID_ADDRESS       = 15'h0000;
-  localparam logic [14:0] CONTROL_ADDRESS  = 15'h0001;
-  localparam logic [14:0] RESET_ADDRESS    = 15'h0002;
-  localparam logic [14:0] STATUS_ADDRESS   = 15'h0003;
-  localparam logic [14:0] ERROR_ADDRESS    = 15'h0004;
-  localparam logic [14:0] REG_A_ADDRESS    = 15'h0010;
-  localparam logic [14:0] COUNTERS_ADDRESS = 15'h0100;
+  localparam logic [14:0] ID_ADDRESS             = 15'h0000;
+  localparam logic [14:0] CONTROL_ADDRESS        = 15'h0001;
+  localparam logic [14:0] RESET_ADDRESS          = 15'h0002;
+  localparam logic [14:0] STATUS_ADDRESS         = 15'h0003;
+  localparam logic [14:0] ERROR_ADDRESS          = 15'h0004;
+  localparam logic [14:0] REG_A_ADDRESS          = 15'h0010;
+  localparam logic [14:0] COUNTERS_ADDRESS       = 15'h0100;
+  localparam logic [14:0] CAPTURE_CTRL_ADDRESS   = 15'h0200;
+  localparam logic [14:0] CAPTURE_STATUS_ADDRESS = 15'h0201;
+  localparam logic [14:0] READ_INDEX_ADDRESS     = 15'h0202;
+  localparam logic [14:0] READ_DATA_ADDRESS      = 15'h0203;
+
+  localparam logic [31:0] ID_VALUE  = 32'h5557_0100;
+  localparam logic [31:0] REG_RESET = 32'h0001_0000;
 
   localparam int CYCLES_LIMIT = 7168;
 
-  // one oscillator for the three pll inputs
-  logic ref_clk;
-  logic ref_clk_ul;
-  logic ref_clk_ur;
-  logic ref_clk_ll;
-  logic board_rst_n = 1'b0;
+  // domains in the order of the RESET bits, then ctrl
+  localparam int CTRL_DOMAIN = 7;
+
+  function automatic string domain_name(input int domain);
+    case (domain)
+      0:       return "rx_a";
+      1:       return "rx_b";
+      2:       return "solve_a";
+      3:       return "solve_b";
+      4:       return "tx_a";
+      5:       return "tx_b";
+      6:       return "sdram";
+      default: return "ctrl";
+    endcase
+  endfunction
+
+  // one oscillator for the three pll inputs, each of which can be stopped alone
+  localparam int PLL_UL = 0;
+  localparam int PLL_UR = 1;
+  localparam int PLL_LL = 2;
+
+  function automatic string pll_name(input int pll);
+    return pll == PLL_UL ? "PLL_UL" : pll == PLL_UR ? "PLL_UR" : "PLL_LL";
+  endfunction
+
+  logic       ref_clk;
+  logic [2:0] ref_stop = '0;
+  logic       ref_clk_ul;
+  logic       ref_clk_ur;
+  logic       ref_clk_ll;
+  logic       board_rst_n = 1'b0;
 
   initial begin
     ref_clk = 1'b0;
     forever #20000 ref_clk = !ref_clk;
   end
 
-  assign #100 ref_clk_ul = ref_clk;
-  assign #250 ref_clk_ur = ref_clk;
-  assign #400 ref_clk_ll = ref_clk;
+  assign #100 ref_clk_ul = ref_clk && !ref_stop[PLL_UL];
+  assign #250 ref_clk_ur = ref_clk && !ref_stop[PLL_UR];
+  assign #400 ref_clk_ll = ref_clk && !ref_stop[PLL_LL];
 
   initial #3us board_rst_n = 1'b1;
 
@@ -117,7 +148,16 @@ module uws_top_tb;
   logic [3:0]  sdram_dqm;
   wire  [31:0] sdram_dq;
 
+  // a simulation can shrink the capture ring to show its wrap
+`ifdef CAPTURE_RING
+  localparam int RING_RECORDS = `CAPTURE_RING;
+
+  uws_top #(.RING_RECORDS(RING_RECORDS)) dut (
+`else
+  localparam int RING_RECORDS = 10631;
+
   uws_top dut (
+`endif
     .ref_clk_ul, .ref_clk_ur, .ref_clk_ll, .board_rst_n,
     .rx_a_clk, .rx_a_d, .rx_b_clk, .rx_b_d,
     .tx_a_clk, .tx_a_d, .tx_b_clk, .tx_b_d,
@@ -126,11 +166,19 @@ module uws_top_tb;
     .spi_sck, .spi_cs_n, .spi_mosi, .spi_miso, .host_irq
   );
 
-  // spi master, mode 0
+  sdram_board #(.RING_RECORDS(RING_RECORDS)) board (
+    .sdram_clk, .sdram_cke, .sdram_cs_n, .sdram_ras_n, .sdram_cas_n, .sdram_we_n,
+    .sdram_ba, .sdram_a, .sdram_dqm, .sdram_dq
+  );
+
+
+  // spi master, mode 0. a held transfer waits at its request edge (16th for a read, 48th for
+  // a write) until the domain leaves reset, or at its first edge for the control domain
   real spi_half_ps = 40000.0;
+  bit  held_ready  = 1'b0;
 
   task automatic spi_transfer(input bit read, input logic [14:0] address, input logic [31:0] data,
-                              output logic [31:0] value);
+                              output logic [31:0] value, input int held = -1);
     logic [47:0] outgoing;
     logic [7:0]  turnaround;
     bit          unknown;
@@ -143,7 +191,29 @@ module uws_top_tb;
     spi_cs_n   = 1'b0;
     for (int i = 0; i < count; i++) begin
       spi_mosi = i < 48 ? outgoing[47 - i] : 1'b0;
+      if (!read && i == 47 && part_hold)
+        wait_for_part();
+`ifdef RTL_PROBES
+      if (held == CTRL_DOMAIN && i == 0) begin
+        held_ready = 1'b1;
+        wait_for_control();
+        held_ready = 1'b0;
+      end else if (held >= 0 && held != CTRL_DOMAIN && i == (read ? 15 : 47)) begin
+        #(spi_half_ps);
+        held_ready = 1'b1;
+        wait_for_release(held);
+        held_ready = 1'b0;
+      end else
+        #(spi_half_ps);
+`else
+      if (held >= 0) begin
+        check(1'b0, "a first-cycle access needs the RTL probes");
+        held_ready = 1'b1;
+      end
       #(spi_half_ps);
+`endif
+      if (!read && i == 47 && address == RESET_ADDRESS && data[6])
+        sdram_lapse();
       spi_sck = 1'b1;
       if (read && i >= 16) begin
         unknown |= $isunknown(spi_miso);
@@ -164,25 +234,37 @@ module uws_top_tb;
             $sformatf("spi read of %h: miso unknown or turnaround %b not low", address, turnaround));
   endtask
 
-  task automatic spi_write(input logic [14:0] address, input logic [31:0] data);
+  task automatic spi_write(input logic [14:0] address, input logic [31:0] data, input int held = -1);
     logic [31:0] unused;
-    spi_transfer(1'b0, address, data, unused);
+    spi_transfer(1'b0, address, data, unused, held);
   endtask
 
-  task automatic spi_read(input logic [14:0] address, output logic [31:0] value);
-    spi_transfer(1'b1, address, '0, value);
+  task automatic spi_read(input logic [14:0] address, output logic [31:0] value, input int held = -1);
+    spi_transfer(1'b1, address, '0, value, held);
   endtask
 
-  // expected counters, taken from the index
-  int     expected_frames [2];
-  int     expected_good [2];
-  int     expected_bad [2];
-  int     expected_clamps [2];
-  int     expected_gaps [2];
-  real    line_us = 0.0;
+  task automatic read_expect(input string what, input logic [14:0] address, input logic [31:0] want);
+    logic [31:0] value;
+    spi_read(address, value);
+    check(value == want, $sformatf("%s reads %h, expected %h", what, value, want));
+  endtask
+
+  function automatic logic [14:0] counter_address(input int c, input int offset);
+    return COUNTERS_ADDRESS + 15'(64 * c + offset);
+  endfunction
+
+  // expected counters and the regularization of each group, taken from the index
+  int          expected_frames [2];
+  int          expected_good [2];
+  int          expected_bad [2];
+  int          expected_clamps [2];
+  int          expected_gaps [2];
+  logic [31:0] group_reg [2][MAX_GROUPS];
+  real         line_us = 0.0;
 
   initial begin
     entry_t entries [$];
+    load_records();
     for (int c = 0; c < 2; c++) begin
       read_index(vector_file("index.txt"), c, entries);
       expected_frames[c] = entries.size();
@@ -191,6 +273,7 @@ module uws_top_tb;
       expected_clamps[c] = 0;
       expected_gaps[c]   = 0;
       foreach (entries[i]) begin
+        group_reg[c][i] = entries[i].reg_value;
         if (entries[i].kind == KIND_GOOD) begin
           expected_good[c]++;
           expected_clamps[c] += int'(entries[i].flags[0]);
@@ -214,8 +297,8 @@ module uws_top_tb;
     logic [31:0] cycles;
     logic [31:0] busy;
     real         fraction;
-    spi_read(COUNTERS_ADDRESS + 15'(64 * c + 9), cycles);
-    spi_read(COUNTERS_ADDRESS + 15'(64 * c + 10), busy);
+    spi_read(counter_address(c, 9), cycles);
+    spi_read(counter_address(c, 10), busy);
     if (cycles == 0)
       return;
     fraction = real'(busy) / (9.0 * real'(cycles));
@@ -230,7 +313,7 @@ module uws_top_tb;
 
   // a new regularization is written once the weight frame before it is in
   real         request_since [2] = '{-1.0, -1.0};
-  logic [31:0] reg_written [2]   = '{32'h0001_0000, 32'h0001_0000};
+  logic [31:0] reg_written [2]   = '{REG_RESET, REG_RESET};
 
   task automatic serve_request(input int c);
     logic [31:0] value;
@@ -259,7 +342,7 @@ module uws_top_tb;
     string       name;
     name = carrier_name(c);
     for (int i = 0; i < 13; i++)
-      spi_read(COUNTERS_ADDRESS + 15'(64 * c + i), counter[i]);
+      spi_read(counter_address(c, i), counter[i]);
     $display("carrier %s counters: accepted %0d, crc %0d, length %0d, alignment %0d, dropped %0d, solved %0d, sent %0d, clamped %0d, clock losses %0d, gaps %0d",
              name, counter[0], counter[1], counter[2], counter[3], counter[4], counter[5],
              counter[6], counter[7], counter[8], counter[12]);
@@ -297,108 +380,75 @@ module uws_top_tb;
                     CYCLES_LIMIT));
   endtask
 
-  // reset events, carrier 2 for neither
-  localparam int EVENTS = 7;
-  localparam int EVENT_BIT [EVENTS]     = '{0, 3, 4, 1, 2, 5, 6};
-  localparam int EVENT_CARRIER [EVENTS] = '{0, 1, 0, 1, 0, 1, 2};
+  // the register map before traffic starts, capture registers only as far as they work
+  // without the SDRAM controller
+  localparam logic [14:0] UNMAPPED [5] = '{15'h0005, 15'h0012, 15'h0110, 15'h0180, 15'h7FFF};
 
-  function automatic bit event_due(input int index);
-    int c;
-    int group;
-    c     = EVENT_CARRIER[index] == 2 ? 0 : EVENT_CARRIER[index];
-    group = 4 + 6 * index;
-    // a later frame serves if the host was busy when the first one passed
-    if (EVENT_BIT[index] == 4 || EVENT_BIT[index] == 5)
-      return frames_done[c] >= group && receiving[c] && words_received[c] < 60;
-    return group_now[c] >= group && word_now[c] >= 200 && word_now[c] < 700;
-  endfunction
-
-  task automatic reset_domain(input int index);
-    int          c;
-    int          slot;
-    int          domain;
+  task automatic register_sweep;
     logic [31:0] value;
-    domain = EVENT_BIT[index];
-    c      = EVENT_CARRIER[index];
-    slot   = c < 2 ? disturbance_open(c, domain) : 0;
-    $display("%0t host: reset of domain %0d", $time, domain);
-    spi_write(RESET_ADDRESS, 32'(1) << domain);
-    for (int i = 0; i < 20; i++) begin
-      spi_read(RESET_ADDRESS, value);
-      if (!value[domain])
+
+    spi_write(ID_ADDRESS, 32'h0);
+    read_expect("ID after a write", ID_ADDRESS, ID_VALUE);
+    spi_write(CONTROL_ADDRESS, 32'hFFFF_FFFC);
+    read_expect("CONTROL with both carriers disabled", CONTROL_ADDRESS, 32'h0);
+    spi_write(CONTROL_ADDRESS, 32'hFFFF_FFFF);
+    read_expect("CONTROL with both carriers enabled", CONTROL_ADDRESS, 32'h3);
+    read_expect("RESET", RESET_ADDRESS, 32'h0);
+    spi_write(STATUS_ADDRESS, 32'h0);
+    read_expect("STATUS after a write", STATUS_ADDRESS, 32'h0007_1F00);
+
+    // the counters at offsets 0 to 12 are read with their expected values after the traffic
+    for (int c = 0; c < 2; c++) begin
+      spi_write(REG_A_ADDRESS + 15'(c), 32'hFFFF_FFFF - 32'(c));
+      read_expect($sformatf("REG_%s", carrier_name(c)), REG_A_ADDRESS + 15'(c), 32'hFFFF_FFFF - 32'(c));
+      spi_write(REG_A_ADDRESS + 15'(c), REG_RESET);
+      for (int i = 13; i < 16; i++)
+        read_expect($sformatf("offset %0d of the counters of carrier %s", i, carrier_name(c)),
+                    counter_address(c, i), 32'h0);
+    end
+    spi_write(counter_address(0, 0), 32'hFFFF_FFFF);
+    read_expect("counter 0 of carrier A after a write", counter_address(0, 0), 32'h0);
+
+    foreach (UNMAPPED[i]) begin
+      spi_write(UNMAPPED[i], 32'hFFFF_FFFF);
+      read_expect($sformatf("unmapped address %h", UNMAPPED[i]), UNMAPPED[i], 32'h0);
+    end
+    read_expect("ERROR after the unmapped writes", ERROR_ADDRESS, 32'h0);
+
+    // bits 1 and 2 of ERROR from the read-back port, which answers without the controller
+    read_expect("CAPTURE_CTRL", CAPTURE_CTRL_ADDRESS, 32'h0);
+    read_expect("CAPTURE_STATUS", CAPTURE_STATUS_ADDRESS, 32'h0);
+    read_expect("READ_INDEX", READ_INDEX_ADDRESS, 32'h0);
+    read_expect("READ_DATA with no word", READ_DATA_ADDRESS, 32'h0);
+    read_expect("ERROR after READ_DATA with no word", ERROR_ADDRESS, 32'h2);
+    check(host_irq === 1'b1, "host_irq low with ERROR bit 1 set");
+    spi_write(CAPTURE_CTRL_ADDRESS, 32'h0000_0001);
+    read_expect("READ_DATA while armed", READ_DATA_ADDRESS, 32'h0);
+    spi_write(CAPTURE_CTRL_ADDRESS, 32'h0);
+    read_expect("ERROR after READ_DATA while armed", ERROR_ADDRESS, 32'h6);
+    spi_write(ERROR_ADDRESS, 32'h2);
+    read_expect("ERROR after clearing bit 1", ERROR_ADDRESS, 32'h4);
+    check(host_irq === 1'b1, "host_irq low with ERROR bit 2 set");
+    spi_write(ERROR_ADDRESS, 32'hFFFF_FFFF);
+    read_expect("ERROR after clearing", ERROR_ADDRESS, 32'h0);
+    check(host_irq === 1'b0, "host_irq high with ERROR clear");
+
+    read_expect("ID after the sweep", ID_ADDRESS, ID_VALUE);
+    read_expect("CONTROL after the sweep", CONTROL_ADDRESS, 32'h3);
+    for (int i = 0; i < 40; i++) begin
+      spi_read(STATUS_ADDRESS, value);
+      if (value == 32'h0007_1F00)
         break;
     end
-    check(!value[domain], $sformatf("domain %0d still in reset", domain));
-    if (c < 2)
-      disturbance_end_ps[c][slot] = $realtime;
-
-    // settings after a solve reset
-    if (domain == 2 || domain == 3) begin
-      for (int i = 0; i < 20; i++) begin
-        spi_read(STATUS_ADDRESS, value);
-        if (value[16 + c])
-          break;
-      end
-      check(value[16 + c], $sformatf("settings of chain %s not delivered after its reset",
-                                     carrier_name(c)));
-      spi_write(REG_A_ADDRESS + 15'(c), reg_written[c]);
-      spi_read(REG_A_ADDRESS + 15'(c), value);
-      check(value == reg_written[c], $sformatf("REG_%s reads %h after the reset", carrier_name(c),
-                                               value));
-    end
-    spi_read(ERROR_ADDRESS, value);
-    check(value == 0, $sformatf("ERROR reads %h after the reset of domain %0d", value, domain));
-
-    // both transmit pairs are held at logic 0 while the domain is in reset
-    if (domain == 4 || domain == 5)
-      check(quiet_to_ps[c] >= disturbance_start_ps[c][slot],
-            $sformatf("transmit pairs of carrier %s not held at 0 for %0.0f ns in its reset",
-                      carrier_name(c), QUIET_PS / 1.0e3));
+    check(value == 32'h0007_1F00, $sformatf("STATUS reads %h after the sweep", value));
   endtask
 
-  // clock events on carrier A, late start of carrier B
-  localparam int  CLOCK_EVENTS = 2;
-  localparam int  CLOCK_EVENT_GROUP [CLOCK_EVENTS] = '{8, 30};
-  localparam real CLOCK_EVENT_PS [CLOCK_EVENTS]    = '{1.0e9, 1.0e6};
-  localparam real LATE_START_PS  = 150.0e6;
-  localparam real RECOVERY_PS    = 64.0e12 / 12000.0;
+  // the reset, clock and lock events, whose first-cycle accesses need the rtl probes
+`ifdef RTL_PROBES
+  `include "uws_top_tb_events.svh"
+`endif
 
-  function automatic bit clock_event_due(input int index);
-    return group_now[0] >= CLOCK_EVENT_GROUP[index] && word_now[0] >= 200 && word_now[0] < 700;
-  endfunction
-
-  task automatic lose_clock(input int index);
-    int          slot;
-    real         until_ps;
-    logic [31:0] value;
-    slot     = disturbance_open(0, CLOCK_LOSS);
-    until_ps = $realtime + CLOCK_EVENT_PS[index];
-    $display("%0t host: clock of carrier A stopped for %0.1f us", $time, CLOCK_EVENT_PS[index] / 1.0e6);
-    clock_stop[0] = 1'b1;
-
-    // status and a stale read
-    if (CLOCK_EVENT_PS[index] > 100.0e6) begin
-      #20us;
-      spi_read(STATUS_ADDRESS, value);
-      check(!value[8] && value[9], $sformatf("STATUS reads %h while the clock of A is lost", value));
-      spi_read(COUNTERS_ADDRESS + 15'(1), value);
-      spi_read(ERROR_ADDRESS, value);
-      check(value[1], $sformatf("ERROR reads %h after a read of a lost domain", value));
-      spi_write(ERROR_ADDRESS, value);
-      spi_read(ERROR_ADDRESS, value);
-      check(value == 0 && host_irq === 1'b0,
-            $sformatf("ERROR reads %h, host_irq %b after clearing", value, host_irq));
-    end
-
-    // carrier B meanwhile
-    while ($realtime < until_ps) begin
-      serve_request(1);
-      #1us;
-    end
-    clock_stop[0] = 1'b0;
-    disturbance_return_ps[0][slot] = $realtime;
-    $display("%0t host: clock of carrier A back", $time);
-  endtask
+  `include "uws_top_tb_capture.svh"
 
   initial begin : host
     logic [31:0] value;
@@ -407,12 +457,20 @@ module uws_top_tb;
     int          spi_ns;
     bit          resets;
     bit          clocks;
+    bit          locks;
+    bit          capture;
+    bit          long_run;
     int          event_index;
     int          sampled;
+    int          selftest;
 
     resets      = $test$plusargs("resets");
     clocks      = $test$plusargs("clocks");
+    locks       = $test$plusargs("locks");
+    capture     = $test$plusargs("capture");
+    long_run    = $test$plusargs("long") && !resets && !clocks && !locks && !capture;
     event_index = 0;
+`ifdef RTL_PROBES
     if (clocks)
       fork
         begin
@@ -421,24 +479,35 @@ module uws_top_tb;
           clock_stop[1] = 1'b0;
         end
       join_none
+`else
+    check(!resets && !clocks && !locks && !capture,
+          "the reset, clock, lock and capture runs need the rtl probes");
+`endif
     if ($value$plusargs("spi_ns=%d", spi_ns))
       spi_half_ps = spi_ns * 500.0;
     #1ns;
+    if ($value$plusargs("record_selftest=%d", selftest)) begin
+      capture_selftest(selftest);
+      $display("%0d passed, %0d failed", passed, failed);
+      $finish;
+    end
     if (!$value$plusargs("timeout_us=%f", timeout_us))
       timeout_us = 1.2 * line_us + 2000.0;
+
+    // read-back takes 5 us a word, and the traffic pauses while the capture run reads
+    if (!$test$plusargs("long"))
+      timeout_us += SHORT_RECORDS * SHORT_WORDS * 5.0;
+    if (capture)
+      timeout_us += (RING_RECORDS + COUNT_RECORDS + 8) * RECORD_WORDS * 5.0 + 4000.0;
 
     wait (board_rst_n);
     #20us;
 
     // identity and reset values
-    spi_read(ID_ADDRESS, value);
-    check(value == 32'h5557_0100, $sformatf("ID reads %h", value));
-    spi_read(CONTROL_ADDRESS, value);
-    check(value == 32'h0000_0003, $sformatf("CONTROL reads %h after reset", value));
-    for (int c = 0; c < 2; c++) begin
-      spi_read(REG_A_ADDRESS + 15'(c), value);
-      check(value == 32'h0001_0000, $sformatf("REG_%s reads %h after reset", carrier_name(c), value));
-    end
+    read_expect("ID", ID_ADDRESS, ID_VALUE);
+    read_expect("CONTROL after reset", CONTROL_ADDRESS, 32'h0000_0003);
+    for (int c = 0; c < 2; c++)
+      read_expect($sformatf("REG_%s after reset", carrier_name(c)), REG_A_ADDRESS + 15'(c), REG_RESET);
     for (int i = 0; i < 40; i++) begin
       spi_read(STATUS_ADDRESS, value);
       if (value[6:0] == 0 && value[12:10] == 3'b111 && value[17:16] == 2'b11)
@@ -447,8 +516,18 @@ module uws_top_tb;
     end
     check(value[6:0] == 0 && value[12:10] == 3'b111 && value[17:16] == 2'b11,
           $sformatf("STATUS reads %h, domains not out of reset or settings not delivered", value));
+    if (!resets && !clocks && !locks)
+      register_sweep();
     $display("%0t host: STATUS %h, traffic starts", $time, value);
+    if (long_run)
+      capture_long_arm();
     enable = 1'b1;
+    if (!$test$plusargs("long"))
+      capture_short();
+`ifdef RTL_PROBES
+    if (capture)
+      capture_events();
+`endif
 
     // traffic
     next_sample = $realtime;
@@ -461,6 +540,7 @@ module uws_top_tb;
       end
       serve_request(0);
       serve_request(1);
+`ifdef RTL_PROBES
       if (resets && event_index < EVENTS && event_due(event_index)) begin
         reset_domain(event_index);
         event_index++;
@@ -469,6 +549,11 @@ module uws_top_tb;
         lose_clock(event_index);
         event_index++;
       end
+      if (locks && event_index < LOCK_EVENTS && lock_event_due(event_index)) begin
+        lose_lock(event_index);
+        event_index++;
+      end
+`endif
       // engine figures, one carrier at a time
       if ($realtime >= next_sample) begin
         sample_engine(sampled);
@@ -486,26 +571,35 @@ module uws_top_tb;
             $sformatf("front end %s sent %0d of %0d frames", carrier_name(c), frames_sent[c],
                       expected_frames[c]));
 
-    if (resets)
+`ifdef RTL_PROBES
+    if (resets) begin
       check(event_index == EVENTS, $sformatf("only %0d of %0d resets were made", event_index, EVENTS));
+      for (int c = 0; c < 2; c++)
+        check_after_solve_reset(c);
+    end
     if (clocks) begin
       check(event_index == CLOCK_EVENTS, $sformatf("only %0d of %0d clock events were made",
                                                    event_index, CLOCK_EVENTS));
-      for (int i = 0; i < disturbances[0]; i++)
-        if (disturbance_domain[0][i] == CLOCK_LOSS) begin
-          check(disturbance_end_ps[0][i] != OPEN_PS,
-                $sformatf("carrier A never resumed after clock event %0d", i));
-          if (disturbance_end_ps[0][i] != OPEN_PS) begin
-            $display("carrier A resumed with a group that started %0.1f us after its clock returned (limit %0.1f us)",
-                     (disturbance_end_ps[0][i] - disturbance_return_ps[0][i]) / 1.0e6,
-                     RECOVERY_PS / 1.0e6);
-            check(disturbance_end_ps[0][i] - disturbance_return_ps[0][i] <= RECOVERY_PS,
-                  $sformatf("carrier A took more than 64 groups to resume after clock event %0d", i));
-          end
-        end
+      for (int i = 0; i < event_index; i++)
+        report_resumption($sformatf("clock event %0d", i), CLOCK_EVENT_CARRIER[i], clock_back_ps[i]);
+      for (int c = 0; c < 2; c++)
+        for (int i = 0; i < disturbances[c]; i++)
+          if (disturbance_domain[c][i] == CLOCK_LOSS)
+            check(disturbance_end_ps[c][i] != OPEN_PS,
+                  $sformatf("carrier %s never resumed after clock loss %0d", carrier_name(c), i));
     end
+    if (locks) begin
+      check(event_index == LOCK_EVENTS, $sformatf("only %0d of %0d lock losses were made", event_index,
+                                                  LOCK_EVENTS));
+      for (int i = 0; i < event_index; i++)
+        for (int c = 0; c < 2; c++)
+          if (pll_domains(LOCK_EVENT_PLL[i])[2 + c] || pll_domains(LOCK_EVENT_PLL[i])[4 + c])
+            report_resumption($sformatf("%s lock loss %0d", pll_name(LOCK_EVENT_PLL[i]), i), c,
+                              lock_back_ps[i]);
+    end
+`endif
     for (int c = 0; c < 2; c++)
-      check_counters(c, !resets && !clocks, clocks && c == 0 ? 1 : 0);
+      check_counters(c, !resets && !clocks && !locks && !capture, clocks ? 1 : 0);
     spi_read(STATUS_ADDRESS, value);
     check(value[6:0] == 0 && value[12:10] == 3'b111,
           $sformatf("STATUS reads %h at the end", value));
@@ -514,8 +608,12 @@ module uws_top_tb;
 
     finish = 1'b1;
     wait (reported[0] && reported[1]);
+    if (long_run)
+      capture_long_read();
+    sdram_verdict();
     $display("simulated %0.1f us", $realtime / 1.0e6);
     $display("%0d passed, %0d failed", passed, failed);
+    board.model.report();
     // a coverage run ends normally, or the simulator would not write its data
     if ((failed != 0 || passed == 0) && !$test$plusargs("finish_on_failure"))
       $fatal(1, "uws_top_tb failed");

@@ -34,6 +34,15 @@ package uws_top_tb_pkg;
   real first_input_ps [2][MAX_GROUPS];
   real last_input_ps [2][MAX_GROUPS];
 
+  // the weight frame of each group as the receivers saw it: the arrival of its CRC word,
+  // whether every word matched, and its regularization word H4
+  real         frame_arrival_ps [2][MAX_GROUPS];
+  bit          frame_matched [2][MAX_GROUPS];
+  logic [31:0] frame_reg [2][MAX_GROUPS];
+
+  // one group period on the line, 2,500 words at 30 million words a second
+  localparam real GROUP_PS = 2500.0 / 30.0 * 1.0e6;
+
   // domain resets and clock losses that may cost a carrier its groups in
   // flight. a clock loss stays open until the first group that started after
   // the clock's return has been received

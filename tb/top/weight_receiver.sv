@@ -200,6 +200,9 @@ module weight_receiver
                                       frame[1], differences));
     if (differences == 0)
       frames_matched++;
+    frame_arrival_ps[CARRIER][group] = $realtime;
+    frame_matched[CARRIER][group]    = differences == 0;
+    frame_reg[CARRIER][group]        = frame[4];
 
     latency = $realtime - last_input_ps[CARRIER][group];
     if (latency_count == 0 || latency < latency_min_ps)

@@ -37,6 +37,11 @@ module cov_unit_tb;
   logic        est_free_valid;
   logic [1:0]  est_free_slot;
   logic        cnt_accept, cnt_drop, cnt_bad, cnt_gap;
+  logic        tap_valid, tap_part;
+  logic [36:0] tap_value;
+  logic [2:0]  tap_row, tap_col;
+  logic [3:0]  tap_elem;
+  logic [5:0]  tap_length;
 
   cov_stage dut (.*);
 

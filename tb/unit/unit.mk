@@ -17,6 +17,8 @@ $(UNIT_VERILATOR) -GCASES=$$cases -Mdir $(UNIT_OUT)/$(2) $(3) > $(UNIT_OUT)/$(2)
 endef
 
 UNIT_PKG := $(UNIT_ROOT)/tb/unit/unit_pkg.sv
+UNIT_PRIMS := $(UNIT_ROOT)/rtl/prims/ram_sdp.sv $(UNIT_ROOT)/rtl/prims/mult18.sv \
+  $(UNIT_ROOT)/tb/prims/DP16KD.sv $(UNIT_ROOT)/tb/prims/MULT18X18D.sv
 
 .PHONY: all unit-cov unit-engine unit-engine-slow-leaf unit-leaf unit-wprod
 
@@ -25,12 +27,12 @@ all: unit-cov unit-engine unit-engine-slow-leaf unit-leaf unit-wprod
 unit-cov:
 	mkdir -p $(UNIT_OUT)/cov
 	$(call unit_build,cov,cov,--top-module cov_unit_tb \
-	  $(UNIT_PKG) $(UNIT_ROOT)/tb/unit/cov_unit_tb.sv $(UNIT_ROOT)/rtl/cov/*.sv)
+	  $(UNIT_PKG) $(UNIT_ROOT)/tb/unit/cov_unit_tb.sv $(UNIT_ROOT)/rtl/cov/*.sv $(UNIT_PRIMS))
 	$(UNIT_OUT)/cov/Vcov_unit_tb +cases=$(UNIT_CASES) | tee $(UNIT_OUT)/cov/run.log
 
 # packages first, which Icarus needs and Verilator accepts
 UNIT_ENGINE_RTL = $(UNIT_ROOT)/rtl/engine/engine_pkg.sv $(UNIT_ROOT)/rtl/engine/engine_schedule.sv \
-  $(filter-out %/engine_pkg.sv %/engine_schedule.sv,$(wildcard $(UNIT_ROOT)/rtl/engine/*.sv))
+  $(filter-out %/engine_pkg.sv %/engine_schedule.sv,$(wildcard $(UNIT_ROOT)/rtl/engine/*.sv)) $(UNIT_PRIMS)
 
 unit-engine:
 	mkdir -p $(UNIT_OUT)/engine
@@ -49,11 +51,11 @@ unit-engine-slow-leaf:
 unit-leaf:
 	mkdir -p $(UNIT_OUT)/leaf
 	$(call unit_build,leaf,leaf,--top-module leaf_unit_tb \
-	  $(UNIT_PKG) $(UNIT_ROOT)/tb/unit/leaf_unit_tb.sv $(UNIT_ROOT)/rtl/leaf/*.sv)
+	  $(UNIT_PKG) $(UNIT_ROOT)/tb/unit/leaf_unit_tb.sv $(UNIT_ROOT)/rtl/leaf/*.sv $(UNIT_PRIMS))
 	cd $(UNIT_ROOT) && $(UNIT_OUT)/leaf/Vleaf_unit_tb +cases=$(UNIT_CASES) | tee $(UNIT_OUT)/leaf/run.log
 
 unit-wprod:
 	mkdir -p $(UNIT_OUT)/wprod
 	$(call unit_build,wprod,wprod,--top-module wprod_unit_tb \
-	  $(UNIT_PKG) $(UNIT_ROOT)/tb/unit/wprod_unit_tb.sv $(UNIT_ROOT)/rtl/wprod/*.sv)
+	  $(UNIT_PKG) $(UNIT_ROOT)/tb/unit/wprod_unit_tb.sv $(UNIT_ROOT)/rtl/wprod/*.sv $(UNIT_PRIMS))
 	$(UNIT_OUT)/wprod/Vwprod_unit_tb +cases=$(UNIT_CASES) | tee $(UNIT_OUT)/wprod/run.log

@@ -68,7 +68,8 @@ def main():
                 for a in range(32):
                     est_file.write(f"{((int(est[l, a, 1]) & 0xffff) << 16) | (int(est[l, a, 0]) & 0xffff):08x}\n")
 
-    sources = [str(ROOT / "tb/wprod/wprod_tb.sv"), args.rtl]
+    prims = ["rtl/prims/ram_sdp.sv", "rtl/prims/mult18.sv", "tb/prims/DP16KD.sv", "tb/prims/MULT18X18D.sv"]
+    sources = [str(ROOT / "tb/wprod/wprod_tb.sv"), args.rtl] + [str(ROOT / name) for name in prims]
     values = {"CASES": len(cases), "READY_PERCENT": args.ready, "COPY_FILE": f'"{out / "copy.hex"}"',
               "EST_FILE": f'"{out / "est.hex"}"', "OUT_FILE": f'"{out / "out.txt"}"'}
     if args.sim == "verilator":

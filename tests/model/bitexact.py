@@ -313,7 +313,8 @@ def leaf(mant, e):
             else:
                 a, b, ee = w[i][j]
                 out.append((min(round_shift(a, ep - ee), top), min(round_shift(b, ep - ee), top)))
-    return out, ep, flag
+    # the port's 10-bit exponent is limited, the mantissas are not changed
+    return out, min(max(ep, -512), 511), flag
 
 
 # weight product and quantizer

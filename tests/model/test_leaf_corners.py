@@ -1,12 +1,17 @@
 import collections
+import importlib.util
 import os
+import tempfile
 
 import numpy as np
 import pytest
 
+from uws import fixedpoint
 from uws import leaf as lf
 from uws import vectors
 from uws.fixedpoint import nb, round_shift
+
+import bitexact
 
 CASES = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "cases")
 
@@ -127,3 +132,77 @@ def test_corner_cases_are_in_the_unit_set():
 @pytest.mark.parametrize("shift", range(0, 40))
 def test_output_rounding_never_saturates(shift):
     assert round_shift(lf.LEAF_MAX, shift) <= lf.LEAF_MAX
+
+
+# directed cases of the leaf port, written by tb/leaf/leaf_directed.py
+
+ROOT = os.path.dirname(os.path.dirname(CASES))
+DIRECTED_SCRIPT = os.path.join(ROOT, "tb", "leaf", "leaf_directed.py")
+
+
+def directed():
+    spec = importlib.util.spec_from_file_location("leaf_directed", DIRECTED_SCRIPT)
+    module = importlib.util.module_from_spec(spec)
+    spec.loader.exec_module(module)
+    return module
+
+
+def test_directed_files_match_the_model():
+    with tempfile.TemporaryDirectory() as fresh:
+        directed().write(fresh)
+        for name in directed().NAMES:
+            with open(os.path.join(fresh, name)) as want, open(os.path.join(CASES, name)) as got:
+                assert got.read() == want.read(), f"{name} is stale, run python3 tb/leaf/leaf_directed.py"
+
+
+def unlimited(monkeypatch, mant, exp):
+    with monkeypatch.context() as patch:
+        patch.setattr(lf, "PORT_EXP_MIN", -4096)
+        patch.setattr(lf, "PORT_EXP_MAX", 4096)
+        return lf.leaf(mant, exp)
+
+
+# exponent of P' before the port limits it, and on the port
+PORT_EXPONENTS = {
+    "exponent_above_port": (529, 511),
+    "exponent_one_above_port": (512, 511),
+    "exponent_at_port_top": (511, 511),
+    "exponent_below_port": (-561, -512),
+    "exponent_one_below_port": (-513, -512),
+    "exponent_at_port_bottom": (-512, -512),
+    "negative_power_of_two": (-50, -50),
+}
+
+
+@pytest.mark.parametrize("tag", sorted(PORT_EXPONENTS))
+def test_port_exponent_is_limited_and_mantissas_kept(monkeypatch, tag):
+    cases = {name: (mant, exp) for name, mant, exp in directed().directed_cases()}
+    assert set(cases) == set(PORT_EXPONENTS)
+    mant, exp = cases[tag]
+    free = unlimited(monkeypatch, mant, exp)
+    port = lf.leaf(mant, exp)
+    assert (free.exp, port.exp) == PORT_EXPONENTS[tag]
+    assert (np.asarray(free.mant) == np.asarray(port.mant)).all()
+    assert port.flag == 0
+    want, ep, flag = bitexact.leaf([(int(re), int(im)) for re, im in mant.reshape(16, 2)], exp)
+    assert (want, ep, flag) == ([tuple(int(v) for v in pair) for pair in np.asarray(port.mant).reshape(16, 2)],
+                                port.exp, port.flag)
+
+
+# a bit length taken from the two's complement differs from nb only at -2**k, so the fault
+# changes P' only where a normalized value's larger part is exactly -2**k and rounding follows
+def test_negative_power_of_two_shows_a_twos_complement_bit_length(monkeypatch):
+    cases = {name: (mant, exp) for name, mant, exp in directed().directed_cases()}
+    mant, exp = cases["negative_power_of_two"]
+    right = lf.leaf(mant, exp)
+
+    def twos_complement_length(v):
+        v = int(v)
+        return v.bit_length() if v >= 0 else (-v).bit_length()
+
+    monkeypatch.setattr(fixedpoint, "nb", twos_complement_length)
+    wrong = lf.leaf(mant, exp)
+    monkeypatch.undo()
+    differ = np.argwhere(np.asarray(right.mant) != np.asarray(wrong.mant))
+    assert differ.tolist() == [[2, 3, 1]]
+    assert right.exp == wrong.exp

@@ -149,3 +149,48 @@ def test_planted_missing_copy_write(generated):
     ports[tick] = [None] * len(ports[tick])
     violations = sc.check(replace(generated, copy_ports=ports)).violations
     assert any("misses" in text for text in violations), violations[:5]
+
+
+def test_leaf_budget_is_the_last_latency_before_a_tick(generated):
+    # one cycle more than the budget moves every broadcast to the next tick
+    result = sc.check(generated, sc.LEAF_LATENCY + 1)
+    assert result.violations == []
+    assert result.stall == sc.LEVELS
+
+
+def test_planted_late_direct_capture(monkeypatch, generated):
+    # S and D captures written three cycles late land on the reads of the op before
+    monkeypatch.setattr(sc, "DIRECT_CAPTURE_LATENCY", sc.DIRECT_CAPTURE_LATENCY + 3)
+    violations = sc.check(generated).violations
+    assert any("as it is written" in text for text in violations), violations[:5]
+
+
+def test_planted_pivot_buffer_overwrite(generated):
+    # the broadcast of level 2 moved to just before the P' of level 3 arrives
+    ticks = list(generated.pivot_ticks)
+    ticks[2] = ticks[3] - 3
+    violations = sc.check(replace(generated, pivot_ticks=ticks)).violations
+    assert any("P' element" in text and "level 3" in text for text in violations), violations[:5]
+
+
+def test_planted_longer_pivot_read(monkeypatch, generated):
+    # a P' buffer read a cycle longer puts P' on the lanes' X and P' port with the X captures
+    monkeypatch.setattr(sc, "PIVOT_READ_AHEAD", sc.PIVOT_READ_AHEAD + 1)
+    violations = sc.check(generated).violations
+    assert any("meets pivot" in text for text in violations), violations[:5]
+
+
+def test_planted_broadcast_during_leaf_write(monkeypatch, generated):
+    # a broadcast of level 3 two ticks early, with no stall, addresses element 0 as it is written
+    monkeypatch.setattr(sc, "PIVOT_SETUP", -40)
+    ticks = list(generated.pivot_ticks)
+    ticks[3] -= 2
+    violations = sc.check(replace(generated, pivot_ticks=ticks)).violations
+    assert any("of level 3" in text and "as the broadcast reads it" in text for text in violations), violations[:5]
+
+
+def test_planted_early_operand_reads(monkeypatch, generated):
+    # operand reads three cycles early find captures that have not been written
+    monkeypatch.setattr(sc, "OPERAND_READ_DELAY", sc.OPERAND_READ_DELAY - 3)
+    violations = sc.check(generated).violations
+    assert any("reads" in text for text in violations), violations[:5]

@@ -1,14 +1,15 @@
 `timescale 1ps/1ps
-// GSR and the output clock enables stay for port compatibility, initial
-// values stand for the configuration state, both ports write the array, and
-// string parameters meet literals of other lengths
-// the 1, 2, 4 and 9-bit modes and the output registers are not modelled, so
-// they stop the simulation rather than being simulated wrongly
+// GSR and the async reset release stay for port compatibility, and initial values stand for the
+// configuration state. Both ports write the array, and string parameters meet literals of other
+// lengths. The 1, 2 and 4-bit shapes, and a 36-bit port other than a write on A with a read on B,
+// are not modelled and stop the simulation rather than being simulated wrongly. Verilator inlines
+// the model into its user, so the function arguments below may share the user's signal names.
 /* verilator lint_off UNUSEDSIGNAL */
 /* verilator lint_off UNUSEDPARAM */
 /* verilator lint_off MULTIDRIVEN */
 /* verilator lint_off PROCASSINIT */
 /* verilator lint_off WIDTHEXPAND */
+/* verilator lint_off VARHIDDEN */
 module DP16KD #(
   parameter int DATA_WIDTH_A    = 18,
   parameter int DATA_WIDTH_B    = 18,
@@ -112,12 +113,19 @@ module DP16KD #(
     INITVAL_07, INITVAL_06, INITVAL_05, INITVAL_04, INITVAL_03, INITVAL_02, INITVAL_01, INITVAL_00
   };
 
-  // a 36-bit port B reads what a 36-bit port A writes, as in the pseudo dual-port mapping
+  localparam bit WIDE      = DATA_WIDTH_A == 36;
+  localparam bit OUTREG_A  = REGMODE_A == "OUTREG";
+  localparam bit OUTREG_B  = REGMODE_B == "OUTREG";
+
+  // At 36 bits port A writes {DIB, DIA} and port B reads {DOB, DOA}, which is the pseudo
+  // dual-port shape that yosys maps, and the output registers of both ports hold the word.
   initial
-    if ((DATA_WIDTH_A != 18 && DATA_WIDTH_A != 36) || (DATA_WIDTH_B != 18 && DATA_WIDTH_B != 36) ||
-        (DATA_WIDTH_B == 36 && DATA_WIDTH_A != 36) || REGMODE_A != "NOREG" || REGMODE_B != "NOREG")
-      $fatal(1, "%m: DP16KD width %0d/%0d or output register not modelled", DATA_WIDTH_A,
-             DATA_WIDTH_B);
+    if ((DATA_WIDTH_A != 9 && DATA_WIDTH_A != 18 && DATA_WIDTH_A != 36)
+        || (DATA_WIDTH_B != 9 && DATA_WIDTH_B != 18 && DATA_WIDTH_B != 36)
+        || (DATA_WIDTH_B == 36) != WIDE || (WIDE && REGMODE_A != REGMODE_B)
+        || (REGMODE_A != "NOREG" && REGMODE_A != "OUTREG") || (REGMODE_B != "NOREG" && REGMODE_B != "OUTREG"))
+      $fatal(1, "%m: DP16KD width %0d/%0d with registers %s/%s not modelled", DATA_WIDTH_A,
+             DATA_WIDTH_B, REGMODE_A, REGMODE_B);
 
   // each INITVAL holds sixteen 18-bit words in 20-bit fields
   logic [17:0] memory [1024];
@@ -160,59 +168,96 @@ module DP16KD #(
     return {enables[1] ? data[17:9] : old[17:9], enables[0] ? data[8:0] : old[8:0]};
   endfunction
 
-  function automatic logic [17:0] read_word(input logic [17:0] old, input logic [17:0] written,
-                                            input logic write, input logic [17:0] last,
-                                            input logic [127:0] mode);
-    if (!write || mode == "READBEFOREWRITE")
-      return old;
-    return mode == "WRITETHROUGH" ? written : last;
+  function automatic logic [17:0] lane(input int width, input logic [17:0] word, input logic high);
+    return width == 9 ? {9'd0, high ? word[17:9] : word[8:0]} : word;
   endfunction
 
-  // 18-bit ports: word address on AD[13:4], byte enables on AD[1:0]. at 36 bits
-  // port A writes {DIB, DIA} with byte enables on ADA[3:0], port B reads onto
-  // {DOB, DOA}, and the word address is on AD[13:5]
+  // what a port shows after an access, by its write mode
+  function automatic logic [17:0] read_word(input int width, input logic [17:0] old,
+                                            input logic [17:0] written, input logic write,
+                                            input logic high, input logic [17:0] last,
+                                            input logic [127:0] mode);
+    if (write && mode == "NORMAL")
+      return last;
+    return lane(width, write && mode == "WRITETHROUGH" ? written : old, high);
+  endfunction
+
+  // An 18-bit port has its word address on AD[13:4] and byte enables on AD[1:0], a 9-bit port its
+  // address on AD[13:3], the low bit picking the half word, and a 36-bit write its byte enables
+  // on ADA[3:0]. A 9-bit read shows its lane on DO[8:0].
   logic [17:0] out_a = '0;
   logic [17:0] out_b = '0;
   logic [35:0] out_wide = '0;
+  logic [17:0] held_a = '0;
+  logic [17:0] held_b = '0;
+  logic [35:0] held_wide = '0;
   logic [9:0]  word_a;
   logic [9:0]  word_b;
   logic [17:0] written_a;
   logic [17:0] written_b;
+  logic [1:0]  enables_a;
+  logic [1:0]  enables_b;
 
   assign word_a    = address_a[13:4];
   assign word_b    = address_b[13:4];
-  assign written_a = merge(memory[word_a], data_a, address_a[1:0]);
-  assign written_b = merge(memory[word_b], data_b, address_b[1:0]);
+  assign enables_a = DATA_WIDTH_A == 9 ? {address_a[3], !address_a[3]} : address_a[1:0];
+  assign enables_b = DATA_WIDTH_B == 9 ? {address_b[3], !address_b[3]} : address_b[1:0];
+  assign written_a = merge(memory[word_a], DATA_WIDTH_A == 9 ? {2{data_a[8:0]}} : data_a, enables_a);
+  assign written_b = merge(memory[word_b], DATA_WIDTH_B == 9 ? {2{data_b[8:0]}} : data_b, enables_b);
 
   always @(posedge clock_a or posedge async_reset_a)
     if (RSTA) begin
       out_a <= '0;
-    end else if (select_a && DATA_WIDTH_A == 18) begin
-      if (WEA)
-        memory[word_a] <= written_a;
-      out_a <= read_word(memory[word_a], written_a, WEA, out_a, WRITEMODE_A);
-    end else if (select_a && WEA) begin
-      memory[{address_a[13:5], 1'b0}] <= merge(memory[{address_a[13:5], 1'b0}], data_a,
-                                               address_a[1:0]);
-      memory[{address_a[13:5], 1'b1}] <= merge(memory[{address_a[13:5], 1'b1}], data_b,
-                                               address_a[3:2]);
+    end else begin
+      if (select_a && !WIDE) begin
+        if (WEA)
+          memory[word_a] <= written_a;
+        out_a <= read_word(DATA_WIDTH_A, memory[word_a], written_a, WEA, address_a[3], out_a,
+                           WRITEMODE_A);
+      end else if (select_a && WEA) begin
+        memory[{address_a[13:5], 1'b0}] <= merge(memory[{address_a[13:5], 1'b0}], data_a,
+                                                 address_a[1:0]);
+        memory[{address_a[13:5], 1'b1}] <= merge(memory[{address_a[13:5], 1'b1}], data_b,
+                                                 address_a[3:2]);
+      end
     end
 
   always @(posedge clock_b or posedge async_reset_b)
     if (RSTB) begin
       out_b    <= '0;
       out_wide <= '0;
-    end else if (select_b && DATA_WIDTH_B == 18) begin
-      if (WEB)
-        memory[word_b] <= written_b;
-      out_b <= read_word(memory[word_b], written_b, WEB, out_b, WRITEMODE_B);
-    end else if (select_b) begin
-      out_wide <= {memory[{address_b[13:5], 1'b1}], memory[{address_b[13:5], 1'b0}]};
+    end else begin
+      if (select_b && !WIDE) begin
+        if (WEB)
+          memory[word_b] <= written_b;
+        out_b <= read_word(DATA_WIDTH_B, memory[word_b], written_b, WEB, address_b[3], out_b,
+                           WRITEMODE_B);
+      end else if (select_b) begin
+        out_wide <= {memory[{address_b[13:5], 1'b1}], memory[{address_b[13:5], 1'b0}]};
+      end
     end
 
-  assign {DOA17, DOA16, DOA15, DOA14, DOA13, DOA12, DOA11, DOA10, DOA9, DOA8, DOA7, DOA6, DOA5, DOA4, DOA3, DOA2, DOA1, DOA0} =
-    DATA_WIDTH_B == 36 ? out_wide[17:0] : out_a;
-  assign {DOB17, DOB16, DOB15, DOB14, DOB13, DOB12, DOB11, DOB10, DOB9, DOB8, DOB7, DOB6, DOB5, DOB4, DOB3, DOB2, DOB1, DOB0} =
-    DATA_WIDTH_B == 36 ? out_wide[35:18] : out_b;
+  // output registers, enabled by OCE and cleared by RST
+  always @(posedge clock_a or posedge async_reset_a)
+    if (RSTA) held_a <= '0;
+    else if (OCEA) held_a <= out_a;
+
+  always @(posedge clock_b or posedge async_reset_b)
+    if (RSTB) begin
+      held_b    <= '0;
+      held_wide <= '0;
+    end else if (OCEB) begin
+      held_b    <= out_b;
+      held_wide <= out_wide;
+    end
+
+  logic [17:0] shown_a;
+  logic [17:0] shown_b;
+
+  assign shown_a = WIDE ? (OUTREG_B ? held_wide[17:0] : out_wide[17:0]) : OUTREG_A ? held_a : out_a;
+  assign shown_b = WIDE ? (OUTREG_B ? held_wide[35:18] : out_wide[35:18]) : OUTREG_B ? held_b : out_b;
+
+  assign {DOA17, DOA16, DOA15, DOA14, DOA13, DOA12, DOA11, DOA10, DOA9, DOA8, DOA7, DOA6, DOA5, DOA4, DOA3, DOA2, DOA1, DOA0} = shown_a;
+  assign {DOB17, DOB16, DOB15, DOB14, DOB13, DOB12, DOB11, DOB10, DOB9, DOB8, DOB7, DOB6, DOB5, DOB4, DOB3, DOB2, DOB1, DOB0} = shown_b;
 
 endmodule
