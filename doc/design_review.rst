@@ -10,7 +10,7 @@ that row 18 introduced, worked from the requirements, the plan and the changed f
 25 to 27 were found by model checking the settings channel of the register bus as built. Rows 35
 to 38 come from a review of the registered engine and leaf pipeline for 90 MHz, made before its
 RTL from the requirements, the plan, the changed Engine, Leaf inverter, Latency and Resources
-sections, the schedule model with its report and the notes on the change. Rows 39 to 43 come
+sections, the schedule model with its report and the notes on the change. Row 44 was found by the top-level lock-loss run. Rows 39 to 43 come
 from a review of the SDRAM capture controller and capture path, made before its RTL from the
 requirements, the plan, the changed Capture, Read-back, Registers and Resets sections of the
 interface specification, the controller's internal design, its Murphi model with the run record,
@@ -365,18 +365,21 @@ repository.
        clock-to-output is 4.26 ns, and their outputs fan out to operand registers up to 9.4 ns
        away in the routed image of 461a133, 13.64 ns against the period of 11.11 ns.
      - serious
-     - Open. The reads need a register close to the memory, either the DP16KD output register
-       or a fabric register with the read address taken a cycle earlier.
-     - Open, known issue 1 of the README.
+     - Every block RAM read of the solver units goes through the DP16KD output register, with
+       the addresses taken earlier where the schedule needs the data on time (rows 35 to 38).
+     - Engine out of context 150.1 and 153.9 MHz, lane 172.7 and 176.2 MHz; no block RAM read
+       of the solver units on the worst routed paths of 24df7f5 (runs/pnr-2026-12-21-b.md).
    * - 34
      - Multipliers without registers can be placed far from their registers
      - The weight product's multipliers have neither input nor output register. With the placer
        weighting wire length alone, one was placed 50 rows from the registers around it, and the
        path through it took 13.50 ns (3.07 ns in the MULT18X18D) in the routed image of 189073a.
      - serious
-     - Open. The multiplier's own registers, or a floorplan box keeping each unit beside its
-       multipliers.
-     - Open, known issue 1 of the README.
+     - Every multiplier holds its operands and product in its own registers, and the floorplan
+       fixes every chain multiplier to a site beside its unit.
+     - All 112 MULT18X18D of the netlist of 24df7f5 have their input and output registers; the
+       path measured 7.75 to 8.12 ns with the floorplan on the previous netlist
+       (runs/pnr-2026-12-21-b.md).
    * - 35
      - The schedule checker does not check the P' buffer latency against the lanes
      - The checker puts P' entry q on the pivot bus at 16p + 3 + q from the bank read latency and

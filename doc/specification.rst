@@ -281,9 +281,9 @@ A DP16KD block RAM holds 18 Kbit and is at most 36 bits wide at 512 words, so a 
      -
      - 97
 
-The register bus has none, so the image takes 194, and the SDRAM capture controller is planned
-with 6 more. The whole-design pack of commit 461a133 reports 192, with the inverse copy in three
-block RAMs of two read and write ports, which the registered reads cannot keep because their
+The register bus has none, and the SDRAM capture controller takes 6 for the two crossings, so the
+image takes 200 (whole-design pack of 24df7f5). Commit 461a133 took 192, with the inverse copy in
+three block RAMs of two read and write ports, which the registered reads cannot keep because their
 memories have one write port. Against the LFE5U-85F:
 
 .. list-table::
@@ -297,30 +297,31 @@ memories have one write port. Against the LFE5U-85F:
      - Fill
    * - Logic cells (LUT4)
      - 43,900
-     - 60,617 after packing
+     - 67,285 after packing
      - 83,640
-     - 72.5%
+     - 80.4%
    * - Flip-flops
      -
-     - 56,716 after packing
+     - 57,689 after packing
      - 83,640
-     - 67.8%
+     - 69.0%
    * - DP16KD
      - 112
-     - 194 (200 with the capture controller)
+     - 200
      - 208
-     - 93% (96%)
+     - 96%
    * - MULT18X18D
      - 112
      - 112
      - 156
      - 72%
 
-The block RAMs exceed the estimate by 82, in the wider store and copy, the lane memories that
+The block RAMs exceed the estimate by 88, in the wider store and copy, the lane memories that
 hold the engines' operands, op tables and P' instead of LUT RAM, and the three pilot copies, and
-14 stay free. The logic is taken from the whole-design pack, not derived. It is 38% above the
-requirements' estimate, mostly in the engines, whose 24-bit store and 48-bit combine are wider
-than the estimate assumed. The flip-flops matter as much as the logic, because nextpnr-ecp5 puts
+8 stay free. The logic is taken from the whole-design pack of 24df7f5, not derived. It is 53%
+above the requirements' estimate, mostly in the engines, whose 24-bit store and 48-bit combine
+are wider than the estimate assumed, and in the capture path (about 5,400 logic cells against
+1,800). The flip-flops matter as much as the logic, because nextpnr-ecp5 puts
 the eight flip-flops of a logic tile on one clock and one LSR net: the image's flip-flops need at
 least 7,410 of the 10,455 tiles (71%), and at 88% neither placer finished.
 

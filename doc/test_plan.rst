@@ -197,7 +197,7 @@ Planned
 -------
 
 * An RTL bench at the row panel's exponent extremes.
-* Hold and the routed crossing bounds on four seeds, the I/O timing report, and the bitstream.
-  Seed 3 of four commits and seed 7 of one have been routed, with no hold violation reported and
-  every crossing within its bound (runs/pnr-2026-12-21.md). The missed solver clock keeps the
-  release from writing a bitstream.
+* Hold and the routed crossing bounds on four seeds, the I/O timing report against the routed
+  delays, and the bitstream. nextpnr stops on a missed clock without writing its report, so the
+  closing runs of 24df7f5, where solve_clk and sdram_core_clk miss, have neither a hold figure
+  nor a routed crossing check (runs/pnr-2026-12-21-b.md).

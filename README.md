@@ -27,8 +27,8 @@ holds capture records.
 |---|---|
 | rtl/ | SystemVerilog of the image (file list in rtl/files.f) |
 | model/uws/ | bit-exact Python model, double-precision reference, channel generator, accuracy study, engine schedule generator and checker, frame and vector writers |
-| model/murphi/ | Murphi models of the settings channel |
-| tb/ | top-level testbench (tb/top), independent unit benches (tb/unit), development benches, simulation models of the ECP5 primitives (tb/prims) |
+| model/murphi/ | Murphi models of the settings channel and the capture path |
+| tb/ | top-level testbench (tb/top), independent unit benches (tb/unit), development benches, the SDRAM model (tb/sdram), simulation models of the ECP5 primitives (tb/prims) |
 | tests/ | model unit tests (tests/model), generated test vectors (tests/cases), planted-fault table, list of known misses |
 | syn/ | pin table, generated LPF, synthesis script, floorplan |
 | tools/ | pin check and LPF generator, utilization and timing report checks, planted-fault runner, placement picture |
@@ -37,12 +37,13 @@ holds capture records.
 
 The test command is `make ci`, which `.ci/run` calls after installing what it needs. It takes
 about 15 minutes on 15 cores and runs, in order: the pin check against the Trellis database, the
-model unit tests, the tests of the crossing check, the schedule check, a check that the committed test vectors match a fresh run,
-a 200-solve accuracy run, Verilator lint of the whole RTL and an Icarus build, the four unit
-benches, the Icarus benches of the links, covariance stage and register bus, the short top-level
-simulation, whole-design synthesis with synth_ecp5, nextpnr packing for the device with the
-utilization, clock-constraint and edge-clock checks, the clock-crossing check of the synthesized
-netlist against syn/crossings.txt, and the planted-fault run.
+model unit tests, the tests of the crossing check, the schedule check, a check that the committed
+test vectors match a fresh run, a 200-solve accuracy run, Verilator lint of the whole RTL and an
+Icarus build, the four unit benches, the benches of the primitive models, links, covariance
+stage, register bus, capture path and SDRAM model, the short top-level simulation (with a capture
+of both carriers read back over SPI), whole-design synthesis with synth_ecp5, nextpnr packing for
+the device with the utilization, clock-constraint and edge-clock checks, the clock-crossing check
+of the synthesized netlist against syn/crossings.txt, and the planted-fault run.
 
 Tools: yosys with read_slang, nextpnr-ecp5, ecppack, Verilator 5, Icarus Verilog 12 or newer and
 Python 3.11 with numpy and pytest. Outside CI:
@@ -50,83 +51,96 @@ Python 3.11 with numpy and pytest. Outside CI:
 | Command | What it does |
 |---|---|
 | `make accuracy` | the 10,000-solve accuracy study |
-| `make sim-long`, `make sim-resets`, `make sim-clocks` | full-rate run of 66 groups per carrier, each domain reset alone, clock loss and return |
+| `make sim-long`, `make sim-resets`, `make sim-clocks`, `make sim-locks`, `make sim-capture` | full-rate run of 66 groups per carrier with every capture record read back, each domain reset alone, clock loss and return on each carrier, loss of lock of each PLL, the capture ring's wrap, count stop and resets in mid-record |
 | `make four-state`, `make coverage` | Icarus run with unknowns checked after reset, line coverage of the short run |
-| `make pnr SEED=n` | place and route on one seed (static placer minimizing wire length, router1; `ROUTER=router2` for router2 on `THREADS` threads, `PLACER_TIMING=` for timing-driven placement), report of every clock against its target and of hold, placement picture, wire demand of the placement by unit, signal and tile (tools/pnr_demand.py); `PNR_FLAGS` passes further nextpnr options, `FLOORPLAN=` drops the floorplan |
+| `make pnr SEED=n` | place and route on one seed (static placer minimizing wire length, router1; `ROUTER=router2` for router2 on `THREADS` threads, `PLACER_TIMING=` for timing-driven placement), report of every clock against its target and of hold, placement picture, wire demand of the placement by unit, signal and tile, with a RUDY summary and the block RAM and multiplier sites by unit (tools/pnr_demand.py); `PNR_FLAGS` passes further nextpnr options, `FLOORPLAN=` drops the floorplan |
 | `make crossings-routed SEED=n` | the crossing check with the routed delays of that seed's run |
 | `make vectors` | regenerate tests/cases from the model |
-| `make model` | model-check the settings channel with rumur (Debian package rumur) |
+| `make model` | model-check the settings channel and the capture path with rumur (Debian package rumur) |
+| `make ooc UNIT=name OOC_SEEDS="1 2"` | one unit out of context at 120 MHz (engine, engine_lane, leaf, wprod, cov_stage, solver_chain) |
+| `make smoke` | the short top-level run on the synthesized netlist |
 
 Stages are redone when the content of their inputs changes, not their dates; build/ holds every
 result and can be a link to a cache folder.
 
 ## Status
 
-Figures below come from commit 461a133 unless a row names another commit or run.
+Figures below come from commit 24df7f5 and its run records (runs/sim-2026-12-21-b.md,
+runs/pnr-2026-12-21-b.md) unless a row names another commit or run.
 
 | Item | Status | Figure and run |
 |---|---|---|
-| Accuracy bar, 99% within 0.3 dB, whole set and condition 1,000 to 10,000 | met | 99.99% and 99.97% (seed 1), 100.00% and 100.00% (seed 2) over 10,000 solves each; runs/accuracy-2026-12-20-f2.md |
-| Bit-exact weights, RTL against the model | met | 14 of 14 smoke frames, 132 of 132 long-run frames, at 461a133 and again at 6f7f145, 661a024 and 189073a; runs/sim-2026-12-20.md, runs/sim-2026-12-21.md |
-| Bit-exact weights, synthesized netlist against the model | met on the short run | 14 of 14 smoke frames on the netlist of 5640514 (`make smoke`) |
-| 12,000 groups a second per carrier, no drop | met in simulation | 12,041 and 12,037 frames a second over 66 groups (also at 189073a); runs/sim-2026-12-20.md |
-| Latency at most 300 us | met in simulation | 220.9 us at most (220.88 us at 189073a); runs/sim-2026-12-20.md, runs/sim-2026-12-21.md |
+| Accuracy bar, 99% within 0.3 dB, whole set and condition 1,000 to 10,000 | met | 99.99% and 99.97% (seed 1), 100.00% and 100.00% (seed 2) over 10,000 solves each; runs/accuracy-2026-12-20-f2.md (the arithmetic has not changed since) |
+| Bit-exact weights, RTL against the model | met | 14 of 14 short-run frames, 132 of 132 long-run frames |
+| Bit-exact weights, synthesized netlist against the model | met on the short run | 14 of 14 frames on the netlist (`make smoke`) |
+| 12,000 groups a second per carrier, no drop | met in simulation | 12,041 and 12,037 frames a second over 66 groups |
+| Latency at most 300 us | met in simulation | 220.91 us at most, 181.66 us on average |
 | Inversion within 7,168 cycles (lanes half busy) | met | 5,905 cycles, lane-busy fraction 0.761 |
-| Inversion target of 6,000 cycles | met | 5,904 cycles in the schedule, 5,905 by the engine's counter |
-| Clock loss and return within 64 groups, other carrier undisturbed | met in simulation | carrier A resumed 150.4 us after its clock returned |
-| Each domain reset alone, other carrier undisturbed | met in simulation | 741 passed, 0 failed in the resets run (also at 189073a); runs/sim-2026-12-20.md |
-| Settings channel ordering and replay under resets | met in the model | runs/murphi-2026-12-20.md |
-| Every clock crossing listed and synchronized | met in the netlist | 1,582 crossing paths of the netlist of 5640514 against syn/crossings.txt (`make crossings`, in CI) |
-| Line coverage of 90% | met on the short run | 94.0%; runs/sim-2026-12-20.md |
-| No unknown control output after reset (Icarus) | met | runs/sim-2026-12-20.md |
-| Fits the device | met after packing | 60,617 logic cells (72.5%), 56,716 flip-flops (67.8%), 192 of 208 block RAMs, 112 of 156 multipliers at the commit that cut the register bus's and the weight product's flip-flops; runs/pnr-2026-12-21.md |
-| Routed image | met on seed 3 of 461a133, 6f7f145, 661a024 and 189073a, and seed 7 of 461a133 and 189073a | static placer for wire length, router1: 94, 83, 41 and 44 minutes of routing on seed 3, no hold violation reported; of the other seeds tried, 461a133 seeds 4 to 6 and 6f7f145 seeds 1, 2 and 4 were stopped with 23,000 to 201,000 arcs left; runs/pnr-2026-12-21.md |
-| Every clock met in place and route, four seeds | open | seed 3 of 189073a: every clock met but solve_clk, at 74.1 MHz against 90 (rx_a 187.3, rx_b 152.0, tx 155.0 and 150.0, sdram 294.6, ctrl 107.0 MHz); seed 7 the same with solve_clk at 75.7 MHz; best solve_clk so far 79.1 MHz (6f7f145); runs/pnr-2026-12-21.md, known issue 1 |
-| Every clock crossing within its bound after routing | met on the routed seeds | 1,582 paths in 99 groups (461a133), 1,560 in 103 groups (6f7f145, 661a024, 189073a), seed 3; runs/pnr-2026-12-21.md |
-| SDRAM capture controller | open | not built; known issue 3 |
-| Bitstream | open | not packed; known issue 4 |
+| Inversion target of 6,000 cycles | met | 5,904 cycles in the schedule, 5,905 by the engine's counter; the leaf delivers P' in 354 of its 379 cycles |
+| Clock loss and return within 64 groups, other carrier undisturbed | met in simulation | A resumed with a group begun 150.4 us after its clock returned (1.80 groups), B 153.0 us (1.84) |
+| Loss of lock of each PLL, other carrier undisturbed | met in simulation | 886 passed, 0 failed; every PLL relocks 1.30 us after its reference returns |
+| Each domain reset alone, first access after each reset | met in simulation | 784 passed, 0 failed |
+| Capture of both carriers at 12,000 groups a second, read back over SPI | met in simulation | 132 records equal to the model's, none dropped, 609.8 Mb/s of writes, refresh intervals 746 to 756 cycles |
+| Capture bus share within the controller's derived 22% | missed in simulation | 23.1% in the long run; known issue 3 |
+| Capture ring wrap, count stop, resets in mid-record | met in simulation | 12,441 passed, 0 failed (`make sim-capture`, ring of 7 records) |
+| Capture and settings protocols | met in the model | runs/murphi-2026-12-21.md, runs/murphi-2026-12-20.md |
+| Every clock crossing listed and synchronized | met in the netlist | 3,904 crossing paths against syn/crossings.txt (`make crossings`, in CI) |
+| Line coverage of 90% | met on the short run | 94.8% |
+| No unknown control output after reset (Icarus) | met | 2 passed, 0 failed |
+| Fits the device | met after packing | 67,285 logic cells (80%), 57,689 flip-flops (69%), 200 of 208 block RAMs, 112 of 156 multipliers |
+| Every unit at 120 MHz out of context | met for each unit | engine 150.1/153.9, lane 172.7/176.2, leaf 143.7/141.7, covariance 155.8/164.9, weight product 130.6/133.3 MHz (seeds 1/2); the whole chain 121.0/94.4 |
+| Every clock met in place and route, four seeds | open | seeds 1 to 4 of 24df7f5 without allow-fail: seed 1 routed with solve_clk at 83.4 MHz and sdram_core_clk at 63.0 MHz (both missed), every other clock met; seeds 2 and 4 stalled; seed 3 was still routing at the landing; runs/pnr-2026-12-21-b.md, known issues 1 and 2 |
+| Every clock crossing within its bound after routing | open on 24df7f5 | met on every routed seed of the floorplan study (previous netlist) |
+| Bitstream | open | not packed; known issue 5 |
 
 ## Known issues
 
-1. solve_clk misses its 90 MHz target in every routed run: 72.9 MHz at 461a133, 79.1 at 6f7f145,
-   65.9 at 661a024 and 74.1 at 189073a (seed 3). Routing is 74 to 90% of each failing path. Up
-   to 661a024 the worst path was the load handshake between the covariance stage and the
-   engine, which 189073a replaced with a load stage of at most three LUT levels. At 189073a the
-   worst path runs through a weight-product multiplier without input or output register, placed
-   50 rows from the registers around it (13.50 ns), and on seed 7 a read of the leaf's block
-   RAM (13.20 ns). The lanes' block RAM reads are nearly as slow (13.64 ns at 461a133 from a DP16KD without its output register, whose clock-to-output is
-   4.26 ns, to the operand registers). Only these paths are known, because nextpnr reports the
-   worst path of each clock and the delays of only some connections. The receive clocks, 100 to
-   111 MHz before 661a024, now pass at 152 to 187 MHz.
-2. Routing is not dependable. The image of 461a133 routes on two seeds of five, those of
-   6f7f145, 661a024 and 189073a on seed 3 (seeds 1, 2 and 4 of 6f7f145 stalled). The length-2 wires are 77
-   to 79% used across the device in router2's congestion maps of 461a133, and only the placement
-   for wire length alone (`--no-tmdriv`) left router1 a problem it finished. That placement
-   gives up timing weight: its estimate for solve_clk was 61.4 MHz against 72.6 for the
-   timing-driven one at 461a133. The 18 lanes carry 60% of the placed wire length.
-   runs/pnr-2026-12-21.md holds the attempts.
-3. The SDRAM capture controller is not built. The SDRAM pins are held at their inactive levels
-   (clock low, CKE low, deselected, masked, data bus released), the covariance stage has no
-   capture side channel, and READ_DATA returns 0 with ERROR bit1 set.
-4. The edge-clock paths into the IDDRX2F and ODDRX2F gearboxes are not timed by nextpnr, the
-   I/O timing budget is not checked against routed delays, and no bitstream is written while
-   clocks are missed.
-5. Loss of lock of each PLL is not yet exercised at the top level; the transmit bench covers the
-   loss of the reference in mid-frame, and the register-bus benches cover the resets that a lock
-   loss causes.
-6. The receive and transmit gearbox bit order (IDDRX2F output Q0 and ODDRX2F input D0 first) is
-   taken from the simulation models and not yet seen on a device.
-7. The Murphi models cover one settings channel with one register and two host writes; the
-   shared CONTROL register, the ERROR bits and the sdram channel on its own are not modelled.
-8. The logic is 38% above the requirements' estimate (60,617 logic cells against 43,900 LUTs) and
-   the block RAMs 71% above it (192 against 112), mostly in the engines, whose 24-bit store and
-   48-bit combine are wider than the estimate assumed (see the specification, Resources).
-9. The leaf port's 10-bit P' exponent clamp is not reached by any test: seeded searches of up to
-   100,000 blocks reached 332 at most, the model does not clamp, and the unit bench compares only
-   10 bits, so a case past 511 would show a mismatch between the model and the bench. A planted
-   fault that computes the bit length of a negative leaf input from its two's complement is not
-   caught; it changes only how an exact negative power of two is stored, with the same value,
-   and is believed to have no visible effect, which has not been proved.
-10. The netlist smoke run uses behavioural models of DP16KD and MULT18X18D written for it
-   (tb/netlist), because yosys declares both as black boxes; they follow yosys's own mapping of
-   the initial contents and port widths and are not checked against the device.
+1. solve_clk and sdram_core_clk miss their targets: 83.4 and 63.0 MHz against 90 and 100 on the
+   one routed seed of 24df7f5. Every block RAM read of the solver units now has its output
+   register and every multiplier its registers, and each unit alone reaches 130 MHz or more out
+   of context, so the solver's worst path is no longer a hard block: it is the engine's run
+   enable, formed in one cycle from the weight product's copy-read counter (six LUT levels) and
+   fanned out across the die (12.0 ns, 10.3 of it wire). The SDRAM side's worst path is the
+   capture controller's open-record list, spread over 30 columns of the bottom rows far from the
+   SDRAM pins (15.9 ns, 13.1 of it wire). A registered release into the run enable and a box for
+   the controller beside its pins, with the list update pipelined, are the fixes in view and were
+   not run. The previous netlist, without the capture, reached 79.7 to 88.7 MHz on five seeds with
+   the present floorplan; there the worst path was the receive FIFO read, now registered.
+2. Routing at 80% of the logic cells is slow and not dependable. Of seeds 1 to 4 of 24df7f5,
+   seed 1 routed in 62 minutes of router1 and seeds 2 and 4 stalled (116,205 and 318,388 arcs
+   left after an hour); seed 3 had about 16,000 arcs left after 70 minutes at the landing. The
+   floorplan that fixes every chain block RAM and multiplier routed on five seeds of five on the
+   previous netlist (13 to 28 minutes of router1); with the capture controller's 5,400 more logic
+   cells the fill rose from 74% to 80%.
+3. The long run's capture check of the bus share fails: capture and refresh hold the SDRAM bus
+   23.1% of the time against the controller's derived 22%. The bench counts the idle cycles
+   inside a row change as busy, the derivation may not; which one is wrong was not found. No
+   record was dropped and the writes run at 609.8 Mb/s.
+4. The capture path is 3,785 LUT4, 283 carry cells and 2,774 flip-flops, about twice the
+   requirements' estimate of 1,800 LUTs. Out of context its SDRAM side reaches 100.0 and 101.4 MHz
+   against 133 MHz (a third above 100), limited by the command scheduler (queue head, bank lookup
+   and row compare). rtl/capture/capture_pair.sv repeats the paired reset of
+   rtl/link/async_fifo.sv rather than sharing it. The dropped-record race at the crossing's edge
+   (review row 41) is not exercised, and a READ_INDEX of more than 14 bits is refused but a read
+   of its bits 31:14 is not checked.
+5. The edge-clock paths into the IDDRX2F and ODDRX2F gearboxes are not timed by nextpnr, the
+   I/O timing budgets (links and SDRAM) are not checked against routed delays, and no bitstream
+   is written while clocks are missed.
+6. The receive and transmit gearbox bit order (IDDRX2F output Q0 and ODDRX2F input D0 first) and
+   the 36-bit DP16KD pin order used by rtl/prims are taken from the simulation models and yosys's
+   mapping, and not seen on a device.
+7. The Murphi models cover one settings channel with one register and two host writes, and the
+   capture path's messages with one group per chain and one slot per crossing; the shared
+   CONTROL register, the ERROR bits, the capture controller's cycle-level pipeline and clock
+   ratios are not modelled.
+8. The logic is 53% above the requirements' estimate (67,285 logic cells against 43,900 LUTs) and
+   the block RAMs 79% above it (200 against 112), mostly in the engines, whose 24-bit store and
+   48-bit combine are wider than the estimate assumed (see the specification, Resources), and in
+   the capture path.
+9. The leaf port limits P's 10-bit exponent to -512 to 511 with the mantissas unchanged and no
+   flag raised, so a clamped P' is off by a power of two. The model limits it the same way and the
+   unit bench reaches both limits through the port; pivot blocks from the engine reached at most
+   332 in searches of 65,854 blocks, and no bound is proved.
+10. A RESET bit holds its domain about 0.5 us, shorter than an SPI request, so the top-level
+   resets run reaches the first cycle after an sdram reset only with the reset stretched by the
+   bench; the register-bus bench covers it at the port.
