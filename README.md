@@ -89,14 +89,14 @@ runs/pnr-2026-12-21-b.md) unless a row names another commit or run.
 | No unknown control output after reset (Icarus) | met | 2 passed, 0 failed |
 | Fits the device | met after packing | 67,285 logic cells (80%), 57,689 flip-flops (69%), 200 of 208 block RAMs, 112 of 156 multipliers |
 | Every unit at 120 MHz out of context | met for each unit | engine 150.1/153.9, lane 172.7/176.2, leaf 143.7/141.7, covariance 155.8/164.9, weight product 130.6/133.3 MHz (seeds 1/2); the whole chain 121.0/94.4 |
-| Every clock met in place and route, four seeds | open | seeds 1 to 4 of 24df7f5 without allow-fail: seed 1 routed with solve_clk at 83.4 MHz and sdram_core_clk at 63.0 MHz (both missed), every other clock met; seeds 2 and 4 stalled; seed 3 was still routing at the landing; runs/pnr-2026-12-21-b.md, known issues 1 and 2 |
+| Every clock met in place and route, four seeds | open | seeds 1 to 4 of 24df7f5 without allow-fail: seeds 1 and 3 routed with solve_clk at 83.4 and 80.0 MHz and sdram_core_clk at 63.0 and 64.1 MHz (all missed), every other clock met; seeds 2 and 4 stalled; runs/pnr-2026-12-21-b.md, known issues 1 and 2 |
 | Every clock crossing within its bound after routing | open on 24df7f5 | met on every routed seed of the floorplan study (previous netlist) |
 | Bitstream | open | not packed; known issue 5 |
 
 ## Known issues
 
-1. solve_clk and sdram_core_clk miss their targets: 83.4 and 63.0 MHz against 90 and 100 on the
-   one routed seed of 24df7f5. Every block RAM read of the solver units now has its output
+1. solve_clk and sdram_core_clk miss their targets: 83.4 and 63.0 MHz against 90 and 100 on seed 1
+   of 24df7f5, 80.0 and 64.1 MHz on seed 3. Every block RAM read of the solver units now has its output
    register and every multiplier its registers, and each unit alone reaches 130 MHz or more out
    of context, so the solver's worst path is no longer a hard block: it is the engine's run
    enable, formed in one cycle from the weight product's copy-read counter (six LUT levels) and
@@ -107,8 +107,8 @@ runs/pnr-2026-12-21-b.md) unless a row names another commit or run.
    not run. The previous netlist, without the capture, reached 79.7 to 88.7 MHz on five seeds with
    the present floorplan; there the worst path was the receive FIFO read, now registered.
 2. Routing at 80% of the logic cells is slow and not dependable. Of seeds 1 to 4 of 24df7f5,
-   seed 1 routed in 62 minutes of router1 and seeds 2 and 4 stalled (116,205 and 318,388 arcs
-   left after an hour); seed 3 had about 16,000 arcs left after 70 minutes at the landing. The
+   seeds 1 and 3 routed in 62 and 78 minutes of router1 and seeds 2 and 4 stalled (116,205 and
+   318,388 arcs left after an hour). The
    floorplan that fixes every chain block RAM and multiplier routed on five seeds of five on the
    previous netlist (13 to 28 minutes of router1); with the capture controller's 5,400 more logic
    cells the fill rose from 74% to 80%.

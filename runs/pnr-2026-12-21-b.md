@@ -47,7 +47,7 @@ least 130 MHz.
 | last runs of 189073a | 189073a | chain halves | 3, 7 of 3, 7 | 2,639 s, 3,710 s | 74.1, 75.7 | met |
 | working tree before the capture | registered blocks, no capture | chain halves | 3, 7 of 3, 7 | 6,564 s, 5,549 s | 81.2, 78.0 | met |
 | floorplan study | 189073a (0cce5f1) | hard blocks fixed (committed form) | 3, 7, 1, 2, 4 of 5 | 785 to 1,704 s | 88.7, 85.4, 86.7, 81.7, 79.7 | rx_a 116.9 on seed 4, others met |
-| closing runs, no allow-fail option | 24df7f5 (all of the above, capture controller) | committed | 1 of 1 to 4 at the landing (seed 3 still routing, 2 and 4 stalled) | 3,748 s (seed 1) | 83.4 (seed 1) | sdram_core_clk 63.0 missed; rx_a 181.4, rx_b 143.8, tx_a 136.6, tx_b 135.3, tx_b_seq 331.9, ctrl 102.0 met |
+| closing runs, no allow-fail option | 24df7f5 (all of the above, capture controller) | committed | 1 and 3 of 1 to 4 (2 and 4 stalled) | 3,748 s, 4,656 s | 83.4, 80.0 | sdram_core_clk 63.0 missed; rx_a 181.4, rx_b 143.8, tx_a 136.6, tx_b 135.3, tx_b_seq 331.9, ctrl 102.0 met |
 
 In the runs before the capture and in every routed seed of the floorplan study the worst solve_clk path was the
 read of a receive FIFO block RAM (no output register) into the covariance stage's frame checks,
@@ -81,7 +81,7 @@ fixes them on the last free sites of row 82.
 |---|---|---|---|---|---|
 | 1 | 578,902 | routed in 3,748 s | 83.37 MHz, missed | 63.04 MHz, missed | met |
 | 2 | 564,992 | stalled: 116,205 arcs left after 3,825 s, 420 s per 1,000 arcs | - | - | - |
-| 3 | 570,413 | still routing at the landing: about 16,000 arcs left after 4,195 s | - | - | - |
+| 3 | 570,413 | routed in 4,656 s | 80.00 MHz, missed (chain B, the same run-enable path) | 64.09 MHz, missed (the same list path) | met: rx_a 171.6, rx_b 148.7, tx_a 147.3, tx_b 136.6, tx_b_seq 386.0, ctrl 100.6 |
 | 4 | 581,871 | stalled from the start: 318,388 arcs left after 3,809 s | - | - | - |
 
 Placement picture of seed 1: runs/pnr-2026-12-21-placement-seed1-24df7f5.png (chain A green,
@@ -107,12 +107,12 @@ bottom rows, far from the SDRAM pins on top; out of context the controller reach
 
 ## Not run or open
 
-* solve_clk misses 90 MHz on the one routed seed of 24df7f5 (83.37 MHz), and sdram_core_clk
-  misses 100 MHz (63.04 MHz). The fixes in view are a registered release from the weight product
+* solve_clk misses 90 MHz on both routed seeds of 24df7f5 (83.37 and 80.00 MHz), and
+  sdram_core_clk misses 100 MHz (63.04 and 64.09 MHz). The fixes in view are a registered release from the weight product
   into the engine's run enable, and a box for the capture controller beside the SDRAM pins with
   its open-record update pipelined. Neither was run.
 * Routability: with the capture controller, router1 stalled on seeds 2 and 4 and took 62 minutes
-  on seed 1. Not tried: a box for the register bus and the capture controller, router2.
+  on seed 1 and 78 minutes on seed 3. Not tried: a box for the register bus and the capture controller, router2.
 * No report.json, hold figure or routed crossing check exists for the closing runs, because
   nextpnr stops on a missed clock; the routed netlist of seed 1 is kept in the build folder.
 * The edge-clock gearbox paths are not timed and no bitstream is written while clocks miss.
