@@ -235,17 +235,28 @@ module capture_ctrl #(
   logic [4:0]  st_shift [1:3];
   logic [35:0] st_data;
 
-  // queue of four words ahead of the WRITE
-  logic [22:0] queue_addr [4];
-  logic [31:0] queue_data [4];
-  logic [1:0]  queue_head;
+  // queue of five words ahead of the WRITE: the head register, which the
+  // scheduler reads without a multiplexer, and four places behind it. A word
+  // holds its credit for five cycles, from its issue through the block RAM,
+  // its output register and stage 3 into the queue, and from the WRITE that
+  // takes it back to queue_count, so five credits keep one WRITE a cycle
+  localparam int QUEUE_PLACES = 5;
+
+  logic [22:0] head_addr;
+  logic [31:0] head_data;
+  logic        head_valid;
+  logic [22:0] store_addr [4];
+  logic [31:0] store_data [4];
+  logic [1:0]  store_head;
+  logic [2:0]  store_count;
   logic [2:0]  queue_count;
-  logic        queue_push, queue_pop;
+  logic        queue_push, queue_pop, head_load, push_to_head;
   logic [2:0]  in_flight;
 
-  assign in_flight = 3'(st_valid[1]) + 3'(st_valid[2]) + 3'(st_valid[3]);
-  assign gen_issue = gen_active && !gen_done_issue && queue_count + in_flight < 3'd4
-                  && live[svc_car];
+  assign queue_count = 3'(head_valid) + store_count;
+  assign in_flight   = 3'(st_valid[1]) + 3'(st_valid[2]) + 3'(st_valid[3]);
+  assign gen_issue   = gen_active && !gen_done_issue && queue_count + in_flight < 3'(QUEUE_PLACES)
+                    && live[svc_car];
 
   // covariance rounding: round half up at the exponent of the whole matrix,
   // from the value truncated against the running block maximum
@@ -304,15 +315,24 @@ module capture_ctrl #(
       st_high[k]  <= st_high[k-1];
       st_shift[k] <= st_shift[k-1];
     end
-    if (queue_push) begin
-      queue_addr[2'(queue_head + 2'(queue_count))] <= st_addr[3];
-      queue_data[2'(queue_head + 2'(queue_count))] <= converted;
+    // a pushed word goes to the head only when the head is free and nothing
+    // waits behind it; otherwise behind the words already stored
+    if (queue_push && !push_to_head) begin
+      store_addr[2'(store_head + 2'(store_count))] <= st_addr[3];
+      store_data[2'(store_head + 2'(store_count))] <= converted;
+    end
+    if (head_load) begin
+      head_addr <= store_count != '0 ? store_addr[store_head] : st_addr[3];
+      head_data <= store_count != '0 ? store_data[store_head] : converted;
     end
   end
 
+  assign head_load    = !head_valid || queue_pop;
+  assign push_to_head = head_load && store_count == '0;
+
   logic part_done, part_abort;
 
-  assign part_done  = gen_active && gen_done_issue && st_valid == '0 && queue_count == '0;
+  assign part_done  = gen_active && gen_done_issue && st_valid == '0 && !head_valid && store_count == '0;
   assign part_abort = gen_active && !live[svc_car];
 
   // SDRAM command scheduler
@@ -356,10 +376,10 @@ module capture_ctrl #(
   logic [1:0]  target_bank;
   logic [11:0] target_row;
 
-  assign want_write  = queue_count != '0;
+  assign want_write  = head_valid;
   assign want_read   = !want_write && rb_run;
   assign want        = want_write || want_read;
-  assign target      = want_write ? queue_addr[queue_head] : rb_addr;
+  assign target      = want_write ? head_addr : rb_addr;
   assign target_bank = target[10:9];
   assign target_row  = target[22:11];
 
@@ -373,7 +393,7 @@ module capture_ctrl #(
     next_code    = C_NOP;
     next_bank    = '0;
     next_address = '0;
-    next_data    = queue_data[queue_head];
+    next_data    = head_data;
     next_drive   = 1'b0;
     queue_pop   = 1'b0;
     rb_issue    = 1'b0;
@@ -589,8 +609,9 @@ module capture_ctrl #(
       gen_active     <= 1'b0;
       gen_done_issue <= 1'b0;
       st_valid       <= '0;
-      queue_head     <= '0;
-      queue_count    <= '0;
+      head_valid     <= 1'b0;
+      store_head     <= '0;
+      store_count    <= '0;
       next_index     <= '0;
       next_base      <= 23'(FIRST_WORD);
       completed      <= '0;
@@ -723,9 +744,12 @@ module capture_ctrl #(
       end
       st_valid <= {st_valid[2:1], gen_issue};
 
-      queue_count <= queue_count + 3'(queue_push) - 3'(queue_pop);
-      if (queue_pop)
-        queue_head <= queue_head + 2'd1;
+      if (head_load) begin
+        head_valid <= store_count != '0 || queue_push;
+        if (store_count != '0)
+          store_head <= store_head + 2'd1;
+      end
+      store_count <= store_count + 3'(queue_push && !push_to_head) - 3'(head_load && store_count != '0);
 
       // services
       case (service)
@@ -843,7 +867,8 @@ module capture_ctrl #(
       if (part_abort || (service == S_CLOSE && !live[svc_car])) begin
         gen_active  <= 1'b0;
         st_valid    <= '0;
-        queue_count <= '0;
+        head_valid  <= 1'b0;
+        store_count <= '0;
         service     <= S_IDLE;
         cov_free    <= '0;
         weight_free <= '0;

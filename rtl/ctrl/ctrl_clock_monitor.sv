@@ -26,16 +26,19 @@ module ctrl_clock_monitor #(
   logic [7:0]      gap;
   logic            toggle_seen, toggle_last, aligned_seen, quiet;
 
-  ctrl_sync #(.STAGES(2)) u_toggle  (.clk(clk), .rst(rst), .d(activity), .q(toggle_seen));
+  // the toggle and its last level are sampled through the reset, so the first
+  // compare after it sees two levels of the toggle and never a reset value
+  ctrl_sync #(.STAGES(2), .RESET(1'b0)) u_toggle (.clk(clk), .rst(rst), .d(activity), .q(toggle_seen));
   ctrl_sync #(.STAGES(2)) u_aligned (.clk(clk), .rst(rst), .d(aligned),  .q(aligned_seen));
 
   // cycles since the last edge of the activity toggle
+  always_ff @(posedge clk)
+    toggle_last <= toggle_seen;
+
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      toggle_last <= 1'b0;
-      gap         <= '0;
+      gap <= '0;
     end else begin
-      toggle_last <= toggle_seen;
       if (toggle_seen != toggle_last)
         gap <= '0;
       else if (gap != 8'hFF)

@@ -22,7 +22,10 @@ module ctrl_spi (
   logic [31:0] shift_out;
   logic       reading;
 
-  ctrl_sync #(.WIDTH(3), .INIT(3'b010)) u_pins (
+  // the pins and the last SCK level are sampled through the reset, so an edge
+  // is seen only between two samples of the pin: SCK held high through the
+  // reset is no edge, and one that rises as the reset ends still is
+  ctrl_sync #(.WIDTH(3), .RESET(1'b0)) u_pins (
     .clk (clk),
     .rst (rst),
     .d   ({spi_sck, spi_cs_n, spi_mosi}),
@@ -31,13 +34,15 @@ module ctrl_spi (
 
   assign rise = sck && !sck_last && !cs_n;
 
+  always_ff @(posedge clk)
+    sck_last <= sck;
+
   // the write data is taken from the shift register in the cycle after the
   // last data bit, long before the next rising edge
   assign req_wdata = shift_in;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      sck_last  <= 1'b0;
       bits      <= '0;
       shift_in  <= '0;
       reading   <= 1'b0;
@@ -47,7 +52,6 @@ module ctrl_spi (
       shift_out <= '0;
       spi_miso  <= 1'b0;
     end else begin
-      sck_last  <= sck;
       req_valid <= 1'b0;
       if (rsp_load)
         shift_out <= rsp_data;

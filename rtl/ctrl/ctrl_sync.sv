@@ -1,7 +1,8 @@
 module ctrl_sync #(
   parameter int WIDTH = 1,
   parameter int STAGES = 2,
-  parameter logic [WIDTH-1:0] INIT = '0
+  parameter logic [WIDTH-1:0] INIT = '0,
+  parameter bit RESET = 1'b1
 ) (
   input  logic             clk,
   input  logic             rst,
@@ -10,9 +11,14 @@ module ctrl_sync #(
 );
 
   logic [WIDTH-1:0] chain [STAGES];
+  logic             clear;
 
-  always_ff @(posedge clk or posedge rst)
-    if (rst) begin
+  // a chain without reset keeps sampling through the reset of its domain, so
+  // its output holds the input's level, not INIT, when the reset ends
+  assign clear = RESET && rst;
+
+  always_ff @(posedge clk or posedge clear)
+    if (clear) begin
       for (int i = 0; i < STAGES; i++)
         chain[i] <= INIT;
     end else begin

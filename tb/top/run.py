@@ -18,6 +18,8 @@ VERDICT = re.compile(r"^(\d+) passed, (\d+) failed$", re.M)
 
 
 def file_list(path):
+    if not path.is_file():
+        sys.exit(f"run.py: file list {path} not found")
     files = []
     for line in path.read_text().splitlines():
         for word in line.split("#", 1)[0].split():
@@ -111,12 +113,16 @@ def main():
     mode.add_argument("--capture", action="store_const", dest="mode", const="capture")
     mode.add_argument("--four-state", action="store_const", dest="mode", const="four-state")
     parser.add_argument("--out", type=Path)
-    parser.add_argument("--design", type=Path, default=ROOT / "rtl" / "files.f",
+    source = parser.add_mutually_exclusive_group()
+    source.add_argument("--design", type=Path, default=ROOT / "rtl" / "files.f",
                         help="list of design and primitive model files (default rtl/files.f "
                              "and tb/prims)")
+    source.add_argument("--rtl", type=Path,
+                        help="list of RTL files in place of rtl/files.f, to which tb/prims is "
+                             "added and with which every mode runs, the probe modes included")
     parser.add_argument("--coverage", action="store_true",
                         help="collect line coverage and report it for the files under rtl/")
-    parser.add_argument("--timeout", type=int, default=3600, help="wall-clock limit in seconds")
+    parser.add_argument("--timeout", type=int, default=10800, help="wall-clock limit in seconds")
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--verilator-option", action="append", default=[], dest="verilator_options",
                         metavar="OPTION", help="further Verilator option, given as "
@@ -136,15 +142,16 @@ def main():
         if shutil.which(tool) is None:
             sys.exit(f"run.py: {tool} not found")
 
-    design = file_list(args.design)
-    if args.design == ROOT / "rtl" / "files.f":
+    rtl = args.rtl is not None or args.design == ROOT / "rtl" / "files.f"
+    design = file_list(args.rtl or args.design)
+    if rtl:
         design = sorted(str(path) for path in (ROOT / "tb" / "prims").glob("*.sv")) + design
     design = packages_first(design)
 
     # the reset, clock and lock events time their first-cycle accesses with probes into the
     # RTL's hierarchy, which a netlist lacks
     if mode in ("resets", "clocks", "locks", "capture"):
-        if args.design != ROOT / "rtl" / "files.f":
+        if not rtl:
             parser.error(f"--{mode} needs the RTL design")
         args.verilator_options.append("+define+RTL_PROBES")
     if mode == "capture":

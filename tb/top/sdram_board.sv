@@ -22,6 +22,7 @@ module sdram_board #(
   localparam int  CLOCK_NS     = 10;
   localparam int  TRFC_CYCLES  = 7;
   localparam int  JOIN_CYCLES  = 8;
+  localparam int  COV_LAST_OFFSET = 532;
 
   // board delays of the interface timing budget. The late corner has the longest clock pin
   // delay, 5.0 ns, and the early one the shortest, 3.0 ns. The command pads are 0.5 ns faster or
@@ -161,6 +162,41 @@ module sdram_board #(
   longint  precharge_all_cycle = -1000;
   longint  refresh_cycle = -1;
 
+  // Parts as the pins show them. A part runs from its first PRECHARGE or ACTIVE after the last
+  // WRITE to its last WRITE. The words around an AUTO REFRESH are counted as adjacent, because
+  // the refresh budget carries that time.
+  localparam int COV_PART_WORDS    = 531;
+  localparam int WEIGHT_PART_WORDS = 259;
+
+  bit          bank_open [4] = '{1'b0, 1'b0, 1'b0, 1'b0};
+  bit          open_at_write [4] = '{1'b0, 1'b0, 1'b0, 1'b0};
+  logic [11:0] row_at_write [4];
+  longint      row_command_cycle = -1;
+  bit          refresh_since_write = 1'b0;
+  longint      last_write_cycle = -1;
+
+  int          part_record = -1;
+  bit          part_weights = 1'b0;
+  longint      part_start = 0;
+  longint      part_cycles = 0;
+  int          part_words = 0;
+
+  // part figures since mark(), a record's once its weight part follows its covariance part
+  int          record_cov_cycles [RING_RECORDS];
+  int          records_measured = 0;
+  int          record_min = 0;
+  int          record_max = 0;
+  int          parts_measured = 0;
+  int          parts_cut = 0;
+  int          part_stalls = 0;
+  int          part_refreshes = 0;
+  longint      stall_gap_max = 0;
+  longint      row_gap_max = 0;
+  longint      cov_min = 0;
+  longint      cov_max = 0;
+  longint      weight_min = 0;
+  longint      weight_max = 0;
+
   initial
     foreach (record_carrier[k]) record_carrier[k] = -1;
 
@@ -184,7 +220,92 @@ module sdram_board #(
     refresh_gap_min  = 0;
     opens            = 0;
     out_of_ring      = 0;
+    foreach (record_cov_cycles[k])
+      record_cov_cycles[k] = 0;
+    records_measured = 0;
+    record_min       = 0;
+    record_max       = 0;
+    parts_measured = 0;
+    parts_cut      = 0;
+    part_stalls    = 0;
+    part_refreshes = 0;
+    stall_gap_max  = 0;
+    row_gap_max    = 0;
+    cov_min        = 0;
+    cov_max        = 0;
+    weight_min     = 0;
+    weight_max     = 0;
   endtask
+
+  // a part whose words are all written is kept against its record, one begun before mark() is not
+  function automatic void part_end();
+    int total;
+    if (part_record < 0)
+      return;
+    if (part_start >= mark_cycle) begin
+      if (part_words != (part_weights ? WEIGHT_PART_WORDS : COV_PART_WORDS)) begin
+        parts_cut++;
+      end else if (part_weights) begin
+        if (record_cov_cycles[part_record] != 0) begin
+          total = record_cov_cycles[part_record] + int'(part_cycles);
+          record_min = records_measured == 0 || total < record_min ? total : record_min;
+          record_max = total > record_max ? total : record_max;
+          records_measured++;
+          record_cov_cycles[part_record] = 0;
+        end
+        weight_min = weight_min == 0 || part_cycles < weight_min ? part_cycles : weight_min;
+        weight_max = part_cycles > weight_max ? part_cycles : weight_max;
+        parts_measured++;
+      end else begin
+        record_cov_cycles[part_record] = int'(part_cycles);
+        cov_min = cov_min == 0 || part_cycles < cov_min ? part_cycles : cov_min;
+        cov_max = part_cycles > cov_max ? part_cycles : cov_max;
+        parts_measured++;
+      end
+    end
+    part_record = -1;
+  endfunction
+
+  // a WRITE of a part, with the gap since the part's previous WRITE. A gap in which the row was
+  // already open is a stall, unless a refresh came between
+  function automatic void part_write(input int record, input bit weights, input logic [1:0] bank,
+                                     input logic [11:0] row);
+    longint gap;
+    if (record != part_record || weights != part_weights) begin
+      part_end();
+      part_record  = record;
+      part_weights = weights;
+      part_start   = row_command_cycle >= 0 ? row_command_cycle : cycle;
+      part_cycles  = cycle - part_start + 1;
+      part_words   = 0;
+    end else begin
+      gap = cycle - last_write_cycle;
+      if (refresh_since_write) begin
+        part_cycles += 1;
+        if (part_start >= mark_cycle)
+          part_refreshes++;
+      end else begin
+        part_cycles += gap;
+        if (open_at_write[bank] && row_at_write[bank] == row) begin
+          if (gap > 1 && part_start >= mark_cycle) begin
+            part_stalls++;
+            if (gap > stall_gap_max)
+              stall_gap_max = gap;
+          end
+        end else if (gap > row_gap_max && part_start >= mark_cycle) begin
+          row_gap_max = gap;
+        end
+      end
+    end
+    part_words++;
+    last_write_cycle    = cycle;
+    row_command_cycle   = -1;
+    refresh_since_write = 1'b0;
+    open_at_write       = bank_open;
+    row_at_write        = open_row;
+    if (part_words == (weights ? WEIGHT_PART_WORDS : COV_PART_WORDS))
+      part_end();
+  endfunction
 
   function automatic int opened_records();
     int count;
@@ -222,14 +343,27 @@ module sdram_board #(
         C_MODE:      modes++;
         C_ACTIVE: begin
           actives++;
-          open_row[part_ba] = part_a[11:0];
+          open_row[part_ba]  = part_a[11:0];
+          bank_open[part_ba] = 1'b1;
+          if (row_command_cycle < 0)
+            row_command_cycle = cycle;
         end
         C_PRECHARGE: begin
           precharges++;
-          if (part_a[10])
+          if (part_a[10]) begin
             precharge_all_cycle = cycle;
+            bank_open           = '{1'b0, 1'b0, 1'b0, 1'b0};
+            row_command_cycle   = -1;
+            refresh_since_write = 1'b1;
+          end else begin
+            bank_open[part_ba] = 1'b0;
+            if (row_command_cycle < 0)
+              row_command_cycle = cycle;
+          end
         end
         C_REFRESH: begin
+          row_command_cycle   = -1;
+          refresh_since_write = 1'b1;
           refreshes++;
           window_refreshes++;
           refresh_cycles += (cycle - precharge_all_cycle <= JOIN_CYCLES ? cycle - precharge_all_cycle : 0)
@@ -242,7 +376,10 @@ module sdram_board #(
           end
           refresh_cycle = cycle;
         end
-        C_READ:      reads++;
+        C_READ: begin
+          reads++;
+          row_command_cycle = -1;
+        end
         C_WRITE: begin
           writes++;
           window_writes++;
@@ -277,6 +414,8 @@ module sdram_board #(
               log_carrier.push_back(record_carrier[record]);
               log_seq.push_back(data);
             end
+            part_write(record, offset inside {3, 4} || offset > COV_LAST_OFFSET || (offset == 0 && !data[15]),
+                       part_ba, open_row[part_ba]);
             write_record  = record;
             write_offset  = offset;
             write_carrier = record_carrier[record];
@@ -306,6 +445,14 @@ module sdram_board #(
              window_cycles > 0 ? 100.0 * real'(busy_cycles) / real'(window_cycles) : 0.0,
              window_cycles > 0 ? 100.0 * real'(refresh_cycles) / real'(window_cycles) : 0.0,
              refresh_gap_min, refresh_gap_max);
+  endtask
+
+  task automatic report_parts(input string what);
+    $display("%s: %0d parts written whole at the pins, %0d cut, %0d refreshes inside them left out; covariance part %0d to %0d cycles for %0d words, weight part %0d to %0d cycles for %0d words",
+             what, parts_measured, parts_cut, part_refreshes, cov_min, cov_max, COV_PART_WORDS, weight_min,
+             weight_max, WEIGHT_PART_WORDS);
+    $display("%s: %0d records with both parts, %0d to %0d cycles a record without refresh; longest WRITE gap %0d cycles across a row change, %0d in an open row (%0d such gaps)",
+             what, records_measured, record_min, record_max, row_gap_max, stall_gap_max, part_stalls);
   endtask
 
   function automatic real write_rate_mbps();

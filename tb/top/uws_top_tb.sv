@@ -461,6 +461,7 @@ module uws_top_tb;
     bit          capture;
     bit          long_run;
     int          event_index;
+    int          control_index;
     int          sampled;
     int          selftest;
 
@@ -470,6 +471,7 @@ module uws_top_tb;
     capture     = $test$plusargs("capture");
     long_run    = $test$plusargs("long") && !resets && !clocks && !locks && !capture;
     event_index = 0;
+    control_index = 0;
 `ifdef RTL_PROBES
     if (clocks)
       fork
@@ -553,6 +555,10 @@ module uws_top_tb;
         lose_lock(event_index);
         event_index++;
       end
+      if (locks && control_index < CONTROL_EVENTS && control_event_due(control_index)) begin
+        control_event(control_index);
+        control_index++;
+      end
 `endif
       // engine figures, one carrier at a time
       if ($realtime >= next_sample) begin
@@ -596,6 +602,15 @@ module uws_top_tb;
           if (pll_domains(LOCK_EVENT_PLL[i])[2 + c] || pll_domains(LOCK_EVENT_PLL[i])[4 + c])
             report_resumption($sformatf("%s lock loss %0d", pll_name(LOCK_EVENT_PLL[i]), i), c,
                               lock_back_ps[i]);
+      check(control_index == CONTROL_EVENTS, $sformatf("only %0d of %0d control reset events were made",
+                                                       control_index, CONTROL_EVENTS));
+      for (int i = 0; i < control_index; i++)
+        if (CONTROL_EVENT_KIND[i] != HELD_SPI)
+          report_resumption($sformatf("control reset event %0d", i), 0, control_back_ps[i]);
+      for (int i = 0; i < disturbances[0]; i++)
+        if (disturbance_domain[0][i] == CLOCK_LOSS)
+          check(disturbance_end_ps[0][i] != OPEN_PS,
+                $sformatf("carrier A never resumed after clock loss %0d", i));
     end
 `endif
     for (int c = 0; c < 2; c++)

@@ -241,6 +241,22 @@
                     what, 100.0 * board.busy_share()));
   endtask
 
+  // parts at the pins: one WRITE a cycle in an open row, and a record within the controller's
+  // 824 cycles without refresh
+  localparam int RECORD_CYCLES = 824;
+
+  task automatic check_parts(input string what);
+    board.report_parts(what);
+    check(board.records_measured != 0,
+          $sformatf("%s: no record with both parts written whole at the pins", what));
+    check(board.part_stalls == 0,
+          $sformatf("%s: %0d WRITEs came after an idle cycle in an open row, the longest gap %0d cycles",
+                    what, board.part_stalls, board.stall_gap_max));
+    check(board.record_max <= RECORD_CYCLES,
+          $sformatf("%s: a record took %0d cycles at the pins, at most %0d expected", what,
+                    board.record_max, RECORD_CYCLES));
+  endtask
+
   // the open log at the pins against the records read back, oldest first
   task automatic check_log(input seen_t seen [$], input string what);
     int first;
@@ -287,6 +303,7 @@
       check(seen[i].group >= 0 && record_ordinal[seen[i].carrier][seen[i].group] == 0,
             $sformatf("record %0d holds the carrier's group %0d, not its first", i, seen[i].group));
     check_bus("short capture", 1'b0);
+    check_parts("short capture");
   endtask
 
   // long run: both carriers from the first group to the last, every record read back
@@ -426,6 +443,21 @@
     int          incomplete;
     real         reset_ps;
 
+    // carrier A alone from the first arming after power-up
+    capture_write(32'h0000_0003);
+    board.mark();
+    wait_records(1, 2.0e9, status);
+    disarm_and_pause(status, 1'b0);
+    check(status[31:16] == 0 && status[15:0] >= 1,
+          $sformatf("CAPTURE_STATUS reads %h after a capture of carrier A", status));
+    foreach (board.log_carrier[i])
+      check(board.log_carrier[i] == 0,
+            $sformatf("record %0d of carrier %0d opened at the pins in a capture of carrier A",
+                      board.log_record[i], board.log_carrier[i]));
+    check_parts("carrier A");
+    enable = 1'b1;
+    wait_capture_settings();
+
     // ring wrap: more than two turns, then the whole ring oldest first
     capture_write(32'h0000_0007);
     board.mark();
@@ -439,6 +471,7 @@
           $sformatf("%0d records opened at the pins up to record %0d, %0d writes outside the ring",
                     board.opens, board.highest_record(), board.out_of_ring));
     check_bus("ring", 1'b0);
+    check_parts("ring");
     oldest = status[15:0] % RING_RECORDS;
     for (int n = 0; n < RING_RECORDS; n++) begin
       if (n == 0)

@@ -472,3 +472,144 @@
     if (value != 0)
       spi_write(ERROR_ADDRESS, value);
   endtask
+
+  // control resets from PLL_LL alone: carrier A's clock stopped for good, once with the top bit
+  // of its activity counter at 1 and once at 0, with two resets each, and a transaction held
+  // with spi_sck high through a reset
+  localparam int  CONTROL_EVENTS = 3;
+  localparam int  HELD_SPI       = 2;
+  localparam int  CONTROL_EVENT_GROUP [CONTROL_EVENTS] = '{12, 23, 45};
+  localparam int  CONTROL_EVENT_KIND [CONTROL_EVENTS]  = '{1, HELD_SPI, 0};
+  localparam real CONTROL_OUTAGE_PS = 3.0e6;
+  localparam logic [31:0] HELD_INDEX = 32'd2652;
+
+  real control_reset_ps = 0.0;
+  real control_back_ps [CONTROL_EVENTS];
+
+  always @(posedge dut.ctrl_rst) control_reset_ps = $realtime;
+
+  function automatic bit control_event_due(input int index);
+    return group_now[0] >= CONTROL_EVENT_GROUP[index] && word_now[0] >= 200 && word_now[0] < 700;
+  endfunction
+
+  task automatic wait_serving_b(input real until_ps);
+    while ($realtime < until_ps) begin
+      serve_request(1);
+      #1us;
+    end
+  endtask
+
+  // the reference of PLL_LL stopped long enough to lose lock, then up to the control release
+  task automatic reset_control(input string what);
+    real stop_ps;
+    real back_ps;
+    @(negedge ref_clk);
+    ref_stop[PLL_LL] = 1'b1;
+    stop_ps = $realtime;
+    sdram_lapse();
+    #(CONTROL_OUTAGE_PS);
+    @(negedge ref_clk);
+    ref_stop[PLL_LL] = 1'b0;
+    back_ps = $realtime;
+    for (int i = 0; i < 100 && released_ps[CTRL_DOMAIN] < back_ps; i++)
+      #100ns;
+    check(control_reset_ps > stop_ps && released_ps[CTRL_DOMAIN] > back_ps,
+          $sformatf("%s: a PLL_LL reference stop of %0.1f us did not reset and release the control domain",
+                    what, (back_ps - stop_ps) / 1.0e6));
+    $display("%0t host: %s, reference of PLL_LL stopped for %0.2f us, control domain released %0.2f us after its return",
+             $time, what, (back_ps - stop_ps) / 1.0e6, (released_ps[CTRL_DOMAIN] - back_ps) / 1.0e6);
+  endtask
+
+  task automatic control_event(input int index);
+    if (CONTROL_EVENT_KIND[index] == HELD_SPI)
+      held_through_reset();
+    else
+      dead_clock_resets(index, CONTROL_EVENT_KIND[index]);
+  endtask
+
+  // the activity counter has no reset, so a dead clock can leave its top bit at either level
+  task automatic dead_clock_resets(input int index, input int level);
+    int          slot;
+    string       what;
+    logic [31:0] losses;
+    logic [31:0] value;
+    slot = disturbance_open(0, CLOCK_LOSS);
+    if (level == 1)
+      @(posedge dut.rx_a_activity);
+    else
+      @(negedge dut.rx_a_activity);
+    clock_stop[0] = 1'b1;
+    $display("%0t host: clock of carrier A stopped with its activity bit at %0d", $time, level);
+
+    #3us;
+    check(dut.rx_a_activity === 1'(level) && $realtime - clock_edge_ps[0] > 2.0e6,
+          $sformatf("receive clock of carrier A last seen %0.2f us ago, activity bit %b, not stopped at %0d",
+                    ($realtime - clock_edge_ps[0]) / 1.0e6, dut.rx_a_activity, level));
+    spi_read(STATUS_ADDRESS, value);
+    check(!value[8] && value[9] && value[0],
+          $sformatf("STATUS reads %h after the clock of carrier A stopped", value));
+    spi_read(counter_address(0, 8), losses);
+    check(losses == 1, $sformatf("counter 8 of carrier A reads %0d after its clock stopped, expected 1", losses));
+
+    // counter 8 starts from zero after every control reset while the clock stays dead
+    for (int k = 0; k < 2; k++) begin
+      what = $sformatf("control reset %0d with the clock of carrier A stopped at activity %0d", k, level);
+      reset_control(what);
+      wait_serving_b(released_ps[CTRL_DOMAIN] + 4.0e6);
+      spi_read(counter_address(0, 8), losses);
+      spi_read(STATUS_ADDRESS, value);
+      $display("%0t host: %s: counter 8 of carrier A reads %0d, STATUS %h", $time, what, losses, value);
+      check(losses == 0, $sformatf("%s: counter 8 of carrier A reads %0d, expected 0", what, losses));
+      check(!value[8] && value[0] && value[9] && value[12:10] == 3'b111,
+            $sformatf("%s: STATUS reads %h, expected rx_a held without its clock and rx_b running", what,
+                      value));
+      spi_read(counter_address(1, 8), value);
+      check(value == 0, $sformatf("%s: counter 8 of carrier B reads %0d", what, value));
+      spi_read(ERROR_ADDRESS, value);
+      check(value == 0, $sformatf("%s: ERROR reads %h", what, value));
+    end
+
+    clock_stop[0] = 1'b0;
+    disturbance_return_ps[0][slot] = $realtime;
+    control_back_ps[index] = $realtime;
+    $display("%0t host: clock of carrier A back", $time);
+  endtask
+
+  // Ten command bits are clocked before the reset and spi_sck is left high through it, which the
+  // port must not take for an edge at the release. The host lowers spi_sck 1 us after the
+  // release and clocks a whole transaction from the next rising edge.
+  task automatic held_through_reset;
+    string       what;
+    logic [31:0] value;
+    for (int k = 0; k < 2; k++) begin
+      what = k == 0 ? "READ_INDEX write held through a control reset" : "ID read held through a control reset";
+      spi_cs_n = 1'b0;
+      spi_mosi = 1'b0;
+      for (int i = 0; i < 10; i++) begin
+        #(spi_half_ps);
+        spi_sck = 1'b1;
+        #(spi_half_ps);
+        if (i < 9)
+          spi_sck = 1'b0;
+      end
+      reset_control(what);
+      #1us;
+      spi_sck = 1'b0;
+      if (k == 0) begin
+        spi_write(READ_INDEX_ADDRESS, HELD_INDEX);
+        spi_read(READ_INDEX_ADDRESS, value);
+        $display("%0t host: %s, READ_INDEX reads %0d", $time, what, value);
+        check(value == HELD_INDEX, $sformatf("%s: READ_INDEX reads %0d, expected %0d", what, value,
+                                             HELD_INDEX));
+      end else begin
+        spi_read(ID_ADDRESS, value);
+        $display("%0t host: %s, ID reads %h", $time, what, value);
+        check(value == ID_VALUE, $sformatf("%s: ID reads %h", what, value));
+      end
+      spi_read(ERROR_ADDRESS, value);
+      check(value == 0, $sformatf("%s: ERROR reads %h", what, value));
+      if (value != 0)
+        spi_write(ERROR_ADDRESS, value);
+      wait_serving_b($realtime + 2.0e6);
+    end
+  endtask
