@@ -145,10 +145,10 @@ reset.
      - PLL_UR CLKOS
      - ODDRX2F of tx_b_clk
 
-The clock pair's ODDRX2F is loaded with the constant pattern 1, 0, 1, 0, so the phase of its
-gearbox against the transmit clock does not matter. The cells of this table were placed and
-routed alone on the planned pins with nextpnr-ecp5, which promoted every edge clock as listed and
-used all four CLKDIVF. ecppack packed the result.
+Outside a transmit-domain reset the clock pair's ODDRX2F is loaded with the pattern 1, 0, 1, 0,
+so the phase of its gearbox against the transmit clock does not matter. The cells of this table
+were placed and routed alone on the planned pins with nextpnr-ecp5, which promoted every edge
+clock as listed and used all four CLKDIVF. ecppack packed the result.
 
 Resets
 ------
@@ -600,7 +600,9 @@ seen while the receive domain is already held is not counted again.
 
 After a reset of the control domain the supervisor first watches each clock for 2 us. A clock
 that toggles is adopted as running, without a hold or a restart, and one that does not is
-treated as lost, without being counted.
+treated as lost, without being counted. The synchronizer of the counter bit and the register of
+its last level keep sampling through the control reset, so the first compare after the reset is
+made between two levels of the bit and never against a reset value.
 
 The first good frame follows the clock's return after 100 us of steady clock, 2 us of settling,
 at most one group period of 83 us and one frame of 26 us, some 211 us in all, and its weight frame

@@ -10,7 +10,8 @@ that row 18 introduced, worked from the requirements, the plan and the changed f
 25 to 27 were found by model checking the settings channel of the register bus as built. Rows 35
 to 38 come from a review of the registered engine and leaf pipeline for 90 MHz, made before its
 RTL from the requirements, the plan, the changed Engine, Leaf inverter, Latency and Resources
-sections, the schedule model with its report and the notes on the change. Row 44 was found by the top-level lock-loss run. Rows 39 to 43 come
+sections, the schedule model with its report and the notes on the change. Row 44 was found by
+the top-level lock-loss run, and rows 45 to 47 at the pins of the top level. Rows 39 to 43 come
 from a review of the SDRAM capture controller and capture path, made before its RTL from the
 requirements, the plan, the changed Capture, Read-back, Registers and Resets sections of the
 interface specification, the controller's internal design, its Murphi model with the run record,
@@ -524,3 +525,49 @@ repository.
        while it clears: a last word ends the discard and any other word starts one. The transmit
        FIFO, whose writer holds its words, is unchanged.
      - Top-level lock-loss run (run.py --locks), which fails with the old FIFO; link benches.
+   * - 45
+     - A forwarded clock that is dead when the control domain leaves reset is counted as a loss
+     - Carrier A's forwarded clock stops for good with the top bit of its activity counter,
+       which has no reset, at 1, and counter 8 reads 1. PLL_LL then loses lock and the control
+       domain is reset. The activity synchronizer and the register of its last level leave
+       reset at 0, so two cycles later the supervisor takes the synchronizer's fill for a
+       toggle, clears its gap count, passes from watching to running and three cycles later
+       counts a loss. Counter 8 read 1 after about half of such resets, against the rule that
+       it starts from zero.
+     - serious
+     - The activity synchronizer and the register of its last level keep sampling through the
+       control reset (ctrl_sync without reset), so the first compare after the reset is made
+       between two samples of the toggle.
+     - Lock-loss run (run.py --locks): a stop with the activity bit at 1 and one at 0, each
+       followed by two control resets, counter 8 and STATUS bit 8 read 4 us after each. The
+       level-1 case fails on the old monitor.
+   * - 46
+     - An SPI clock held high through a control reset is taken as a rising edge
+     - The host holds spi_cs_n low and spi_sck high while PLL_LL loses lock. The pin
+       synchronizer and the last level of spi_sck leave reset low, so the first sample of the
+       high pin is taken as a rising edge, and the transaction clocked after the reset is
+       decoded one bit late (a READ_INDEX write of 2652 lands as 0, an ID read returns 0).
+       Gating the compare until the synchronizer has filled instead loses a rising edge that
+       comes in the first cycles after the release, which the first-cycle access rule needs.
+     - serious
+     - The pin synchronizer and the last level of spi_sck keep sampling through the control
+       reset, so a rising edge is seen only between two samples of the pin.
+     - Lock-loss run: a READ_INDEX write and an ID read held through a control reset with
+       spi_sck high, and the existing first-cycle ID read after a control reset. Both held
+       transactions fail on the old port.
+   * - 47
+     - The capture controller writes four words in five cycles
+     - A slot read is issued only while the queue's count and the words in flight are below
+       four, and a word holds its credit for five cycles, from its slot read through the block
+       RAM, its output register and stage 3 into the queue, and from the WRITE that takes it
+       back to the count. Inside every run of a part the WRITEs come four in a row and then a
+       NOP: a covariance part of 531 words took 667 cycles, a record 994 cycles without
+       refresh against the 824 of the specification, and capture and refresh would take 26.0%
+       of the bus at 24,000 records a second against 22%.
+     - serious
+     - A queue of five words, a head register that the scheduler reads without a multiplexer
+       and four places behind it, with five credits. The scheduler's path loses the queue's
+       4:1 read multiplexer rather than gaining the pop of the same cycle.
+     - Short run (CI) and capture run: every part's WRITEs one a cycle while the row is open,
+       each record within 824 cycles (798 measured); long run: bus share at most 22%. The old
+       controller fails the first two.

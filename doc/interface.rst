@@ -116,8 +116,9 @@ Between frames the front end sends the idle word ``0xB4C7_1E3A``, at least one o
 16-bit half of the idle word differs from all 15 of its own rotations, so the receiver aligns
 every pair on its own half, which absorbs the skew between the pairs. A pair is aligned once its
 half of the idle word has been seen at one bit position in four consecutive words, so the front
-end must send at least four idle words whenever its clock starts. A frame begins with the start
-word ``0xD5E6_1A2B`` and has 773 words:
+end must send at least four idle words whenever its clock starts. Idle words that arrive within
+three word times of the word that causes a realignment do not count towards the four. A frame
+begins with the start word ``0xD5E6_1A2B`` and has 773 words:
 
 .. list-table::
    :header-rows: 1
@@ -157,13 +158,16 @@ The receiver looks for a start word only between frames and then counts words, s
 equal to the start or idle word is taken as data. A frame is accepted when all of these hold:
 
 * H0 is ``0x010A_0000`` on carrier A or ``0x010B_0000`` on carrier B, and H2 is 768
-* 770 words lie between H0 and the CRC word, and no two of them in a row are an idle word followed
-  by an idle or start word
+* 770 words lie between H0 and the CRC word, and no two words in a row from H0 up to the CRC
+  word's place are an idle word followed by an idle or start word
 * the CRC word matches
 * the word after the CRC word is an idle word, on which the verdict is taken
 
-Every other frame is discarded whole, and the next weight frame carries flag bit 3. The
-receiver's events are counted in the carrier's counters (see Registers) as follows:
+Every other frame is discarded whole, and the next weight frame carries flag bit 3. A good frame
+is taken whenever its forwarded clock runs on for at least 267 ns (eight word times) after its
+verdict word. The receiver's pipeline runs on that clock, so a frame whose clock stops earlier can
+be discarded like a frame cut by a clock loss. The receiver's events are counted in the carrier's
+counters (see Registers) as follows:
 
 .. list-table::
    :header-rows: 1
@@ -175,21 +179,22 @@ receiver's events are counted in the carrier's counters (see Registers) as follo
    * - The CRC word does not match
      - +1
      - frame discarded
-   * - An idle word followed by an idle or start word inside the frame, H2 not 768, or a word
-       other than the idle word after the CRC word
+   * - An idle word followed by an idle or start word from H0 up to the CRC word's place, H2
+       not 768, or a word other than the idle word after the CRC word
      - +2
      - frame discarded
-   * - Two consecutive words between frames that are neither idle nor start, or 1,024 words after
-       a long frame without an idle or start word
+   * - Two consecutive words between frames that are neither idle nor start, or 1,024 words
+       after the CRC word of a long frame, the first of them the word that makes it long,
+       without an idle or start word
      - +3
      - both pairs realign
    * - H0 wrong with a good CRC
      - none
      - frame discarded
 
-A frame that fails several rules is counted once for each of them. After a long frame the words
-up to the next idle or start word are ignored, and a start word directly after a CRC word begins
-a new frame although the frame before it is discarded.
+A frame that fails several rules is counted once in each counter whose rules it fails. After a
+long frame the words up to the next idle or start word are ignored, and a start word directly
+after a CRC word begins a new frame although the frame before it is discarded.
 
 The aligner resolves pair 1 lagging pair 0 by up to 7 bit times or leading it by up to 8. The
 receiver takes the first bit of each pair from output Q0 of its IDDRX2F, and the transmitter sends
@@ -264,18 +269,14 @@ A frame leaves only when it is complete in the transmit FIFO, and no frame is ev
 The weight product starts writing a frame only when the FIFO has room for all of it, and waits
 otherwise.
 
-During a transmit-domain reset both transmit pairs are held low, and after it the link sends
-eight cycles of zeros before its first idle word. A transmit reset empties the FIFO of every
-frame queued in it. A reset of the chain's solver domain cuts a frame that is on the line, so the
-far end sees a short frame with no valid CRC.
+What a transmit or solver reset does to the link is given under Resets.
 
 Host port
 ---------
 
 The host reaches 32-bit registers at 15-bit word addresses through a four-wire SPI port in mode 0.
-The port is sampled with ctrl_clk, and spi_sck must not exceed 12.5 MHz with high and low times of
-at least 40 ns each. spi_cs_n low frames one transaction, which accesses one register. All fields
-are sent most significant bit first.
+spi_cs_n low frames one transaction, which accesses one register. All fields are sent most
+significant bit first.
 
 .. list-table::
    :header-rows: 1
@@ -297,13 +298,44 @@ are sent most significant bit first.
      - spi_miso
      - read only: the 32 data bits
 
-The host changes spi_mosi after falling edges and the port samples it at rising edges. In a read,
-the port presents each data bit right after the host has sampled the previous one, at most three
-ctrl_clk cycles (60 ns) plus the pad delays after the rising edge that ends that bit, and the
-host samples it at the next rising edge. At 12.5 MHz this leaves the host about 20 ns less the
-pad and board delays, so a host with a slower input path must lower spi_sck. spi_miso is low
-whenever it carries no data bit, and spi_cs_n must stay high for at least 80 ns between
-transactions.
+The port samples spi_sck, spi_cs_n and spi_mosi together on ctrl_clk through one two-flop
+synchronizer, and takes spi_mosi from the sample in which spi_sck is first seen high. The host
+changes spi_mosi after falling edges. In a read, the port presents each data bit right after the
+host has sampled the previous one, and the host samples it at the next rising edge. The host
+must keep to the figures below at the port's pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Parameter
+     - Minimum
+     - Maximum
+   * - spi_sck frequency
+     -
+     - 12.5 MHz
+   * - spi_sck high time, low time
+     - 40 ns
+     -
+   * - spi_cs_n falling to the first rising edge of spi_sck
+     - 40 ns
+     -
+   * - Last falling edge of spi_sck to spi_cs_n rising
+     - 40 ns
+     -
+   * - spi_cs_n high between transactions
+     - 80 ns
+     -
+   * - spi_mosi changed after a falling edge, to the next rising edge of spi_sck
+     - 10 ns
+     -
+   * - Rising edge of spi_sck to the next spi_miso bit
+     -
+     - 60 ns plus pad delays
+
+The spi_miso delay is at most three ctrl_clk cycles. At 12.5 MHz it leaves the host about 20 ns
+less the pad and board delays, so a host with a slower input path must lower spi_sck. spi_miso
+is low whenever it carries no data bit.
 
 A read takes the register value, with its side effects, at the 16th rising edge. A write takes
 effect at the 48th rising edge. A transaction that ends earlier has no effect beyond that, and
@@ -680,12 +712,12 @@ transfers again from the first cycle after its domain leaves reset.
        (STATUS bit 16 or 17). The tail of a receive frame cut by the reset is ignored. The chain's
        counters start from zero, and its flag history starts again.
    * - tx_a, tx_b
-     - After a RESET bit, the clock pair keeps running and the data pair repeats the bits 1, 0, 1,
-       1. A frame on the
-       line is cut, so the far end sees a short frame, and the frames in the transmit FIFO are
-       dropped. A frame that the weight product is writing is taken and thrown away.
-     - Idle words follow from the first cycle, on a new word boundary, so the far end realigns on
-       them. The next frame written whole into the FIFO is sent, and no frame is sent twice.
+     - Both transmit pairs are held low. A frame on the line is cut, so the far end sees a short
+       frame, and the frames in the transmit FIFO are dropped. A frame that the weight product is
+       writing is taken and thrown away.
+     - The link sends zeros for one word time (eight cycles of the domain's 120 MHz clock) and
+       then idle words on a new word boundary, so the far end realigns on them. The next frame
+       written whole into the FIFO is sent, and no frame is sent twice.
    * - sdram
      - Capture records are dropped and the SDRAM is not refreshed, so its contents are lost.
        Writes to CAPTURE_CTRL and READ_INDEX are refused. The chains take no capture part, and
@@ -704,6 +736,9 @@ transfers again from the first cycle after its domain leaves reset.
 The SPI port does not wait for spi_cs_n to rise after the control domain leaves reset. A
 transaction in progress at that moment is decoded from the next rising edge of spi_sck as if it
 began there, so the host must raise spi_cs_n before its next transaction after a control reset.
+The synchronizer of the SPI pins and the last level of spi_sck keep sampling through the reset,
+so a rising edge is taken only between two samples of the pin. spi_sck held high through the
+reset is not an edge, and one that rises as the reset ends is.
 
 The transmit start sequence (see the clock and reset plan) runs after the board reset and after
 each lock of the PLL, not after a RESET bit, because the edge clock and its divider keep their

@@ -897,9 +897,13 @@ crossings' requests nor the list's counts lie on one path with their consequence
 Settings are applied between parts. A rise of the armed bit seen during a part is kept until
 then, so a disarm and an arm delivered during one part still start a new capture.
 
-The words of a part go through a four-word prefetch queue between the slot read and the data
-output register, and a WRITE is issued only for the word at the head of the queue, so a stall for
-a refresh or a row change keeps the words in order without a bypass.
+The words of a part go through a prefetch queue of five words between the slot read and the data
+output register: a head register, which the command scheduler reads directly, and four places
+behind it. A word holds one of the five places for five cycles, from its slot read through the
+block RAM, its output register and the rounding stage into the queue until the count falls after
+the WRITE that takes it, so five places keep one WRITE a cycle within a run. A WRITE is issued
+only for the word in the head register, so a stall for a refresh or a row change keeps the words
+in order without a bypass.
 
 SDRAM commands
 ^^^^^^^^^^^^^^
@@ -942,12 +946,14 @@ written.
 A refresh is requested every 750 cycles (7.5 us) and interrupts a part at the next word. It is
 issued within 7 cycles, because a refresh that falls due in the cycle of an ACTIVE waits for tRAS
 (PRECHARGE ALL 5 cycles later) and tRP, so the interval never exceeds 757 cycles (7.57 us) against
-7.81 us, and no refresh is postponed. A WRITE follows the last READ by at least 4 cycles, so the
-bus has turned around after an arming during read-back. Capture and refresh take at most 22% of the
-bus. A committed part waits at
-most for the part being written and the other chain's two parts, about 1,500 cycles (15 us),
-which is far inside the 47 us for which a covariance slot is kept and the 45 us between two
-weight parts of a chain.
+7.81 us, and no refresh is postponed. The refresh timer starts at LOAD MODE REGISTER, 7 cycles
+after the second AUTO REFRESH of the initialization, so the first periodic refresh follows that
+AUTO REFRESH by 758 cycles, or by at most 765 (7.65 us) when it meets an ACTIVE. A WRITE follows
+the last READ by at least 4 cycles, so the bus has turned around after an arming during
+read-back. Capture and refresh take at most 22% of the bus. A committed part waits at most for
+the part being written and the other chain's two parts, about 1,500 cycles (15 us), which is far
+inside the 47 us for which a covariance slot is kept and the 45 us between two weight parts of a
+chain.
 
 Read-back
 ^^^^^^^^^

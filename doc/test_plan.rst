@@ -102,7 +102,9 @@ Image
        bits, unmapped addresses, ERROR bits 1 and 2 raised through the read-back port and
        cleared one at a time, and host_irq; a capture with a record count of two, CAPTURE_STATUS,
        the two records opened at the pins and the first 24 words of each read back (both
-       parts' headers with the final C0, and the first covariance words)
+       parts' headers with the final C0, and the first covariance words); each part's WRITEs at
+       the pins, one a cycle while its row is open and each record within 824 cycles without
+       refresh
      - CI
    * - Long top-level run
      - 66 evenly spaced groups per carrier at 12,000 a second: no drop, cycles per inversion,
@@ -112,7 +114,9 @@ Image
        at most 22%, every refresh interval at most 757 cycles
      - ``make sim-long``
    * - Capture run
-     - a ring of 7 records and 36 groups per carrier: more than two turns of the ring, then the
+     - carrier A alone armed after power-up (``0x0000_0003``), its records only, with the
+       WRITE spacing and record cycles of the short run; a ring of 7 records and 36 groups per
+       carrier: more than two turns of the ring, then the
        whole ring read back oldest first against the last openings at the pins; read-back
        refused while armed with the pointer kept (ERROR bit 2) and refused while records are
        open after a disarm (ERROR bit 1); a record count of 4 with a solve_a reset timed at the
@@ -140,7 +144,11 @@ Image
        without the control domain), their release time, the copies reloaded after a control
        reset, the carriers that the PLL does not clock undisturbed, no group lost that begins
        after the release; an access in the first control cycle after solve_a, solve_b, tx_a,
-       tx_b and ctrl leave reset
+       tx_b and ctrl leave reset; carrier A's forwarded clock stopped for good with its
+       activity bit at 1 and then at 0, each followed by two control resets through PLL_LL,
+       after which counter 8 reads 0 and STATUS bit 8 is clear, carrier B undisturbed; a
+       READ_INDEX write and an ID read whose spi_cs_n is low and spi_sck high through a control
+       reset, decoded from the next rising edge
      - ``python3 tb/top/run.py --locks``
    * - Four-state run
      - no unknown output after reset, in Icarus
