@@ -93,8 +93,9 @@ runs/pnr-2026-12-22.md) unless a row names another commit or run.
 | Fits the device | met after packing | 67,354 logic cells (81%), 57,748 flip-flops (69%), 200 of 208 block RAMs, 112 of 156 multipliers |
 | Every unit at 120 MHz out of context | met for each unit on 24df7f5 | engine 150.1/153.9, lane 172.7/176.2, leaf 143.7/141.7, covariance 155.8/164.9, weight product 130.6/133.3 MHz (seeds 1/2); the whole chain 121.0/94.4; runs/pnr-2026-12-21-b.md (the solver units have not changed since) |
 | Every clock met in place and route, four seeds | open | seeds 1 to 8 without allow-fail: seeds 5, 6 and 7 routed with solve_clk at 84.9, 88.8 and 86.6 MHz and sdram_core_clk at 73.4, 71.1 and 66.6 MHz (all missed), every other clock met; the committed seed 1 and seeds 2, 3, 4 and 8 stalled; known issues 1 and 2 |
-| Every clock crossing within its bound after routing | open | not checked on 6252feb (no report while clocks miss); met on every routed seed of the floorplan study of an earlier netlist |
-| Bitstream | open | not packed; known issue 5 |
+| Hold met after routing | met on seed 7 | no hold violation (seed 7 rerun with the report allowed) |
+| Every clock crossing within its bound after routing | open | seed 7: every crossing found is within its bound, but the SDRAM read-data registers packed into the I/O cells are not found by the check, which fails; known issue 5 |
+| Bitstream | open | seed 7's configuration packs with ecppack (2.39 MB, not committed); no image meets every clock; known issue 5 |
 
 ## Known issues
 
@@ -130,7 +131,10 @@ runs/pnr-2026-12-22.md) unless a row names another commit or run.
    bounded only through the record's total, and the single-carrier capture case runs outside CI.
 5. The edge-clock paths into the IDDRX2F and ODDRX2F gearboxes are not timed by nextpnr, the
    I/O timing budgets (links and SDRAM) are not checked against routed delays, and no bitstream
-   is written while clocks are missed.
+   is written by the closing flow while clocks are missed. The routed crossing check
+   (`make crossings-routed`) fails on seed 7 of 6252feb because it does not find the SDRAM
+   read-data registers once they are packed into the I/O cells (SIOLOGIC); every other listed
+   crossing is within its bound.
 6. The receive and transmit gearbox bit order (IDDRX2F output Q0 and ODDRX2F input D0 first) and
    the 36-bit DP16KD pin order used by rtl/prims are taken from the simulation models and yosys's
    mapping, and not seen on a device.

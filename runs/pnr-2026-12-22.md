@@ -37,8 +37,9 @@ Before (24df7f5, runs/pnr-2026-12-21-b.md): seeds 1 and 3 of 1 to 4 routed, solv
 80.00 MHz, sdram_core_clk 63.04 and 64.09 MHz, every other clock met.
 
 solve_clk and sdram_core_clk miss on every routed seed, and nextpnr stops with an error, so these
-runs wrote no report. The committed seed and seeds 3 and 4 stalled, so the sign-off rule (every
-clock, hold too, on the committed seed and one of three others) is not met.
+runs wrote no report (seed 7's checks below come from a rerun with the report allowed). The
+committed seed and seeds 3 and 4 stalled, so the sign-off rule (every clock, hold too, on the
+committed seed and one of three others) is not met.
 
 ## Worst paths
 
@@ -72,10 +73,32 @@ router1 with tens of thousands to nearly 300,000 arcs left. The placement pictur
 runs/pnr-2026-12-22-placement-seed7-6252feb.png (chain A red, chain B green, capture yellow along
 the bottom rows and up into the centre, register bus blue at the centre).
 
+## Sign-off checks on seed 7
+
+nextpnr stops on a missed clock without writing its report, so seed 7 was run again with
+`--timing-allow-fail` alone added (`make pnr crossings-routed SEED=7 PNR_FLAGS=--timing-allow-fail`).
+The router took the same steps to the same result (493,574 iterations, every clock equal to the
+closing run), which gave the report that the checks read.
+
+```
+| sdram_core_clk | 100.0 | 66.6 | -5.02 | no |
+| solve_clk | 90.0 | 86.6 | -0.44 | no |
+hold violations: 0
+netlist build/pnr/seed7/routed.json: 126174 cells, 9 clocks, 3872 crossing paths
+  sdram.read_data: syn/crossings.txt:128: entry sdram.read_data (* -> u_capture.u_io.input_q*) matches no crossing
+```
+
+* Hold: no violation on any clock.
+* Routed crossings: every listed crossing that the routed netlist shows is synchronized and
+  within its bound, but the check fails, because the 32 SDRAM read-data registers sit in the I/O
+  cells (SIOLOGIC) after packing and the crossing check does not find them there (3,872 crossing
+  paths against 3,904 in the synthesized netlist).
+* ecppack packed the configuration of this run into a bitstream of 2.39 MB (not committed). It
+  is the bitstream of an image that misses two clocks.
+
 ## Not run or not met
 
-* No report.json, hold figure, routed crossing check or packed bitstream exists for the closing
-  seeds, because nextpnr stops on the missed clocks.
 * The SDRAM and link I/O budgets are not checked against routed delays.
 * Seeds 1, 3 and 4 were stopped after 70 to 83 minutes of router1 with no progress in their last
-  batches; seeds 2 and 8 were still running when this record was written.
+  batches; seeds 2 and 8 were still running when this record was written (seed 2 with 4,765 arcs
+  left after 13,792 s).
